@@ -33,6 +33,10 @@ route-slice:
 	@echo "route-slice: final report, netlist and GDS"
 	$(call orfs,guard_slice,$(SLICE_WORK),$(BACKEND_ORFS) finish)
 	@test -s $(SLICE_RESULTS)/6_final.gds || { echo "route-slice: FAIL no 6_final.gds"; exit 1; }
+	@echo "route-slice: object names that the parasitics readers refuse, and the SPEF again"
+	$(call orfs,guard_slice,$(SLICE_WORK),run RUN_SCRIPT=$(CURDIR)/flow/common/rename_objects.tcl RUN_LOG_NAME_STEM=6_rename)
+	@grep -q "^rename_objects: wrote 6_final.spef" $(SLICE_LOGS)/6_rename.log || \
+	  { echo "route-slice: FAIL no renamed SPEF, see $(SLICE_LOGS)/6_rename.log"; exit 1; }
 	@echo "route-slice: $(SLICE_RESULTS)/6_final.odb and 6_final.gds"
 
 # Write the LEF and one Liberty file a corner, each in its own session. With

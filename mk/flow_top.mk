@@ -91,6 +91,10 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route_inputs.
 	@echo "route-top: fill, extraction and final report"
 	$(call orfs,guard_top,$(TOP_WORK),$(TOP_SETTINGS) do-finish)
 	@grep "^stage: final" $(TOP_LOGS)/6_report.log || { echo "route-top: FAIL no final figures in 6_report.log"; exit 1; }
+	@echo "route-top: object names that the parasitics readers refuse, and the SPEF again"
+	$(call orfs,guard_top,$(TOP_WORK),$(TOP_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/common/rename_objects.tcl RUN_LOG_NAME_STEM=6_rename)
+	@grep -q "^rename_objects: wrote 6_final.spef" $(TOP_LOGS)/6_rename.log || \
+	  { echo "route-top: FAIL no renamed SPEF, see $(TOP_LOGS)/6_rename.log"; exit 1; }
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/slice_gds.sha256
 	@echo "route-top: GDS with $(if $(wildcard $(SLICE_GDS)),$(SLICE_GDS),the slice left empty)"

@@ -5,6 +5,12 @@ SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CLEAN ?= 1
+SIGNOFF_SLICE_JOBS ?= 2
+
+# SIGNOFF_RECORD=1 writes each level's main figures to runs/signoff.csv
+# (signoff run --record), which the record check compares later runs with
+SIGNOFF_RECORD ?= 0
+SIGNOFF_RECORD_ARG = $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SUBMAKE = $(MAKE) --no-print-directory
 
 # Extra arguments for the top's run, for example -D entries of its [vars]
@@ -46,7 +52,7 @@ endef
 define signoff_level
 	@echo "signoff: signoff run $(1)"; \
 	start=$$(date +%s); \
-	{ $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(1) $(2); \
+	{ $(SIGNOFF) run signoff/$(1).toml -j $(or $(3),$(SIGNOFF_JOBS)) --out build/signoff/$(1) $(SIGNOFF_RECORD_ARG) $(2); \
 	  echo $$? > $(SIGNOFF_LOGS)/signoff-$(1).rc; } 2>&1 | tee $(SIGNOFF_LOGS)/signoff-$(1).log; \
 	status=$$(cat $(SIGNOFF_LOGS)/signoff-$(1).rc); \
 	minutes=$$(( ($$(date +%s) - start + 59) / 60 )); \
@@ -81,12 +87,11 @@ signoff: signoff-targets
 	$(call signoff_step,build,place-slice,$(SUBMAKE) place-slice)
 	$(call signoff_step,build,route-slice,$(SUBMAKE) route-slice)
 	$(call signoff_step,build,views-slice,$(SUBMAKE) views-slice VIEW_STAGE=6_final SLICE_VIEWS=$(SLICE_VIEWS))
-	$(call signoff_level,guard_slice)
 
-# Build the top on the slice's views
-	$(call signoff_step,build,place-top,$(SUBMAKE) place-top SLICE_VIEWS=$(SLICE_VIEWS))
-	$(call signoff_step,build,cts-top,$(SUBMAKE) cts-top SLICE_VIEWS=$(SLICE_VIEWS))
-	$(call signoff_step,build,route-top,$(SUBMAKE) route-top SLICE_VIEWS=$(SLICE_VIEWS))
+# Judge the slice while the top is built on its views. The two run side by
+# side, and the top's run waits for both, since its levels check reads the
+# slice's report.
+	@$(SUBMAKE) -j2 signoff-slice-level signoff-top-build
 	$(call signoff_level,guard_top,$(TOP_SIGNOFF_ARGS))
 
 # Run the project's own checks
@@ -101,6 +106,17 @@ signoff: signoff-targets
 # Collect the hand-off views
 	$(call signoff_step,build,handoff,$(SUBMAKE) handoff HANDOFF_SIGNOFF=build/signoff)
 	@$(MAKE_SIGNOFF_VERDICTS)
+
+# The slice's run, with fewer jobs beside the top's build
+.PHONY: signoff-slice-level signoff-top-build
+signoff-slice-level:
+	$(call signoff_level,guard_slice,,$(SIGNOFF_SLICE_JOBS))
+
+# Build the top on the slice's views
+signoff-top-build:
+	$(call signoff_step,build,place-top,$(SUBMAKE) place-top SLICE_VIEWS=$(SLICE_VIEWS))
+	$(call signoff_step,build,cts-top,$(SUBMAKE) cts-top SLICE_VIEWS=$(SLICE_VIEWS))
+	$(call signoff_step,build,route-top,$(SUBMAKE) route-top SLICE_VIEWS=$(SLICE_VIEWS))
 
 # Check that every target of the chain is defined, so that a missing one
 # stops the run at its start rather than hours later

@@ -1,18 +1,22 @@
 # Clock gate cloning
 
-# Split the registers of a clock gate into groups of at most limit by
-# halving the longer side of their bounding box at the median
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# Split the registers of a clock gate into groups of at most limit, each
+# within span (half the perimeter of its bounding box), by halving the longer
+# side of their bounding box at the median. With the count alone, one copy of
+# the first routed slice drove 9 registers over 86 um, and its far register
+# saw a clock slew of 181 ps at TT and arrived 105 ps after the mean.
+proc split_sinks {sinks limit span} {
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set extent [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= $limit && ($extent <= $span || [llength $sinks] < 2)} {
+    return [list $sinks]
+  }
   set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
 # Give every group of gated registers its own copy of the gate, placed at
@@ -23,6 +27,7 @@ proc split_sinks {sinks limit} {
 # nets, so the function is unchanged.
 set block [ord::get_db_block]
 set limit $::env(GATE_CLONE_SINKS)
+set span [expr {round($::env(GATE_CLONE_SPAN) * [$block getDbUnitsPerMicron])}]
 set master [[ord::get_db] findMaster $::env(GATE_CLONE_MASTER)]
 if {$master eq "NULL"} {
   utl::error FLW 932 "clone_gates: no cell $::env(GATE_CLONE_MASTER)"
@@ -45,7 +50,7 @@ foreach gate [$block getInsts] {
     }
   }
   $gate swapMaster $master
-  set groups [split_sinks $sinks $limit]
+  set groups [split_sinks $sinks $limit $span]
   if {[llength $groups] < 2} {
     continue
   }
@@ -81,5 +86,5 @@ foreach gate [$block getInsts] {
     incr copies
   }
 }
-puts "clone_gates: $copies copies of $gates clock gates, at most $limit registers a gate, each a [$master getName]"
+puts "clone_gates: $copies copies of $gates clock gates, at most $limit registers a gate within $::env(GATE_CLONE_SPAN) um, each a [$master getName]"
 detailed_placement

@@ -236,9 +236,30 @@ proc scan_drive_port {name inst buffer_master} {
   $buffer setPlacementStatus PLACED
 }
 
+# Return the net that a chain's first flop reads from an input port. The
+# port meets only a buffer placed at its pin: a port wired straight to a
+# flop's SI failed the port buffer rule at sign-off (scan_in[7] of the first
+# routed slice), where the others had buffers from wire repair.
+proc scan_receive_port {name buffer_master} {
+  set block [ord::get_db_block]
+  set port_net [scan_port_net $name]
+  set clean [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${clean}_scan_buffer]
+  set net [odb::dbNet_create $block ${clean}_scan_net]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set box [[$block findBTerm $name] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 # Connect one chain: SE to the enable net, SI from the previous QN
 proc scan_connect {flops scan_in scan_out enable_net buffer_master} {
-  set previous [scan_port_net $scan_in]
+  set previous [scan_receive_port $scan_in $buffer_master]
   foreach inst $flops {
     [$inst findITerm SE] connect $enable_net
     [$inst findITerm SI] connect $previous

@@ -78,12 +78,18 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect_s
 # the tree built and repairs then.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/guard_slice/pre_cts.tcl
 export GATE_CLONE_SINKS = 16
+export GATE_CLONE_SPAN = 30
 export GATE_CLONE_MASTER = ICGx4_ASAP7_75t_L
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/guard_slice/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -clk_nets guard_clk
 export HOLD_SLACK_MARGIN = 10
+
+# The flow repairs slew against estimated wires. After extraction the first
+# routed slice had 48 pins over the 320 ps limit at SS, the worst 387 ps on
+# the enables of the clock gate copies, so its repairs aim 20% lower.
+export SLEW_MARGIN = 20
 
 # Routing. global_route.tcl puts the macros' pins on the M4 tracks. Repair
 # at global route is skipped to keep the run short while setup
