@@ -32,7 +32,8 @@
     "rtl/error_log.sv",
     "rtl/guard_registers.sv",
     "rtl/guard_top.sv",
-    "rtl/register_bridge.sv"
+    "rtl/register_bridge.sv",
+    "rtl/scan_lockup.sv"
   ],
   "inc": [],
   "clocks": [

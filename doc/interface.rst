@@ -473,4 +473,4 @@ leaving test mode, since the chains leave every register in an arbitrary
 state. While
 ``test_mode`` is high, the read data of ``u_keys`` is forced to zero by a gate
 that no scanned flop controls. ``scan_out`` is driven once the chains are
-stitched.
+stitched, and every bit of it stays low while ``test_mode`` is low.

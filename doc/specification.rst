@@ -476,12 +476,21 @@ stays in one clock domain. The slice has 16 chains (``scan_in[15:0]``,
 1,234 flops each. The first stage of every synchronizer is put at the front of
 its chain, because a chain must never end on one. The top has 18 chains. Top
 chain k (0 to 15) passes chain k of ``u_slice0`` to ``u_slice7`` in order, about
-9,870 flops, chain 16 holds the top's guard flops and chain 17 its fabric flops.
-The top's scan insertion, which has not been built yet, is to add chains 16 and
-17 and a lockup latch, transparent while ``guard_clk`` is low, between
-consecutive slices. The next slice's first flop then captures on the following
-edge, so a difference in clock arrival between two slices cannot cause a hold
-race.
+9,900 flops, chain 16 holds the top's guard flops and chain 17 its fabric flops.
+
+Chains 0 to 15 are wired in the top RTL. Each leaves every slice through a
+lockup latch (``u_slice0_scan_lockup`` to ``u_slice7_scan_lockup``, one
+``scan_lockup`` wrapper of 16 latches per slice) that is transparent while
+``guard_clk`` is low. The next slice's first flop then captures on the
+following edge, so a difference in clock arrival between two slices cannot
+cause a hold race. The stitching after global placement leaves these chains as
+the RTL wired them and adds chains 16 and 17.
+
+Every ``scan_out`` bit is held low by an AND gate on ``test_mode`` at the port,
+in the RTL for chains 0 to 15 and by the stitching for chains 16 and 17. The
+functional mode's case analysis on ``test_mode`` therefore removes every path
+to ``scan_out``, and no register state reaches the scan ports outside test
+mode.
 
 ``test_mode`` high selects test. In the first ``guard_clk`` cycle of test mode
 every key-bearing flop is cleared: the key staging in ``config_sink`` and in
@@ -791,8 +800,9 @@ four-state reset check           ``make xcheck``             RTL of both levels 
                                                              netlist, pass (40 cycles, no unknown
                                                              output)
 scan shift and key leak          ``make scan-sim``           the routed slice's netlist, pass (16
-                                                             chains, 19,807 flops); the top's not
-                                                             run yet
+                                                             chains, 19,807 flops) and the placed
+                                                             top's with it, pass (18 chains,
+                                                             161,567 flops)
 planted scan faults              ``make scan-sim-faults``    the placed slice's netlist, each fault
                                                              caught
 floorplan check                  ``make check-floorplan``    placed slice, pass

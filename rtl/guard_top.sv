@@ -227,12 +227,67 @@ module guard_top (
     .head_slice  (log_slice)
   );
 
-  // Chains 0 to 15 run through the slices in order. The scan insertion adds
-  // the top's own chains 16 and 17 and the lockup latches between slices.
+  // Chains 0 to 15 run through the slices in order and leave each slice
+  // through a lockup latch on guard_clk. The scan insertion adds the top's own
+  // chains 16 and 17 after placement.
   logic [8:0][15:0] slice_chain;
+  logic [7:0][15:0] slice_scan_out;
 
   assign slice_chain[0] = scan_in[15:0];
-  assign scan_out[15:0] = slice_chain[8];
+
+  scan_lockup u_slice0_scan_lockup (
+    .clk      (guard_clk),
+    .data_in  (slice_scan_out[0]),
+    .data_out (slice_chain[1])
+  );
+
+  scan_lockup u_slice1_scan_lockup (
+    .clk      (guard_clk),
+    .data_in  (slice_scan_out[1]),
+    .data_out (slice_chain[2])
+  );
+
+  scan_lockup u_slice2_scan_lockup (
+    .clk      (guard_clk),
+    .data_in  (slice_scan_out[2]),
+    .data_out (slice_chain[3])
+  );
+
+  scan_lockup u_slice3_scan_lockup (
+    .clk      (guard_clk),
+    .data_in  (slice_scan_out[3]),
+    .data_out (slice_chain[4])
+  );
+
+  scan_lockup u_slice4_scan_lockup (
+    .clk      (guard_clk),
+    .data_in  (slice_scan_out[4]),
+    .data_out (slice_chain[5])
+  );
+
+  scan_lockup u_slice5_scan_lockup (
+    .clk      (guard_clk),
+    .data_in  (slice_scan_out[5]),
+    .data_out (slice_chain[6])
+  );
+
+  scan_lockup u_slice6_scan_lockup (
+    .clk      (guard_clk),
+    .data_in  (slice_scan_out[6]),
+    .data_out (slice_chain[7])
+  );
+
+  scan_lockup u_slice7_scan_lockup (
+    .clk      (guard_clk),
+    .data_in  (slice_scan_out[7]),
+    .data_out (slice_chain[8])
+  );
+
+  // Hold every chain output low outside test mode. The functional mode's case
+  // analysis on test_mode then removes the paths from the last latches, which
+  // sit about 1.2 mm from their pins, and no state shows at the ports. The
+  // scan insertion gates chains 16 and 17 the same way.
+  assign scan_out[15:0] = test_mode ? slice_chain[8] : 16'h0000;
   assign scan_out[17:16] = 2'b00;
 
   // slices, slice 0 beside the PLL keep-out
@@ -278,7 +333,7 @@ module guard_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (slice_chain[0]),
-    .scan_out          (slice_chain[1])
+    .scan_out          (slice_scan_out[0])
   );
 
   guard_slice u_slice1 (
@@ -323,7 +378,7 @@ module guard_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (slice_chain[1]),
-    .scan_out          (slice_chain[2])
+    .scan_out          (slice_scan_out[1])
   );
 
   guard_slice u_slice2 (
@@ -368,7 +423,7 @@ module guard_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (slice_chain[2]),
-    .scan_out          (slice_chain[3])
+    .scan_out          (slice_scan_out[2])
   );
 
   guard_slice u_slice3 (
@@ -413,7 +468,7 @@ module guard_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (slice_chain[3]),
-    .scan_out          (slice_chain[4])
+    .scan_out          (slice_scan_out[3])
   );
 
   guard_slice u_slice4 (
@@ -458,7 +513,7 @@ module guard_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (slice_chain[4]),
-    .scan_out          (slice_chain[5])
+    .scan_out          (slice_scan_out[4])
   );
 
   guard_slice u_slice5 (
@@ -503,7 +558,7 @@ module guard_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (slice_chain[5]),
-    .scan_out          (slice_chain[6])
+    .scan_out          (slice_scan_out[5])
   );
 
   guard_slice u_slice6 (
@@ -548,7 +603,7 @@ module guard_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (slice_chain[6]),
-    .scan_out          (slice_chain[7])
+    .scan_out          (slice_scan_out[6])
   );
 
   guard_slice u_slice7 (
@@ -593,7 +648,7 @@ module guard_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (slice_chain[7]),
-    .scan_out          (slice_chain[8])
+    .scan_out          (slice_scan_out[7])
   );
 
 endmodule

@@ -49,8 +49,8 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # lockup latches where a scan chain leaves a slice
 [[allow]]
 what = "latch"
-names = ["u_slice*_scan_lockup_*"]
-reason = "DLLx1 lockup latches hold each chain's bit for half a shift cycle where it leaves a slice, so that the slices' clock skew cannot break a shift"
+names = ["u_slice*_scan_lockup.held*"]
+reason = "DLLx1 lockup latches (rtl/scan_lockup.sv) hold each chain's bit for half a shift cycle where it leaves a slice, so that the slices' clock skew cannot break a shift"
 
 # the AHB-Lite slave treats SEQ and NONSEQ transfers alike
 [[allow]]
@@ -60,9 +60,9 @@ reason = "HTRANS[0] only tells SEQ from NONSEQ, and every transfer is a single w
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in[16]", "scan_in[17]", "scan_out[16]", "scan_out[17]"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are inserted after synthesis; functional mode holds scan_en and test_mode low"
+reason = "the top's own flops become scan flops after synthesis and are stitched into chains 16 and 17 after placement; chains 0 to 15 and their lockup latches are in the RTL; functional mode holds scan_en and test_mode low"
 
 [[crossing]]
 scheme = "synchroniser"

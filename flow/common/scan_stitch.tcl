@@ -133,35 +133,29 @@ proc scan_clock_root {inst} {
   return ""
 }
 
-# Put a lockup latch between a block's scan_out pin and the net it drives
-proc scan_lockup {instance chain clock_net master} {
-  set block [ord::get_db_block]
-  set pin "scan_out\[$chain\]"
-  set iterm [$instance findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 926 "scan_stitch: [$instance getName]/$pin is open"
+# Return the lockup latch that a block's scan_out pin reaches through
+# buffers, or an empty string. Timing-driven placement may have resized the
+# latch, so any drive strength and threshold of master_name is taken.
+proc scan_find_lockup {instance chain master_name} {
+  set family "^[regsub {x[0-9]+_.*$} $master_name {}]x\[0-9\]+_"
+  set net [[$instance findITerm "scan_out\[$chain\]"] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp $family [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        return $load
+      }
+      if {[regexp {^BUF} [[$load getMaster] getName]]} {
+        set next [[$load findITerm Y] getNet]
+      }
+    }
+    set net $next
   }
-  set net [$iterm getNet]
-  set name "[$instance getName]_scan_lockup_$chain"
-  set inner [odb::dbNet_create $block "${name}_d"]
-  $iterm disconnect
-  $iterm connect $inner
-  set latch [odb::dbInst_create $block $master $name]
-  [$latch findITerm D] connect $inner
-  [$latch findITerm Q] connect $net
-  [$latch findITerm CLK] connect $clock_net
-
-  # Place the latch at its pin, just outside the block's north or south edge
-  set box [$iterm getBBox]
-  set outline [$instance getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {[$box yMin] + [$box yMax] > [$outline yMin] + [$outline yMax]} {
-    set y [$outline yMax]
-  } else {
-    set y [expr {[$outline yMin] - [$master getHeight]}]
-  }
-  $latch setLocation $x $y
-  $latch setPlacementStatus PLACED
+  return ""
 }
 
 # Return the net on an instance pin, creating one if the pin is open
@@ -257,6 +251,47 @@ proc scan_receive_port {name buffer_master} {
   return $net
 }
 
+# Return the net that an input port drives, past its port buffer if it has one
+proc scan_buffered_port {name} {
+  set net [scan_port_net $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
+    return [[[lindex $loads 0] findITerm Y] getNet]
+  }
+  return $net
+}
+
+# Put a gate on test_net in front of the buffer that drives an output port
+proc scan_gate_port {name master test_net} {
+  set block [ord::get_db_block]
+  set buffer "NULL"
+  foreach iterm [[scan_port_net $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "NULL" || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    utl::error FLW 935 "scan_stitch: $name is not driven by a buffer"
+  }
+  set input [$buffer findITerm A]
+  set chain_net [$input getNet]
+  set clean [string map {[ _ ] {}} $name]
+  set gated [odb::dbNet_create $block ${clean}_gated]
+  set gate [odb::dbInst_create $block $master ${clean}_test_gate]
+  $input disconnect
+  $input connect $gated
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $test_net
+  [$gate findITerm Y] connect $gated
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+}
+
 # Connect one chain: SE to the enable net, SI from the previous QN
 proc scan_connect {flops scan_in scan_out enable_net buffer_master} {
   set previous [scan_receive_port $scan_in $buffer_master]
@@ -319,15 +354,11 @@ if {[info exists ::env(SCAN_CHAINS)]} {
       incr chain
     }
   } else {
-    # Latch every block chain where it leaves a block, on the block's clock,
-    # so that the next block's first flop captures one edge later
+    # Check the block chains, which the RTL carries from one block to the next
+    # through a lockup latch on the block's clock
     set clock_ports $::env(SCAN_CLOCK_PORTS)
     if {[llength $clock_ports] != [llength $enable_nets]} {
       utl::error FLW 929 "scan_stitch: SCAN_CLOCK_PORTS and SCAN_ENABLE_NET differ in length"
-    }
-    set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
-    if {$lockup_master eq "NULL"} {
-      utl::error FLW 930 "scan_stitch: no cell $::env(SCAN_LOCKUP_CELL)"
     }
     set instances {}
     foreach inst [$block getInsts] {
@@ -341,10 +372,24 @@ if {[info exists ::env(SCAN_CHAINS)]} {
     foreach inst $instances {
       set clock_net [[$inst findITerm [lindex $clock_ports 0]] getNet]
       for {set chain 0} {$chain < $chains} {incr chain} {
-        scan_lockup $inst $chain $clock_net $lockup_master
+        if {[[$inst findITerm "scan_in\[$chain\]"] getNet] eq "NULL"} {
+          utl::error FLW 926 "scan_stitch: [$inst getName]/scan_in\[$chain\] is open"
+        }
+        set pin_net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+        if {$pin_net eq "NULL"} {
+          utl::error FLW 926 "scan_stitch: [$inst getName]/scan_out\[$chain\] is open"
+        }
+        set latch [scan_find_lockup $inst $chain $::env(SCAN_LOCKUP_CELL)]
+        if {$latch eq ""} {
+          set loads [lmap iterm [$pin_net getITerms] {string cat [[$iterm getInst] getName] " (" [[[$iterm getInst] getMaster] getName] ")"}]
+          utl::error FLW 934 "scan_stitch: [$inst getName]/scan_out\[$chain\] reaches no $::env(SCAN_LOCKUP_CELL), its net holds [join $loads {, }]"
+        }
+        if {[[$latch findITerm CLK] getNet] ne $clock_net} {
+          utl::error FLW 937 "scan_stitch: [$latch getName] is not clocked from [$clock_net getName]"
+        }
       }
     }
-    puts "scan_stitch: [expr {[llength $instances] * $chains}] lockup latches on chains 0 to [expr {$chains - 1}]"
+    puts "scan_stitch: chains 0 to [expr {$chains - 1}] pass [llength $instances] blocks, [expr {[llength $instances] * $chains}] lockup latches, left as the RTL wired them"
 
     # Sort this level's own flops by the port that clocks them
     set domains [dict create]
@@ -375,5 +420,16 @@ if {[info exists ::env(SCAN_CHAINS)]} {
       puts "scan_stitch: chain $chain on $port and [$enable_net getName], [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
       incr chain
     }
+
+    # Hold this level's chain outputs low outside test mode, as the RTL holds the block chains
+    set gate_master [$db findMaster $::env(SCAN_GATE_CELL)]
+    if {$gate_master eq "NULL"} {
+      utl::error FLW 936 "scan_stitch: no cell $::env(SCAN_GATE_CELL)"
+    }
+    set test_net [scan_buffered_port $::env(SCAN_TEST_PORT)]
+    for {set gated $chains} {$gated < $chain} {incr gated} {
+      scan_gate_port "scan_out\[$gated\]" $gate_master $test_net
+    }
+    puts "scan_stitch: scan_out\[$chains\] to scan_out\[[expr {$chain - 1}]\] gated by [$test_net getName]"
   }
 }

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set swapped [dict create]
 set refused {}
+set lockups 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^DFF([HL])QNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> edge drive suffix]} {
@@ -35,6 +36,8 @@ foreach inst [$block getInsts] {
       $scan setPlacementStatus $status
     }
     dict incr swapped "$master -> [$scan_master getName]"
+  } elseif {[info exists ::env(SCAN_LOCKUP_CELL)] && $master eq $::env(SCAN_LOCKUP_CELL)} {
+    incr lockups
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     lappend refused "[$inst getName] ($master)"
   }
@@ -48,3 +51,6 @@ if {[llength $refused]} {
   utl::error FLW 910 "scan_swap: [llength $refused] sequential cells without a scan twin, first [lindex $refused 0]"
 }
 puts "scan_swap: [tcl::mathop::+ 0 {*}[dict values $swapped]] flops swapped"
+if {$lockups} {
+  puts "scan_swap: $lockups lockup latches ($::env(SCAN_LOCKUP_CELL)) left as they are"
+}

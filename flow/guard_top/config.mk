@@ -9,7 +9,7 @@ export PLATFORM = asap7
 # Top RTL without the slice, which is read as its abstract only
 SLICE_VIEWS ?= $(PROJECT_ROOT)/build/views
 TOP_MODULES = guard_top ahb_slave register_bridge bridge_fabric_side bridge_guard_side \
-  guard_registers config_broadcast error_log reset_sync sync_bit
+  guard_registers config_broadcast error_log reset_sync sync_bit scan_lockup
 RTL_FILES ?= $(foreach module,$(TOP_MODULES),$(PROJECT_ROOT)/rtl/$(module).sv)
 export VERILOG_FILES = $(RTL_FILES) $(PROJECT_ROOT)/flow/common/clock_gate.sv
 export SYNTH_HDL_FRONTEND = slang
@@ -62,8 +62,9 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/check_grid.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Scan. Chains 0 to 15 pass through the slices with a lockup latch after
-# each slice, chain 16 takes the guard flops and chain 17 the fabric flops.
+# Scan. Chains 0 to 15 pass through the slices and their lockup latches as
+# the RTL wires them. The stitching adds chain 16 for the guard flops and
+# chain 17 for the fabric flops, each held low outside test mode at its port.
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_keep.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_global_place.tcl
@@ -75,6 +76,8 @@ export SCAN_ENABLE_NET = scan_shift_guard scan_shift_fabric
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_LEADING_FLOPS = (^|\.)[^.]*sync[^.]*\.first(\[[0-9]+\])?_reg$$
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export SCAN_GATE_CELL = AND2x2_ASAP7_75t_L
+export SCAN_TEST_PORT = test_mode
 
 # Placement and repair
 export PLACE_DENSITY = 0.60

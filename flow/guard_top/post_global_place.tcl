@@ -1,6 +1,6 @@
 # Top after global placement
 
-# Stitch the slice chains with lockup latches and the top's own chains
+# Check the slice chains and stitch the top's own chains
 source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
 # Connect the latches' and buffers' supplies

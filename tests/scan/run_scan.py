@@ -14,6 +14,7 @@ sys.path.insert(0, str(HERE))
 import scan_chains  # noqa: E402
 
 LEVELS = ("guard_slice", "guard_top")
+OUTPUT_GATE = {"guard_slice": None, "guard_top": "test_mode"}
 FLUSH_BITS = 96
 TIME_LIMIT = 3600
 
@@ -112,7 +113,7 @@ def main():
     try:
         traced = scan_chains.trace_design([str(name) for name in netlists], args.level,
                                           {"scan_shift", "scan_shift_guard", "scan_shift_fabric"},
-                                          re.compile("test_entered"))
+                                          re.compile("test_entered"), OUTPUT_GATE[args.level])
     except scan_chains.NetlistError as error:
         fail(str(error))
     scan_chains.report(traced)

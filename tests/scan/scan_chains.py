@@ -13,6 +13,7 @@ FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_")
 LATCH = re.compile(r"^(DLL|DHL)x\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_")
 INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_")
+AND_GATE = re.compile(r"^AND2x\d+_ASAP7_75t_")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 
 
@@ -305,13 +306,15 @@ class Design:
             bit = self.pin_bit(module, driver[0], "A", 0)
         return names
 
-    # Walk back from an output port bit of the top to a scan input
-    def trace(self, port_bit, enable_names):
+    # Walk back from an output port bit of the top to a scan input, passing
+    # AND gates whose other input comes from the gate port
+    def trace(self, port_bit, enable_names, gate_port=None):
         module = self.modules[self.top]
         path = []
         bit = port_bit
         inversions = 0
         elements = []
+        gated = False
         seen = set()
         while True:
             root = module.find(bit)
@@ -326,7 +329,7 @@ class Design:
             # Leave or end at a port
             if root[0] in module.direction and module.direction[root[0]] == "input":
                 if not path:
-                    return root, inversions, elements
+                    return root, inversions, elements, gated
                 parent_path, parent, instance = path[-1]
                 bit = self.pin_bit(parent, instance, root[0], self.port_index(module, root))
                 if bit is None:
@@ -367,6 +370,14 @@ class Design:
             elif INVERTER.match(cell):
                 inversions += 1
                 bit = self.pin_bit(module, instance, "A", 0)
+            elif AND_GATE.match(cell) and gate_port:
+                inputs = {pin: self.pin_bit(module, instance, pin, 0) for pin in ("A", "B")}
+                held = [pin for pin, source in inputs.items()
+                        if source is not None and gate_port in self.source_names(path, module, source)]
+                if len(held) != 1:
+                    raise NetlistError(f"{name} ({cell}) has {len(held)} inputs from {gate_port}, 1 expected")
+                gated = gated or not elements
+                bit = inputs["B" if held == ["A"] else "A"]
             else:
                 raise NetlistError(f"driven by {name} ({cell}) pin {pin} after {len(elements)} elements")
             if bit is None:
@@ -384,7 +395,7 @@ class Design:
         return found
 
 
-def trace_design(netlists, top, enable_names, off_chain):
+def trace_design(netlists, top, enable_names, off_chain, gate_port=None):
     design = Design(netlists, top)
     top_module = design.modules[top]
     chains_in = top_module.bits("scan_in")
@@ -397,10 +408,12 @@ def trace_design(netlists, top, enable_names, off_chain):
     for chain in range(count):
         port_bit = ("scan_out", chain) if top_module.ranges.get("scan_out") else ("scan_out", None)
         try:
-            start, inversions, elements = design.trace(port_bit, enable_names)
+            start, inversions, elements, gated = design.trace(port_bit, enable_names, gate_port)
         except NetlistError as error:
             errors.append(f"chain {chain} broken: {error}")
             continue
+        if gate_port and not gated:
+            errors.append(f"chain {chain} ungated: scan_out[{chain}] is not held low by a gate on {gate_port}")
         if start[0] != "scan_in" or (start[1] if start[1] is not None else 0) != chain:
             errors.append(f"chain {chain} starts at {start[0]}[{start[1]}], not scan_in[{chain}]")
             continue
@@ -440,10 +453,11 @@ def main():
     parser.add_argument("--netlist", nargs="+", required=True)
     parser.add_argument("--enable", nargs="+", default=["scan_shift", "scan_shift_guard", "scan_shift_fabric"])
     parser.add_argument("--off-chain", default="test_entered")
+    parser.add_argument("--gate", help="input port that must hold every scan_out low, at the port")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        result = trace_design(args.netlist, args.top, set(args.enable), re.compile(args.off_chain))
+        result = trace_design(args.netlist, args.top, set(args.enable), re.compile(args.off_chain), args.gate)
     except NetlistError as error:
         print(f"scan_chains: {error}")
         print("FAIL scan_chains")
