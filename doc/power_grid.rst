@@ -55,100 +55,195 @@ Static drop
 ~~~~~~~~~~~
 
 Both levels are solved with OpenROAD's ``analyze_power_grid`` at TT with the
-power above, VDD at 0.70 V. Lower layers use the platform's resistances and
-M8 and M9 take 8.4e-3 and 8.9e-3 from the extraction rules.
+power above, VDD at 0.70 V. Lower layers use the platform's resistances, and M8
+and M9 take 8.4e-3 and 8.9e-3 from the extraction rules.
 
 The slice is fed at its M6 supply pins where the top's M7 straps cross them
-(VDD at 6.380 um east of the slice origin and every 10.176 um, VSS 1.6 um
-east of each), 364 points a net. The top is fed at the bump points of
+(VDD at 6.380 um east of the slice origin and every 10.176 um, VSS 1.6 um east
+of each). This is the slice's share as the specification defines it, from the
+M7 landings to the cells. With ``GRID_FEED=pins`` the slice is fed instead
+every micrometre along each M6 pin, which is how the sign-off ``ir`` check
+feeds a block. The top is fed at the bump points of
 ``signoff/guard_top.bumps.toml`` on its M9 straps (370 for VDD, 375 for VSS),
-and each slice draws its 36.2 mW evenly over its supply pins. The per-slice
-figure is the worst node of the slice's pins at the top plus the slice's own
-worst drop.
+and each slice draws its power at its supply pins. The per-slice figure is the
+top's drop at the slice plus the slice's own worst drop.
 
-=================================== ============ ============ ============
-Present grid                        VDD (mV)     VSS (mV)     Share (mV)
-=================================== ============ ============ ============
-slice                               33.59        37.57        2.10
-top                                 23.05        30.68        12.95
-=================================== ============ ============ ============
+Note that the solver's own summary line gives 24.3 mW for the slice. It leaves
+the SRAMs' Liberty power out of its total but still applies the stated-power
+adjustment. The currents it solves add up to 52.7 mA, which is the 36.88 mW
+that ``grid_analysis`` reports.
+
+Where the slice draws its current
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's cells draw 26.8 mW, 0.89 W/mm2 on average over the 107 x 281 um
+east of the SRAM column. The MAC engine's round logic is far denser. The
+region x = 36 to 90 um, y = 55 to 125 um (9% of the slice) draws 16.0 mW, 60%
+of the cells' power, at 4.2 W/mm2, and single 10 x 10 um windows in it reach
+10 W/mm2. The register file (``u_macs``) draws its Liberty figure of 6.18 mW
+on 8.36 x 28 um, 26 W/mm2, through eighteen M4 pins on each net. Every grid
+layer is sized for these two regions, not for the average.
+
+Slice grid
+~~~~~~~~~~
+
+=============== =========== ============ ============ ========================================
+Layer           Direction   Width (um)   Pitch (um)   Position
+=============== =========== ============ ============ ========================================
+M1              horizontal  0.018        0.54         rails on the row boundaries
+M2              horizontal  0.018        0.54         on the M1 rails, joined along their length
+M5              vertical    0.12         2.7          a pair just inside the first rows east of
+                                                      the SRAM column (VSS centred at
+                                                      x = 36.704 um), VDD 0.192 um east
+M5, ``u_macs``  vertical    0.12         1.9          five pairs over the register file, one on
+                                                      its middle (VDD centred at x = 5.26 um)
+M6              horizontal  0.288        5.4          VSS centred at y = 2.28 + 5.4j, VDD
+                                                      0.384 um north, the slice's supply pins
+                                                      (52 on each net)
+=============== =========== ============ ============ ========================================
+
+The M2 rails connect to M5 through V2 to V4 stacks at every crossing, and the
+SRAMs' M4 pins connect to the M5 straps that pass over them. The pitches come
+from the analysis below.
+
+* M5 at 2.7 um. Each rail feeds the two half rows beside it from the straps
+  on either side. In the MAC engine's rows at 10.8 um the M1 rail alone
+  sagged 17.6 mV.
+  At 5.4 um with M2 joined to M1 the rail sagged 1.4 mV and the stack and
+  strap network reached 2.6 mV, and at 2.7 um the rail sags about 0.3 mV and
+  the worst cell drops 2.65 mV. Each M5 strap then carries a 2.7 um wide
+  column of the MAC engine over at most 2.7 um to an M6 strap.
+* M5 offset. The offset is taken from the rows, so that one pair always falls
+  on the first rows beside the SRAM column. At the old offset that pair fell
+  in the macro halo and crossed no rail, and the old grid's worst node
+  (35.4 mV) sat at the unfed end of those rails.
+* M6 at 5.4 um, 0.288 um wide. A 0.576 um M6 lowered the worst cell by only
+  0.3 to 0.4 mV and the register file by 0.5 to 0.8 mV, for 11% more of the M6
+  tracks, so it was not taken.
+* Register file pairs. The solver sinks a macro's current at the middle of
+  each of its pins, so the strap over the middle carries most of it. Five
+  pairs, one over the middle, bring the register file from 6.38 to 4.49 mV
+  (VDD, fed at the landings).
+
+Results of the slice on this grid, placed slice ``slice_r4`` at 36.88 mW:
+
+================================== ============ ============ ============ ============
+Feed                               VDD (mV)     VSS (mV)     Cells only   Share (mV)
+================================== ============ ============ ============ ============
+M7 landings                        4.49         5.82         2.65, 2.56   2.10
+every micrometre of each M6 pin    2.93         2.90         2.03, 1.98   2.10
+================================== ============ ============ ============ ============
+
+The worst node on both nets is the register file. The worst cells lie in the
+MAC engine at (57.1, 98.0) um on VDD and (73.0, 96.1) um on VSS. The slice's
+cells meet the share when fed along the pins and miss it by about 0.5 mV when
+fed at the landings. The register file misses it both ways.
+
+The grid takes this share of the track length on each routing layer (a track
+counts as taken wherever a minimum-width wire on it would break the spacing to
+a supply wire or via pad):
+
+========= ================= =================
+Layer     Old grid (%)      Present grid (%)
+========= ================= =================
+M2        0.15              12.25
+M3        0.29              1.19
+M4        0.48              2.01
+M5        3.56              14.23
+M6        7.11              14.36
+========= ================= =================
+
+M2 gives up one of its seven tracks in each row to the rail. M5 and M6 keep
+about 86% of their tracks for the MAC engine's rotation wiring, against 96%
+and 93% before. Whether that is enough is known only after the slice is
+routed on this grid.
+
+Top grid
+~~~~~~~~
+
+======= =========== ============ ============ ============================================
+Layer   Direction   Width (um)   Pitch (um)   Position
+======= =========== ============ ============ ============================================
+M1, M2  horizontal  0.018        0.54         rails of the top's own rows
+M5      vertical    0.12         5.4          over the top's own rows
+M6      horizontal  0.288        5.4          over the top's own rows
+M7      vertical    0.544        10.176       VDD at x = 3.5 + 10.176i, VSS 1.6 um east
+M8      horizontal  2.0          12.5         VDD at y = 9.5 + 12.5j, VSS 6 um north
+M9      vertical    2.0          50           four straps a net under each bump column,
+                                              3.4 um apart, VDD centred 1.7, 5.1, 8.5 and
+                                              11.9 um west of the column, VSS as far east
+======= =========== ============ ============ ============================================
+
+M7 is the top's signal layer and is left as it was. M8 and M9 carry only
+power, so they are sized for drop alone within the deck's 2.0 um maximum
+width. The bumps' feed points, 5 um from the column, land on the second strap
+out, and the other three of each net are tied to it by every M8 crossing.
+``flow/guard_top/pdn.tcl`` stops if a change of numbers moves that strap away
+from the feed points.
+
+* M9. The slices draw 1.31 uA/um2 on average, so a bump feeds about 6.6 mA
+  into its net's M9 and sends half of it up to 50 um each way along the
+  column. A 1.6 um strap (0.22 ohm/um) drops about 18 mV over that span, and
+  8 um of M9 a net (0.045 ohm/um) about 3.6 mV.
+* M8 at 12.5 um, 2.0 um wide. Each M8 strap carries a 12.5 um band of the
+  slices' current up to 25 um to the nearest M9 of its net, about 0.9 mV,
+  against 2.2 mV for 1.6 um straps at 25 um.
+
+Results of the top at the workload's power, each slice drawing 36.88 mW, on
+a copy of the placed top (``top_r3``):
+
+============================================== ============ ============ ============
+Top grid                                       VDD (mV)     VSS (mV)     Share (mV)
+============================================== ============ ============ ============
+old grid (M8 1.6 um at 25 um, M9 1.6 um)       23.48        31.26        12.95
+M8 2.0 um at 12.5 um, one 8.0 um M9 a net      12.52        11.00        12.95
+present grid (four 2.0 um M9 straps a net)     13.36        11.97        12.95
+five 2.0 um M9 straps a net                    13.22        11.82        12.95
+============================================== ============ ============ ============
+
+One 8.0 um strap a net is wider than the deck allows (M9.W.5, 2.0 um). Split
+into four straps it carries less, because only the second strap is fed and
+the others reach it only at the M8 crossings, so the present grid misses the
+share on VDD by 0.41 mV. A fifth strap gains 0.14 mV, which shows that M9 is
+no longer the main term.
 
 ========== ============= =============== ============ ===========
 Slice      Top (mV)      Slice (mV)      Sum (mV)     Sum (%)
 ========== ============= =============== ============ ===========
-u_slice0   26.11         37.57           63.69        9.10
-u_slice1   25.82         37.57           63.40        9.06
-u_slice2   27.77         37.57           65.34        9.33
-u_slice3   27.24         37.57           64.81        9.26
-u_slice4   28.51         37.57           66.08        9.44
-u_slice5   27.89         37.57           65.46        9.35
-u_slice6   29.20         37.57           66.78        9.54
-u_slice7   30.68         37.57           68.26        9.75
+u_slice0   12.06         5.82            17.88        2.55
+u_slice1   12.69         5.82            18.51        2.64
+u_slice2   12.57         5.82            18.40        2.63
+u_slice3   13.09         5.82            18.91        2.70
+u_slice4   13.08         5.82            18.90        2.70
+u_slice5   13.21         5.82            19.03        2.72
+u_slice6   13.14         5.82            18.97        2.71
+u_slice7   13.36         5.82            19.18        2.74
 ========== ============= =============== ============ ===========
 
-Neither level meets its share, so the present grid does not meet the 2.17%
-budget. Slice 0, beside the keep-out, is not the worst. The slices at the east
-end are, probably because the last bump column (x = 1,225 um) leaves slice 7's
-east edge 39 um beyond the last VSS strap on M9. In the slice the drop comes from a region
-about 50 x 80 um east of the SRAM column (x = 30 to 80 um, y = 40 to 120 um),
-where the MAC engine sits against the SRAM pins, and from the register file
-(``u_macs``). Elsewhere in the slice it stays under 8 mV.
+Slice 0 beside the keep-out is the best of the eight, not the worst. No slice
+meets the 15.2 mV budget.
 
-Grid trials
-~~~~~~~~~~~
-
-Trials rebuild one level's grid in the analysis session and solve again with
-the same feed points. They are scratch runs and change no flow script.
-
-====================================================== ============ ============
-Trial                                                  VDD (mV)     VSS (mV)
-====================================================== ============ ============
-slice, present grid                                    33.59        37.57
-slice, M2 rails added                                  32.77        36.41
-slice, M2 rails, M5 at 2.7 um, M6 at 5.4 um            7.34         7.67
-top, present grid                                      23.05        30.68
-top, M8 pairs at 12.5 um, M9 straps 2.0 um wide        19.48        14.82
-====================================================== ============ ============
-
-Note that after the rebuild with M5 at 2.7 um the session's power rose from
-36.2 to 83.0 mW, for a reason not yet found, so that trial's figure is not
-comparable with the others. None of the trials meets its share.
-
-Grid by level
-~~~~~~~~~~~~~
-
-The tables give the grid as the flow builds it now.
-
-Slice:
-
-======= =========== ============ ============ ============ ==============================
-Layer   Direction   Width (um)   Pitch (um)   Offset (um)  Purpose
-======= =========== ============ ============ ============ ==============================
-M1      horizontal  0.018        0.54         0            rails on the row boundaries
-M5      vertical    0.12         10.8         1.2          straps, rails to M6
-M6      horizontal  0.288        10.8         1.2          straps, the slice's supply pins
-======= =========== ============ ============ ============ ==============================
-
-Top:
-
-======= =========== ============ ============ ============== ====================================
-Layer   Direction   Width (um)   Pitch (um)   Offset (um)    Purpose
-======= =========== ============ ============ ============== ====================================
-M1, M2  horizontal  0.018        0.54         0              rails of the top's own rows
-M5      vertical    0.12         5.4          0.300          the top's own rows
-M6      horizontal  0.288        5.4          0.513          the top's own rows
-M7      vertical    0.544        10.176       3.5 (VDD)      landings on the slices' M6 pins
-M8      horizontal  1.6          25           9.5 (VDD)      pairs across the bump columns
-M9      vertical    1.6          50           20 (VDD)       two straps a bump column, fed at pads
-======= =========== ============ ============ ============== ====================================
+In the top the solver sinks each slice's current at the middle of each of its
+M6 pins, so up to 70 um of the slice's own M6 lies in every path. That path
+holds most of the top's figure. With M6 made ideal in the top's solve (on the
+grid with one 8.0 um M9 strap a net), the slices drop 1.4 to 1.7 mV at the top
+(VDD 3.70 mV, VSS 1.63 mV overall, both at the top's own rows). The true top
+figure lies between the two. The sign-off check of the top sees the slice
+through the same abstract and will probably read high in the same way.
 
 Running the analysis
 ~~~~~~~~~~~~~~~~~~~~
 
 You run ``make power-slice`` for the power table and ``make grid-analysis`` for
 the drops. ``make grid-analysis`` writes ``build/measure/ir_slices.json`` and
-exits non-zero when either level is over its share. ``make grid-report-check``
-feeds the report a drop of 2.5 mV against the slice's 2.1 mV and passes only
-when the report refuses it. ``GRID_TRIAL`` names a script that rebuilds the
-grid before the solve, and ``POWER_SLICE_RUN`` and ``POWER_TOP_RUN`` point at
-newer databases.
+exits non-zero when either level is over its share. Set
+``GRID_TRIAL_SLICE=flow/guard_slice/pdn.tcl`` (and ``GRID_TRIAL_TOP`` for the
+top) to replace the database's grid with the present one on a copy before the
+solve, because the placed databases in the build area still hold the grid they
+were built with. ``GRID_FEED=pins`` feeds the slice along its pins.
+``make grid-tracks`` gives the share of tracks that the slice grid takes.
+
+Two checks guard the reports. ``make grid-report-check`` feeds the report a
+drop of 2.5 mV against the slice's 2.1 mV and passes only when the report
+refuses it. ``make grid-tracks-check`` passes only when the track report
+refuses a shape file that was cut short.

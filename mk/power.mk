@@ -4,12 +4,13 @@ POWER_DIR := build/power
 POWER_BIN := $(POWER_DIR)/obj/Vpower_window
 POWER_PLATFORM := $(FLOW_HOME)/platforms/asap7
 POWER_SLICE ?= u_slice1
-POWER_SLICE_RUN ?= build/flow/place_r2/results/asap7/guard_slice/base
+POWER_SLICE_RUN ?= build/flow/slice_r4/results/asap7/guard_slice/base
 POWER_SLICE_ODB ?= $(POWER_SLICE_RUN)/3_6_place_repair_timing.odb
 POWER_SLICE_SDC ?= $(POWER_SLICE_RUN)/3_place.sdc
 POWER_TOP_RUN ?= build/flow/top_r3/results/asap7/guard_top/base
 POWER_TOP_ODB ?= $(POWER_TOP_RUN)/3_6_place_repair_timing.odb
 POWER_TOP_SDC ?= $(POWER_TOP_RUN)/3_place.sdc
+POWER_TOP_FLOORPLAN ?= build/flow/guard_top/floorplan
 POWER_SLICE_LIB ?= build/views/guard_slice_tt.lib
 POWER_MACRO_LIBS := $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(POWER_PLATFORM)/lib/NLDM/$(macro).lib)
 
@@ -28,10 +29,20 @@ GRID_M7_PITCH := 10.176
 GRID_M7_VDD_X := 6.380
 GRID_M7_PAIR_GAP := 1.6
 
-POWER_ENV = PLATFORM_DIR=$(POWER_PLATFORM)
-OPENROAD_POWER = openroad -no_init -threads 2 -exit
+# Grid scripts that replace each database's own grid on a copy before the solve
+GRID_TRIAL_SLICE ?=
+GRID_TRIAL_TOP ?=
+GRID_TRIAL_TOP_NUMBERS ?= flow/guard_top/grid.tcl
+GRID_SLICE_ODB = $(if $(GRID_TRIAL_SLICE),$(POWER_DIR)/trial_slice.odb,$(POWER_SLICE_ODB))
+GRID_TOP_ODB = $(if $(GRID_TRIAL_TOP),$(POWER_DIR)/trial_top.odb,$(POWER_TOP_ODB))
 
-.PHONY: power-activity power-slice grid-analysis grid-report-check
+# landings (the top's M7 pairs) or pins (every micron of each M6 pin, as sign-off feeds it)
+GRID_FEED ?= landings
+
+POWER_ENV = PLATFORM_DIR=$(POWER_PLATFORM) TMPDIR=/tmp
+OPENROAD_POWER = openroad -no_init -threads 4 -exit
+
+.PHONY: power-activity power-slice grid-trials grid-analysis grid-tracks grid-report-check grid-tracks-check
 
 $(POWER_BIN): $(BENCH_RTL) $(BENCH_TB) flow/common/power_window.sv mk/power.mk
 	@mkdir -p $(POWER_DIR)
@@ -75,20 +86,53 @@ power-slice:
 	$(PYTHON) flow/common/power_summary.py --prefix $(POWER_DIR)/slice --stated $(GRID_STATED_MACROS) \
 	  --top-report $(POWER_DIR)/grid_top.rpt --out $(POWER_DIR)/power_summary.json
 
+# Rebuild the grids named by GRID_TRIAL_SLICE and GRID_TRIAL_TOP on copies
+grid-trials:
+	@mkdir -p $(POWER_DIR)
+	@if [ -n "$(GRID_TRIAL_SLICE)" ]; then \
+	  echo "grid-trials: $(GRID_TRIAL_SLICE) on $(POWER_SLICE_ODB)"; \
+	  TMPDIR=/tmp TRIAL_IN=$(POWER_SLICE_ODB) TRIAL_OUT=$(POWER_DIR)/trial_slice.odb TRIAL_PDN_TCL=$(GRID_TRIAL_SLICE) \
+	    $(OPENROAD_POWER) flow/common/grid_trial_slice.tcl > $(POWER_DIR)/trial_slice.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/trial_slice.log; exit 1; }; \
+	fi
+	@if [ -n "$(GRID_TRIAL_TOP)" ]; then \
+	  echo "grid-trials: $(GRID_TRIAL_TOP) with $(GRID_TRIAL_TOP_NUMBERS) on $(POWER_TOP_ODB)"; \
+	  TMPDIR=/tmp TRIAL_IN=$(POWER_TOP_ODB) TRIAL_OUT=$(POWER_DIR)/trial_top.odb TRIAL_PDN_TCL=$(GRID_TRIAL_TOP) \
+	    TRIAL_GRID_TCL=$(GRID_TRIAL_TOP_NUMBERS) TOP_BUMPS_TCL=$(POWER_TOP_FLOORPLAN)/bumps.tcl \
+	    TOP_FLOORPLAN_NUMBERS=$(POWER_TOP_FLOORPLAN)/floorplan.tcl \
+	    $(OPENROAD_POWER) flow/common/grid_trial_top.tcl > $(POWER_DIR)/trial_top.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/trial_top.log; exit 1; }; \
+	fi
+
+# Share of the M2 to M6 tracks that the slice grid takes
+grid-tracks: grid-trials
+	@echo "grid-tracks: $(GRID_SLICE_ODB)"
+	@TMPDIR=/tmp TRACKS_ODB=$(GRID_SLICE_ODB) TRACKS_OUT=$(POWER_DIR)/grid_slice.tracks \
+	  openroad -no_init -threads 1 -exit flow/common/grid_tracks.tcl > $(POWER_DIR)/grid_tracks.log 2>&1 \
+	  || { tail -20 $(POWER_DIR)/grid_tracks.log; exit 1; }
+	$(PYTHON) flow/common/grid_tracks.py $(POWER_DIR)/grid_slice.tracks --out $(POWER_DIR)/grid_slice.tracks.json
+
+# A shape file cut short must be refused
+grid-tracks-check:
+	@echo "grid-tracks-check: a shape file without its closing count"
+	@if $(PYTHON) flow/common/grid_tracks.py tests/cases/grid_tracks_cut.tsv; then \
+	  echo "grid-tracks-check: FAIL the report passed"; exit 1; fi
+	@echo "grid-tracks-check: refused as expected"
+
 # Static drop of the slice on its own grid, then of the top from the bumps
-grid-analysis:
+grid-analysis: grid-trials
 	@test -f $(POWER_DIR)/activity_$(POWER_SLICE).tsv || $(MAKE) --no-print-directory power-activity
-	@echo "grid-analysis: slice grid fed at the M7 landings"
-	@$(POWER_ENV) POWER_CORNER=TT POWER_EXTRA_LIBS="$(POWER_MACRO_LIBS)" POWER_ODB=$(POWER_SLICE_ODB) \
+	@echo "grid-analysis: slice grid fed at its $(GRID_FEED)"
+	@$(POWER_ENV) POWER_CORNER=TT POWER_EXTRA_LIBS="$(POWER_MACRO_LIBS)" POWER_ODB=$(GRID_SLICE_ODB) \
 	  POWER_SDC=$(POWER_SLICE_SDC) POWER_ACTIVITY=$(POWER_DIR)/activity_$(POWER_SLICE).tsv POWER_OUT=$(POWER_DIR)/grid_slice \
-	  GRID_LEVEL=slice GRID_VDD=$(GRID_VDD) GRID_STATED_POWER=$(GRID_STATED_MACROS) GRID_TRIAL=$(GRID_TRIAL) \
+	  GRID_LEVEL=slice GRID_VDD=$(GRID_VDD) GRID_STATED_POWER=$(GRID_STATED_MACROS) GRID_FEED=$(GRID_FEED) \
 	  GRID_M7_PITCH=$(GRID_M7_PITCH) GRID_M7_VDD_X=$(GRID_M7_VDD_X) GRID_M7_PAIR_GAP=$(GRID_M7_PAIR_GAP) \
 	  $(OPENROAD_POWER) flow/common/grid_analysis.tcl > $(POWER_DIR)/grid_slice.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/grid_slice.log; exit 1; }
 	@grep '^grid_analysis: drawn' $(POWER_DIR)/grid_slice.log
 	@slice_mw=$$(sed -n 's/^grid_analysis: drawn \([0-9.]*\) mW.*/\1/p' $(POWER_DIR)/grid_slice.log); \
 	echo "grid-analysis: top grid fed at the bumps, each slice drawing $$slice_mw mW"; \
-	$(POWER_ENV) POWER_CORNER=TT POWER_EXTRA_LIBS="$(POWER_SLICE_LIB)" POWER_ODB=$(POWER_TOP_ODB) \
+	$(POWER_ENV) POWER_CORNER=TT POWER_EXTRA_LIBS="$(POWER_SLICE_LIB)" POWER_ODB=$(GRID_TOP_ODB) \
 	  POWER_SDC=$(POWER_TOP_SDC) POWER_ACTIVITY=$(POWER_DIR)/activity_top.tsv POWER_OUT=$(POWER_DIR)/grid_top \
 	  GRID_LEVEL=top GRID_VDD=$(GRID_VDD) GRID_STATED_POWER=guard_slice=$$(echo "$$slice_mw / 1000" | bc -l) \
 	  GRID_LAYER_RC=flow/guard_top/layer_rc.tcl GRID_BUMPS=signoff/guard_top.bumps.toml \
@@ -99,7 +143,7 @@ grid-analysis:
 	  --limit-pct $(GRID_SLICE_PCT) --out $(POWER_DIR)/grid_slice.json || status=1; \
 	$(PYTHON) flow/common/grid_report.py --level top --prefix $(POWER_DIR)/grid_top --vdd $(GRID_VDD) \
 	  --limit-pct $(GRID_TOP_PCT) --slice-result $(POWER_DIR)/grid_slice.json --measure build/measure/ir_slices.json \
-	  --source "$(POWER_TOP_ODB) with slices from $(POWER_SLICE_ODB)$(if $(GRID_TRIAL), on $(GRID_TRIAL))" \
+	  --source "$(POWER_TOP_ODB)$(if $(GRID_TRIAL_TOP), on $(GRID_TRIAL_TOP)) with slices from $(POWER_SLICE_ODB)$(if $(GRID_TRIAL_SLICE), on $(GRID_TRIAL_SLICE))" \
 	  --out $(POWER_DIR)/grid_top.json || status=1; \
 	exit $$status
 

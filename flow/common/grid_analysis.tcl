@@ -42,7 +42,12 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 # Write the feed points of each net
 set sources [dict create VDD {} VSS {}]
 if {$level eq "slice"} {
-  # The top lands its M7 pairs on the M6 pins at a fixed pitch from the slice origin
+  # The top lands its M7 pairs on the M6 pins at a fixed pitch from the slice
+  # origin. Feeding every micron of each pin instead gives the sign-off's view.
+  set feed [expr {[info exists ::env(GRID_FEED)] ? $::env(GRID_FEED) : "landings"}]
+  if {$feed ni {landings pins}} {
+    error "grid_analysis: GRID_FEED must be landings or pins, not $feed"
+  }
   set m7_pitch $::env(GRID_M7_PITCH)
   set m7_x [dict create VDD $::env(GRID_M7_VDD_X) VSS [expr {$::env(GRID_M7_VDD_X) + $::env(GRID_M7_PAIR_GAP)}]]
   set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
@@ -55,6 +60,12 @@ if {$level eq "slice"} {
         set x0 [expr {[$box xMin] / double($dbu)}]
         set x1 [expr {[$box xMax] / double($dbu)}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {$feed eq "pins"} {
+          for {set x [expr {$x0 + 0.5}]} {$x < $x1} {set x [expr {$x + 1.0}]} {
+            dict lappend sources $net_name [list $x $y]
+          }
+          continue
+        }
         for {set x [dict get $m7_x $net_name]} {$x < $die_width} {set x [expr {$x + $m7_pitch}]} {
           if {$x >= $x0 && $x <= $x1} {
             dict lappend sources $net_name [list $x $y]
@@ -93,11 +104,6 @@ foreach net_name {VDD VSS} {
   }
   close $handle
   puts "grid_analysis: $net_name fed at [llength $points] points"
-}
-
-# Rebuild the grid for a trial, keeping the feed points of the flow's grid
-if {[info exists ::env(GRID_TRIAL)] && $::env(GRID_TRIAL) ne ""} {
-  source $::env(GRID_TRIAL)
 }
 
 set total [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] - $replaced_total + $stated_total}]

@@ -1,12 +1,24 @@
 # Top grid trial
 
-# Remove the flow's grid and build it again from the trial's numbers
+read_db $::env(TRIAL_IN)
+
+# Remove the database's grid and its pins at the die edge, or pdngen leaves
+# out every strap that lands on an old pin
 foreach net_name {VDD VSS} {
-  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
   }
 }
 pdngen -reset
 set ::env(TOP_GRID_TCL) $::env(TRIAL_GRID_TCL)
 source $::env(TRIAL_PDN_TCL)
 pdngen
+
+write_db $::env(TRIAL_OUT)
+puts "grid_trial: wrote $::env(TRIAL_OUT)"

@@ -5,13 +5,19 @@ set grid_bump_pitch 50.0
 set grid_bump_pad 16.0
 set grid_feed_step 4.0
 
-# M9 pair under each bump column, VDD west of the column and VSS east of it
-set grid_m9_width 1.6
+# M9 under each bump column, VDD west of the column and VSS east of it. Each
+# net carries its bumps' current up to 50 um along the column, which needs
+# about 8 um of M9. The deck allows 2.0 um at most, so each net gets four
+# straps 3.4 um apart. The feed points sit 5 um from the column, on the
+# second strap out.
+set grid_m9_width 2.0
+set grid_m9_straps 4
+set grid_m9_strap_step 3.4
 set grid_m9_pair_offset 5.0
 
 # M8 pairs across the columns, VSS north of VDD
-set grid_m8_width 1.6
-set grid_m8_pitch 25.0
+set grid_m8_width 2.0
+set grid_m8_pitch 12.5
 set grid_m8_vdd_at 9.5
 set grid_m8_pair_gap 6.0
 

@@ -28,10 +28,25 @@ add_pdn_stripe -grid {top} -layer {M7} -width $grid_m7_width -spacing [expr {$gr
 add_pdn_stripe -grid {top} -layer {M8} -width $grid_m8_width -spacing [expr {$grid_m8_pair_gap - $grid_m8_width}] \
   -pitch $grid_m8_pitch -offset [expr {$grid_m8_vdd_at - $core_y}] -starts_with POWER -extend_to_boundary
 
-# M9 pair under each bump column, offsets measured to strap centres
-set m9_offset [expr {[lindex $bump_columns 0] - $core_x - $grid_m9_pair_offset}]
-add_pdn_stripe -grid {top} -layer {M9} -width $grid_m9_width -spacing [expr {2.0 * $grid_m9_pair_offset - $grid_m9_width}] \
-  -pitch $grid_bump_pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
+# M9 group under each bump column, VDD straps west of it and VSS east. pdngen
+# drops straps from a second stripe command on the same layer, so one command
+# repeats each net in its net list.
+set m9_group [expr {(2 * $grid_m9_straps - 1) * $grid_m9_strap_step}]
+set m9_offset [expr {[lindex $bump_columns 0] - $core_x - $m9_group / 2.0}]
+set m9_nets [concat [lrepeat $grid_m9_straps VDD] [lrepeat $grid_m9_straps VSS]]
+add_pdn_stripe -grid {top} -layer {M9} -width $grid_m9_width -spacing [expr {$grid_m9_strap_step - $grid_m9_width}] \
+  -pitch $grid_bump_pitch -offset $m9_offset -nets $m9_nets -extend_to_boundary
+
+# Check that the bumps' feed points land on an M9 strap
+set fed 0
+for {set strap 0} {$strap < $grid_m9_straps} {incr strap} {
+  if {abs(($strap + 0.5) * $grid_m9_strap_step - $grid_m9_pair_offset) < $grid_m9_width / 2.0} {
+    set fed 1
+  }
+}
+if {!$fed} {
+  error "pdn: no M9 strap under the feed points $grid_m9_pair_offset um from each bump column"
+}
 
 # Vias of the top grid
 add_pdn_connect -grid {top} -layers {M1 M2}
