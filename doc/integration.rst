@@ -124,12 +124,14 @@ IR limit                 19 mV per rail at 1.25 times peak power, checked at pea
                          as 2.17% of 0.70 V, shared 0.30% slice and 1.85% top
 ======================== ==============================================================
 
-Inside the block the supply passes from M9 through 1.6 um M8 straps (VDD at
-y = 9.5 + 25j, VSS 6 um north) to 0.544 um M7 straps (VDD at
-x = 3.5 + 10.176i, VSS 1.6 um east). Each slice's supply pins are its M6
-straps, 0.288 um wide every 10.8 um on each net, running the width of the slice.
-The top's M7 lands on them through a via array at every crossing. The IR
-analysis has not been run, so the drop is not known yet.
+Inside the block the supply passes from four 2.0 um M9 straps a net under
+each bump column through 2.0 um M8 straps (VDD at y = 9.5 + 12.5j, VSS 6 um
+north) to 0.544 um M7 straps (VDD at x = 3.5 + 10.176i, VSS 1.6 um east).
+Each slice's supply pins are its M6 straps, 0.288 um wide every 5.4 um on each
+net, running the width of the slice. The top's M7 lands on them through a via
+array at every crossing. The static drop analysis is described in the
+specification's Power and power grid section. Neither level meets its share
+of the drop yet.
 
 Scan
 ----

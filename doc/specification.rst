@@ -604,25 +604,29 @@ apart along the strap.
 
 The plan's straps on M7 (1.0 um), M8 (4.0 um) and M9 (8.0 um) are wider than the
 PDK allows (0.544 um at the top of the M7 width table, 2.0 um on M8 and M9), so
-M7 carries 0.544 um straps and M8 and M9 carry 1.6 um straps. The analysis
-under Power and power grid below shows that neither level holds its share yet.
+M7 carries 0.544 um straps, M8 carries 2.0 um straps, and each net's M9 under a
+bump column is split into four 2.0 um straps. The widths and pitches below come
+from the drop analysis under Power and power grid, which shows that neither
+level holds its share yet.
 
 Slice (M1 to M6):
 
 ======= =========== ============ ============== =================================================
 Layer   Direction   Width (um)   Pitch (um)     Position
 ======= =========== ============ ============== =================================================
-M1      horizontal  0.018        0.54           rails on the row boundaries
-M5      vertical    0.12         10.8           VSS centred at x = 2.28 + 10.8i, VDD 0.192 um
-                                                east
-M6      horizontal  0.288        10.8           VSS centred at y = 2.28 + 10.8j, VDD 0.384 um
-                                                north, the slice's supply pins
+M1, M2  horizontal  0.018        0.54           rails on the row boundaries, joined along their
+                                                length
+M5      vertical    0.12         2.7            VSS and VDD pairs 0.072 um apart, the first pair
+                                                on the first rows east of the SRAM column; five
+                                                more pairs at 1.9 um over the register file
+M6      horizontal  0.288        5.4            VSS and VDD pairs 0.096 um apart from
+                                                y = 1.2 um, the slice's supply pins
 ======= =========== ============ ============== =================================================
 
-The M1 rails connect to M5 through via stacks at every crossing, and the macros'
-M4 pins connect to M5. At 10.8 um the M5 and M6 straps leave over 96% of both
-layers' tracks to the MAC engine's rotation wiring. The slice's LEF gives 26 M6
-straps on each net, each across the core from x = 1.08 to 141.372 um.
+The M2 rails connect to M5 through via stacks at every crossing, and the macros'
+M4 pins connect to M5. The M5 pairs take about 14% of the M5 tracks and the M6
+pairs about 14% of the M6 tracks, and the M2 rails take 16% of the M2 routing
+resource. Global routing of the slice on this grid ends without overflow.
 
 Top (M1 to M9):
 
@@ -634,9 +638,9 @@ M5      vertical    0.12         5.4            over the top's own rows
 M6      horizontal  0.288        5.4            over the top's own rows
 M7      vertical    0.544        10.176         VDD centred at x = 3.5 + 10.176i, VSS 1.6 um
                                                 east, over the whole top
-M8      horizontal  1.6          25             VDD centred at y = 9.5 + 25j, VSS 6 um north
-M9      vertical    1.6          50             two straps under each bump column, VDD centred
-                                                5 um west of the column, VSS 5 um east
+M8      horizontal  2.0          12.5           VDD centred at y = 9.5 + 12.5j, VSS 6 um north
+M9      vertical    2.0          50             four straps a net, 3.4 um apart, under each bump
+                                                column, VDD west of the column and VSS east
 ======= =========== ============ ============== =================================================
 
 M7 is also the top's signal layer. Because the slice pitch is 15 strap pitches,
