@@ -1,0 +1,336 @@
+# Slice timing ECO after detailed routing
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Extract the routed wires and annotate every corner
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Return worst slack, total negative slack and failing endpoints for each
+# corner and check, in ps
+proc corner_figures {} {
+  set figures [dict create]
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set endpoints {}
+      foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+      }
+      dict set figures $corner $check [list \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}] \
+        [llength [lsort -unique $endpoints]]]
+    }
+  }
+  return $figures
+}
+
+# Print the figures and the worst paths
+proc report_corners {label figures} {
+  dict for {corner checks} $figures {
+    dict for {check values} $checks {
+      lassign $values worst total endpoints
+      puts [format "eco: %s %s %s worst %.1f ps, total %.1f ps, %d failing endpoints" \
+        $label $corner $check $worst $total $endpoints]
+    }
+  }
+  report_checks -path_delay max -scenes slow -format end -group_path_count 5
+  report_checks -path_delay max -scenes slow -to [all_outputs] -format end -group_path_count 3
+  report_checks -path_delay min -scenes fast -format end -group_path_count 5
+}
+
+# Return a name for a master's outline and pin shapes, shared by masters
+# that differ only in threshold voltage
+proc footprint {master} {
+  set name [$master getName]
+  if {![dict exists $::footprints $name]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {![dict exists $::footprint_names $shapes]} {
+      dict set ::footprint_names $shapes [dict size $::footprint_names]
+    }
+    dict set ::footprints $name [dict get $::footprint_names $shapes]
+  }
+  return [dict get $::footprints $name]
+}
+set ::footprints [dict create]
+set ::footprint_names [dict create]
+
+# Return a net's pins with the footprint, location and orientation of their
+# cells. Any change to it means that the net's wires no longer fit.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set start [clock seconds]
+set source_name 5_2_route_pre_eco.odb
+if {![file exists $::env(RESULTS_DIR)/$source_name]} {
+  utl::error FLW 950 "eco: $::env(RESULTS_DIR)/$source_name is missing"
+}
+
+# Load the routed slice before fill. Only the router gains from the stage's
+# NUM_CORES, so the rest runs on four threads to leave cores to other jobs.
+puts "eco: loading $source_name"
+set_thread_count [expr {min(4, $::env(NUM_CORES))}]
+load_design $source_name 5_1_grt.sdc
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(GUARD_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Extract the routed slice
+puts "eco: extracting the slice before repair"
+define_process_corner -ext_model_index 0 X
+extract_corners $::env(OBJECTS_DIR)/5_2_eco_before.spef
+set before [corner_figures]
+report_corners before $before
+
+# Drop the extracted network from the database, or the ECO's database would
+# carry it stale. STA keeps the SPEF that was read.
+$block destroyParasitics [$block getNets]
+
+# Hold the clock nets and the cells that drive them
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+    continue
+  }
+  lappend held $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  $net setDoNotTouch 1
+}
+puts "eco: [llength $held] clock nets and cells held"
+
+# Record the netlist before repair
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+puts "eco: [dict size $masters] cells and [dict size $signatures] signal nets recorded"
+
+# Load the global routes from the stored guides
+if {![grt::have_routes]} {
+  utl::error FLW 951 "eco: $source_name has no global route guides"
+}
+
+# Repair hold, then setup, at both corners. On a routed design repair_timing
+# routes each net it changes incrementally and estimates it from that route,
+# while every other net keeps its extracted parasitics. It opens and closes
+# its own incremental global route, so none may be open around it: nested,
+# they ripped nets up twice and underflowed the router's grid (GRT-0228).
+puts "eco: repairing hold"
+repair_timing_helper -hold
+puts "eco: repairing setup"
+
+# Keep every buffer. Removing one merges two routed nets, and the incremental
+# router lost track of one of them (GRT-0013).
+repair_timing_helper -setup -skip_buffer_removal
+
+# Lock every cell that kept its footprint, so that only new and resized
+# cells move and their neighbours' wires stay valid
+set db [ord::get_db]
+set locked {}
+set added 0
+set resized 0
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+    continue
+  }
+  set master [dict get $masters $name]
+  if {$master ne [[$inst getMaster] getName]} {
+    if {[footprint [$db findMaster $master]] ne [footprint [$inst getMaster]]} {
+      incr resized
+      continue
+    }
+    incr swapped
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $resized resized, $swapped swapped to another threshold voltage, $removed removed"
+
+# Legalize, and route the nets of moved cells globally
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Remove the wires of every net whose pins changed or moved
+set touched 0
+set clock_touched 0
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    incr unrouted
+    continue
+  }
+  odb::dbWire_destroy $wire
+  incr touched
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_touched
+  }
+}
+puts "eco: wires removed from $touched changed nets ($clock_touched clock nets), $unrouted changed nets had none"
+
+# Check that every net without wires has guides
+set unguided {}
+set bare 0
+set bare_clocks 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr bare
+  if {[$net getSigType] eq "CLOCK"} {
+    incr bare_clocks
+  }
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+puts "eco: $bare nets to route ($bare_clocks clock nets), [llength $unguided] of them without guides"
+if {[llength $unguided]} {
+  utl::error FLW 951 "eco: nets without guides: [lrange $unguided 0 9]"
+}
+
+# Release the clock tree
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# Set up the detailed route as the flow's own
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set_propagated_clock [all_clocks]
+
+# Route in detail. The router can stop with DRT-1231 on a pin beside a moved
+# cell whose net kept its old wires. That net's wires are removed and the
+# route is started again, at most three times.
+set routed_start [clock seconds]
+set_thread_count $::env(NUM_CORES)
+for {set attempt 1} {1} {incr attempt} {
+  puts "eco: detailed route, attempt $attempt"
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt == 3} {
+    orfs_write_db $::env(RESULTS_DIR)/5_2_eco-failed.odb
+    error $message
+  }
+  foreach {match pin} $pins {
+    set pin [string map {\\ {}} $pin]
+    set iterm [$block findITerm $pin]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      orfs_write_db $::env(RESULTS_DIR)/5_2_eco-failed.odb
+      utl::error FLW 953 "eco: DRT-1231 on $pin, which has no wires to remove"
+    }
+    puts "eco: DRT-1231 on $pin, removing the wires of [$net getName]"
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set routed_minutes [expr {([clock seconds] - $routed_start) / 60.0}]
+set_thread_count [expr {min(4, $::env(NUM_CORES))}]
+
+# Check the route
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+puts [format "eco: detailed route took %.1f minutes, %d violations, %d antenna nets" \
+  $routed_minutes $violations $antennas]
+if {$violations > 0 || $antennas > 0 || ![design_is_routed]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco-failed.odb
+  utl::error FLW 954 "eco: the route is not clean, see 5_2_eco-failed.odb"
+}
+
+# Write the routed database that fill reads
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+puts "eco: wrote 5_2_route.odb"
+
+# Extract the repaired slice
+puts "eco: extracting the slice after repair"
+extract_corners $::env(OBJECTS_DIR)/5_2_eco_after.spef
+set after [corner_figures]
+report_corners after $after
+
+# Compare
+puts "eco: corner check   worst before   worst after   total before   total after   failing before   failing after (ps)"
+dict for {corner checks} $before {
+  dict for {check values} $checks {
+    lassign $values worst_before total_before failing_before
+    lassign [dict get $after $corner $check] worst_after total_after failing_after
+    puts [format "eco: %-6s %-5s %13.1f %13.1f %14.1f %13.1f %16d %15d" $corner $check \
+      $worst_before $worst_after $total_before $total_after $failing_before $failing_after]
+  }
+}
+report_design_area
+puts [format "eco: done in %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
