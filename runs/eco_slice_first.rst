@@ -188,6 +188,35 @@ with 4.9 GB peak (hold repair 83 s, setup repair 189 s). The detailed route's
 time and memory are not known yet. The first route of this slice took 48
 minutes and 27 GB on eight threads.
 
+Frozen-RTL slice
+----------------
+
+``make eco-slice SLICE_WORK=build/eco/slice_r5`` then ran on a copy of the
+slice that ``make signoff`` had routed from the frozen RTL (commit 45aab87,
+0 routing violations). Extracted before the repair, the slice missed setup by
+155.0 ps at SS (1,174 endpoints, -34.56 ns in all) and hold by 32.5 ps at FF
+(76 endpoints). The repair inserted 609 hold buffers, then 20 buffers and 112
+resized cells for setup, 940 cells added in all:
+
+.. code-block:: text
+
+   eco: before slow setup worst -155.0 ps, total -34562.6 ps, 1174 failing endpoints
+   eco: before fast hold worst -32.5 ps, total -825.7 ps, 76 failing endpoints
+       final |       0 |     112 |       20 |      0 |     3 |    +0.0% | -146.700 |     -493.5 |   -10221.3 |    276 | u_response_merge.g_fabric\[1\].u_fabric_gat...
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   eco: 2343 nets to route (0 clock nets), 0 of them without guides
+   eco: detailed route, attempt 1
+
+The estimated setup after repair is -146.7 ps with 276 endpoints, so the
+repair reaches the long tail but not the worst paths, which end at the enables
+of the clock gates (here the response merge's fabric gates). Those need a
+change in the design or its placement, not an ECO.
+
+The detailed route was killed by the kernel for lack of memory about three
+minutes after it started, at about 24 GB, while the top's detailed route and
+the slice's sign-off run shared the machine. It was not run again in this
+session.
+
 Not run
 -------
 
