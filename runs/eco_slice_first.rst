@@ -214,8 +214,25 @@ change in the design or its placement, not an ECO.
 
 The detailed route was killed by the kernel for lack of memory about three
 minutes after it started, at about 24 GB, while the top's detailed route and
-the slice's sign-off run shared the machine. It was not run again in this
-session.
+the slice's sign-off run shared the machine.
+
+A second run, with only the slice's sign-off run beside it, repeated the
+repair and reached the detailed route. The router read 1,117,843 guides, and
+its region query held 2.56 million M1 shapes but only 165,407 on M2 and 33,569
+on M3, which is about what the pins and the grid give. So the database that
+reached the router had lost its signal wires, and the router began to route
+the whole slice from the guides:
+
+.. code-block:: text
+
+   eco: wires removed from 0 changed nets (0 clock nets), 1897 changed nets had none
+       Completing 60% with 2583114 violations.
+
+It grew to 37 GB and was killed by the kernel for lack of memory 9 minutes
+in. The line above already shows the fault: 1,897 changed nets had no wires
+before the stage removed any. Where the wires are lost (the repair's own
+incremental global route is the first suspect) has not been found, so the
+stage cannot route an ECO yet.
 
 Not run
 -------
