@@ -831,8 +831,13 @@ written. The sign-off record of that slice says whether its netlist matches
 the frozen RTL.
 
 Every later RTL change needs a reason from a report, a review finding or a
-failing test, and a record in ``runs/`` that names it. These candidates are
-known from the pass and are not made yet:
+failing test, and a record in ``runs/`` that names it. One change has been
+made since the freeze. The top now wires chains 0 to 15 through the slices and
+their lockup latches in its RTL, and holds every ``scan_out`` bit low outside
+test mode (commit 71548af, ``runs/rtl_change_scan_chains.rst``), because the
+top's sign-off run found 112 slice scan inputs that differed from the
+synthesized netlist and timed the chain ends in functional mode. The slice RTL
+is unchanged. These candidates are known from the pass and are not made yet:
 
 ================================================= ================================================= =============================
 Path                                              Cause                                             Record
