@@ -19,3 +19,7 @@ place_top_r4,guard_top,placement with scan chains (ideal clocks; constraints of 
 cts_top_r4,guard_top,clock tree (own trunk and H-tree; taps balanced to the slice view) with repair,-326.6,-402314,-44.4,,,,,3113,,route_top_first.rst
 route_top_first,guard_top,detailed route (two passes; final report and GDS not finished),,,,0,1635,,,3113,,route_top_first.rst
 route_slice_second,guard_slice,routed to GDS (final report with extracted parasitics),-123.5,-34070,-48.1,0,0,21691,,19808,55.0,route_slice_second.rst
+make_signoff_slice,guard_slice,routed to GDS from the frozen RTL by make signoff (sign-off timing),-155.7,-34350,-32.5,0,0,21889,88305,19808,56,signoff_second.rst
+make_signoff_top,guard_top,routed by make signoff (two detailed passes; final report),-284.8,-268407,-54.5,0,1892,,,3113,,signoff_second.rst
+eco_slice_r5,guard_slice,ECO repair on the frozen-RTL slice (estimated; not routed),-146.7,-10221,,,,,,19808,,eco_slice_first.rst
+grt_new_grid,guard_slice,global route on the grid of cc4fbf9 from the make signoff clock tree,,,,0,,,,19808,,static_grid_second.rst

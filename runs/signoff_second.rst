@@ -1,6 +1,90 @@
 Second sign-off runs
 ====================
 
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff SIGNOFF_RECORD=1`` ran in a fresh clone of commit 45aab87 with
+an empty build folder. It rebuilt the slice from the frozen RTL to GDS, wrote
+its views, judged the slice while the top was built on those views, and
+routed the top. Its summary (``build/signoff-make/summary.txt``):
+
+.. code-block:: text
+
+   make signoff at commit 45aab87
+   started 2026-12-26 06:41:44
+   build  place-slice            exit 0      34 min
+   build  route-slice            exit 0     100 min
+   build  views-slice            exit 0       5 min
+   build  place-top              exit 0      17 min
+   build  cts-top                exit 0      12 min
+   build  route-top              exit 0      67 min
+   check  signoff-guard_slice    exit 1     141 min  SIGNOFF FAIL guard_slice (not signed off): 17 passed; failed: power, parasitics, record; open: size, rtl, ir, drc, slack, clocks, electrical
+
+The chain was ended when the top's sign-off run started, 4 h 37 min in,
+because that run's drc alone needs hours at the top (see the next section) and
+the work had to land. The top's run, the hand-off step and the chain's own
+checks did not run in it. Flat timing was run by hand in the clone on the
+chain's final databases, with the same commit's scripts (below). The grid
+analysis, measurement, scan simulation and four-state checks of the chain did
+not run on these databases.
+
+The slice
+~~~~~~~~~
+
+Detailed routing of the frozen RTL converged in seven passes (28,923, 2,800,
+1,545, 20, 3, 3 and 0 violations). The gate copies now split at 30 um as well
+as 16 registers (1,756 copies of 224 gates), and the hold repair after the
+clock tree added 6,994 buffers. The flow's final report gave setup -157.1 ps
+at SS, hold -32.5 ps at FF and 56% utilization.
+
+The whole sign-off run took 141 minutes on two jobs beside the top's build.
+Power and parasitics pass on the renamed objects (48.0 mW), and they and
+record failed only because their rows in ``signoff/pending`` had nothing left
+under them. Those rows are removed, and ``runs/signoff.csv`` holds the
+figures that this run wrote. The open items:
+
+.. code-block:: text
+
+   OPEN  size         fail cells: 88305 cells (at most 72000), buffers and ties aside
+   OPEN  slack        fail setup/func/SS: -0.15566 ns, fabric_rsp_valid to u_response_merge.g_fabric[1].u_fabric_gate.u_icg_copy4/ENA; 1127 of 42489 endpoints miss
+                      fail output_setup/func/SS: -0.018964 ns, u_response_merge.owner[1]_reg/QN to link_rsp_data[231]
+                      fail hold/func/FF: -0.032498 ns, attr_write_data[2]_reg/QN to u_request_check.u_attr.u_ram/wd_in[2]; 67 of 42486 endpoints miss
+                      fail hold/func/SS: -0.022782 ns, scan_in[15] to u_write_buffer.g_meta[9].stored_line[36]_reg/SI
+   OPEN  electrical   fail slew/func/SS: 69 pins over; worst hold19608/Y 0.3613 ns (at most 0.32)
+   OPEN  clocks       fail port_skew/func/SS/guard_clk: 0.047839 ns (at most 0.04445), load_key[4]_reg/CLK; 1 of 3464 port registers over
+   OPEN  ir           fail drop/VDD: 4.0066 % (at most 0.3), 28 mV at sram_clock_buffer_1 (37.044, 184.95)
+                      fail drop/VSS: 3.7553 % (at most 0.3), 26.3 mV at _111903_ (36.828, 105.3)
+   OPEN  drc          fail rule/V1.S.3: 11 markers
+   OPEN  rtl          fail registers: 8267 of 18232 registers' next states differ from the RTL
+                      fail macros: 29 of 976 macro inputs differ from the RTL
+
+Against the first whole run (``runs/signoff_first.rst``, pre-freeze RTL), the
+span limit on the gate copies cleared the clock slew item (181.2 ps at TT
+before) and brought the port skew from 105.5 ps to 47.8 ps on one register.
+The port buffer at every scan input cleared ``port_buffers``. The grid of this
+commit is the old one, so the drop stands near the first run's.
+
+The ``rtl`` check still fails on the frozen RTL, so the layout being older
+than the RTL was not its cause. The check pairs registers by name, and 1,623
+RTL and 1,575 netlist registers found no partner. Among them the RTL's
+``u_fabric_egress.queue_count`` is the netlist's ``egress_free``, the wire of
+the slice's top module that carries it to the egress port. Synthesis names
+each flop after the wire that its output drives (``rename -wire`` after
+flattening), which may be an alias in another module, and the check then
+leaves everything that such a flop feeds unmatched. Equiv between the
+synthesized and the final netlist passes. The synthesis naming has not been
+changed yet.
+
+The top
+~~~~~~~
+
+The top was placed on the views of this slice, so its LEF matches. Its
+detailed route stopped after two passes, as configured, with 1,892
+violations. Its final report gave setup -284.8 ps at SS and hold -54.5 ps at
+FF. The RTL of this commit still has the stitched lockup latches; the chain
+change of commit 71548af was not in it.
+
 Top, whole run on the first routed top
 --------------------------------------
 
