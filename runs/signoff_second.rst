@@ -24,10 +24,10 @@ routed the top. Its summary (``build/signoff-make/summary.txt``):
 The chain was ended when the top's sign-off run started, 4 h 37 min in,
 because that run's drc alone needs hours at the top (see the next section) and
 the work had to land. The top's run, the hand-off step and the chain's own
-checks did not run in it. Flat timing was run by hand in the clone on the
-chain's final databases, with the same commit's scripts (below). The grid
-analysis, measurement, scan simulation and four-state checks of the chain did
-not run on these databases.
+checks did not run in it. Flat timing, the grid analysis and the measurement
+were then run by hand in the clone on the chain's final databases, with the
+same commit's scripts (below). The scan simulation and four-state checks of
+the chain did not run on these databases.
 
 The slice
 ~~~~~~~~~
@@ -75,6 +75,26 @@ flattening), which may be an alias in another module, and the check then
 leaves everything that such a flop feeds unmatched. Equiv between the
 synthesized and the final netlist passes. The synthesis naming has not been
 changed yet.
+
+Own checks on these databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of both modes is recorded in ``runs/flat_timing_third.rst``.
+``make grid-analysis`` ran in the clone on the final databases of both levels
+(the grids of commit 45aab87, each slice drawing 50.8 mW from the workload)
+and failed both shares, as it must on these grids:
+
+.. code-block:: text
+
+   grid_report: slice VDD worst drop 38.30 mV (5.471%), over the 2.10 mV share
+   grid_report: slice VSS worst drop 43.23 mV (6.176%), over the 2.10 mV share
+   grid_report: top VDD worst drop 49.04 mV (7.006%), over the 12.95 mV share
+   grid_report: top VSS worst drop 43.08 mV (6.154%), over the 12.95 mV share
+   grid_report: u_slice0 (beside the keep-out) top 36.87 mV + slice 43.23 mV = 80.10 mV (11.443%)
+   grid_report: u_slice7 top 43.08 mV + slice 43.23 mV = 86.31 mV (12.330%)
+
+The grids of commit cc4fbf9 were sized on the placed databases
+(``runs/static_grid_second.rst``) and are not in these layouts.
 
 The top
 ~~~~~~~
