@@ -96,6 +96,30 @@ and failed both shares, as it must on these grids:
 The grids of commit cc4fbf9 were sized on the placed databases
 (``runs/static_grid_second.rst``) and are not in these layouts.
 
+``make measure`` then read the same databases and failed 13 figures against
+their aims:
+
+=========================================== ============================== ===================
+Figure                                      Value                          Aim
+=========================================== ============================== ===================
+slice utilization                           55.6%                          at most 54%
+slice SLVT share                            16.1% of 104,702 cells         under 35%
+channel between slices                      10.188 um                      at most 12 um
+slice insertion at SS, TT, FF               mean 331.1, 250.2, 204.3 ps    reported
+slice port registers from the mean, SS      47.8 ps                        within 44.5 ps
+slice port registers from the mean, TT, FF  35.7, 30.9 ps                  within 44.5 ps
+top guard_clk insertion at SS               mean 1,208.2 ps                reported
+slice clock pins at the top, SS             798.8 (u_slice7) to 911.2 ps   reported
+                                            (u_slice0)
+top port registers from the mean, SS        409.4 ps                       within 44.5 ps
+static drop of a slice at the top           80.1 (u_slice0) to 86.3 mV     at most 15.05 mV
+                                            (u_slice7)
+=========================================== ============================== ===================
+
+The slice clock pins at the top fall steadily from west to east, 112 ps over
+the row at SS, so the H-tree's branches are not balanced, and the top's port
+registers sit up to 409 ps from the top's mean arrival.
+
 The top
 ~~~~~~~
 
