@@ -73,8 +73,11 @@ the slice's top module that carries it to the egress port. Synthesis names
 each flop after the wire that its output drives (``rename -wire`` after
 flattening), which may be an alias in another module, and the check then
 leaves everything that such a flop feeds unmatched. Equiv between the
-synthesized and the final netlist passes. The synthesis naming has not been
-changed yet.
+synthesized and the final netlist passes. A run of the check alone on the
+synthesized netlist of the same build (its ``1_synth.odb`` given as the final
+database, ``--only rtl``, 29 minutes) fails the same way, with 6,695 of 19,291
+registers and the same 29 SRAM inputs, so the differences come from synthesis
+and not from scan or layout. The synthesis naming has not been changed yet.
 
 Own checks on these databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
