@@ -324,6 +324,12 @@ module guard_tb;
 
   int case_slice = 0;
 
+  // records read from the log for each slice since its last guard reset, and the queue entries
+  // (record count modulo the four-entry queue) that have carried a code 15 record
+  int log_records [SLICES];
+  bit [3:0] count_entries [SLICES];
+  int last_count_index [SLICES];
+
   // Bench procedures, kept in a class so that the simulator does not inline them
   class Bench;
 
@@ -1147,6 +1153,7 @@ module guard_tb;
       fabric_rst_n = 1'b1;
       guard_release_time = $realtime;
       guard_flush = 1'b0;
+      clear_log_counts();
       guard_cycles(4);
       for (int n = 0; n < 16; n++) begin
         active_ranges[n] = '0;
@@ -1258,6 +1265,7 @@ module guard_tb;
         ahb_write(REG_LOG_POP, 32'h1);
         entry = {high, low};
         s = int'(slice_word[2:0]);
+        note_log_record(s, entry);
         foreach (expected_errors[s][i])
           if (!found && expected_errors[s][i] == entry) begin
             expected_errors[s].delete(i);
@@ -1288,8 +1296,10 @@ module guard_tb;
       held = int'(status[5:0]);
       if (int'(status[31:16]) != expected_lost)
         fail($sformatf("error log lost %0d records, expected %0d", status[31:16], expected_lost));
-      for (int s = 0; s < SLICES; s++)
+      for (int s = 0; s < SLICES; s++) begin
         dropped[s] = 0;
+        last_count_index[s] = -1;
+      end
       for (int n = 0; n < held; n++) begin
         logic [63:0] entry;
         int s;
@@ -1300,6 +1310,7 @@ module guard_tb;
         ahb_write(REG_LOG_POP, 32'h1);
         entry = {high, low};
         s = int'(slice_word[2:0]);
+        note_log_record(s, entry);
         if (entry[49:46] == 4'd15) begin
           dropped[s] += int'(entry[15:0]);
           continue;
@@ -1389,6 +1400,24 @@ module guard_tb;
       fabric_rsp_valid <= '0;
     endfunction
 
+    function automatic void clear_log_counts();
+      for (int s = 0; s < SLICES; s++) begin
+        log_records[s] = 0;
+        count_entries[s] = '0;
+        last_count_index[s] = -1;
+      end
+    endfunction
+
+    // Count one log record of a slice and note the queue entry of a code 15 record
+    function automatic void note_log_record(int s, logic [63:0] entry);
+      if (entry[49:46] == 4'd15) begin
+        count_entries[s][log_records[s] % 4] = 1'b1;
+        if (last_count_index[s] < 0)
+          last_count_index[s] = log_records[s];
+      end
+      log_records[s]++;
+    endfunction
+
     function automatic void clear_range_shadow();
       for (int n = 0; n < 16; n++) begin
         active_ranges[n] = '0;
@@ -1403,6 +1432,7 @@ module guard_tb;
       guard_reset_time = $realtime;
       drop_guard_drives();
       clear_range_shadow();
+      clear_log_counts();
       #(length_ns);
       guard_rst_n = 1'b1;
       guard_release_time = $realtime;
@@ -1534,6 +1564,57 @@ module guard_tb;
       case_slice = (case_slice + 1) % SLICES;
     endfunction
 
+    // Resends dropped by a range commit and writes with good MACs wait to leave together behind a write whose
+    // request the fabric holds, on every slice. Each must still get its own outcome once the fabric takes requests.
+    task automatic drops_beside_passed();
+      Request dropped [$];
+      Request passed [$];
+      Request r;
+      $display("ownership: dropped resends and passed writes leaving together on every slice");
+      for (int s = 0; s < SLICES; s++) begin
+        fabric_req_budget[s] = 0;
+        for (int n = 0; n < 2; n++) begin
+          r = make_write(s, 40'h110 + 40'(8 * s + n), 6'd1, 1);
+          r.manual_resend = 1'b1;
+          dropped.push_back(r);
+          send(r);
+        end
+        for (int n = 0; n < 4; n++) begin
+          r = make_write(s, 40'hAB_0000_0040 + 40'(8 * s + n), 6'd1);
+          passed.push_back(r);
+          send(r);
+        end
+      end
+      foreach (dropped[i])
+        wait_retries(dropped[i], 1, 1500);
+
+      // revoke range 0, so that the resends fail the ownership check
+      stage_range(0, 40'h100, 40'h1FF, 6'd1, 1'b0);
+      commit_ranges(1'b0);
+      foreach (dropped[i]) begin
+        dropped[i].outcome = OUT_DROP;
+        resend(dropped[i]);
+      end
+      foreach (dropped[i])
+        wait_taken(dropped[i], 2, 300);
+      guard_cycles(300);
+      foreach (passed[i])
+        if (passed[i].closed)
+          fail($sformatf("ownership: slice %0d write tag %0h answered while the fabric took no request",
+                         passed[i].slice, passed[i].tag));
+      for (int s = 0; s < SLICES; s++)
+        fabric_req_budget[s] = -1;
+      foreach (dropped[i])
+        wait_closed(dropped[i], 1500);
+      foreach (passed[i])
+        wait_closed(passed[i], 1500);
+      wait_not_busy();
+      active_ranges = staged_ranges;
+      drain(2000);
+      guard_cycles(100);
+      check_error_log();
+    endtask
+
     task automatic run_ownership();
       load_key(1, make_key(1), 28'h1F);
       load_key(4, make_key(4), 28'h407);
@@ -1589,6 +1670,7 @@ module guard_tb;
       ownership_case(40'h162, 6'd1, 4'hF, OUT_ILLEGAL);
       drain(2000);
       check_error_log();
+      drops_beside_passed();
 
       // every range entry with its bounds set to a pattern and then to its complement
       load_key(21, make_key(21), 28'h07);
@@ -2025,6 +2107,79 @@ module guard_tb;
         wait_closed(listed[i], 400);
     endtask
 
+    // Send illegal opcodes one at a time, so that the slice queues them without a drop
+    task automatic spaced_illegal(int s, int count);
+      Request r;
+      for (int n = 0; n < count; n++) begin
+        r = make_request(s, 40'h1580 + 40'(n), 6'd1, 4'hB);
+        send(r);
+        wait_closed(r, 300);
+        guard_cycles(4);
+      end
+    endtask
+
+    // Move the code 15 record of each slice through all four entries of its error queue. Four slices at a time
+    // send seven illegal opcodes back to back, faster than the log takes their records, so each queue drops some
+    // and then queues the count. The bench knows from the log how many records a queue has passed, and first sends
+    // a few spaced illegal opcodes to bring the count record to an entry that has not carried one yet.
+    task automatic move_count_record();
+      int burst_stored [SLICES];
+      int base [SLICES];
+      int shift [SLICES];
+      bit covered;
+      for (int s = 0; s < SLICES; s++)
+        burst_stored[s] = 5;
+      for (int group = 0; group < SLICES; group += 4) begin
+        for (int round = 0; round < 6; round++) begin
+          bit any_shift = 1'b0;
+          covered = 1'b1;
+          for (int s = group; s < group + 4; s++)
+            if (count_entries[s] != 4'hF)
+              covered = 1'b0;
+          if (covered)
+            break;
+
+          // pick the shift that lands the count record on the lowest entry still missing
+          for (int s = group; s < group + 4; s++) begin
+            int target = 0;
+            while (target < 3 && count_entries[s][target])
+              target++;
+            shift[s] = (count_entries[s] == 4'hF) ? 0 : ((target - log_records[s] - burst_stored[s]) % 4 + 8) % 4;
+            any_shift |= shift[s] != 0;
+          end
+          $display("tracker: count record round %0d on slices %0d to %0d, shifts %0d %0d %0d %0d", round, group,
+                   group + 3, shift[group], shift[group + 1], shift[group + 2], shift[group + 3]);
+          if (any_shift) begin
+            for (int s = group; s < group + 4; s++) begin
+              automatic int slice = s;
+              fork
+                spaced_illegal(slice, shift[slice]);
+              join_none
+            end
+            wait fork;
+            drain(1000);
+            guard_cycles(60);
+            check_error_log();
+          end
+
+          // burst from four slices at once
+          for (int s = group; s < group + 4; s++) begin
+            base[s] = log_records[s];
+            for (int n = 0; n < 7; n++)
+              send(make_request(s, 40'h15C0 + 40'(n), 6'd1, 4'hB));
+          end
+          drain(1000);
+          guard_cycles(60);
+          check_error_log_drops();
+          for (int s = group; s < group + 4; s++)
+            if (last_count_index[s] >= 0)
+              burst_stored[s] = last_count_index[s] - base[s];
+        end
+        for (int s = group; s < group + 4; s++)
+          $display("tracker: slice %0d count record seen in queue entries %b", s, count_entries[s]);
+      end
+    endtask
+
     // Tracker full, the retry list and R2
     task automatic run_tracker();
       Request blocker;
@@ -2091,6 +2246,7 @@ module guard_tb;
         drain(3000);
         check_error_log_drops();
       end
+      move_count_record();
 
       // M1 and P2, the stream starting at another cycle of the write's departure on each slice
       $display("tracker: read streams across the departure of their line's write on slices 1 to 7");
@@ -2369,6 +2525,8 @@ module guard_tb;
       epoch_old_held(0, 40'h1300, 14);
       epoch_old_held(0, 40'h1310, 14);
       epoch_new_held(40'h1320, 40'h1330);
+      for (int s = 0; s < SLICES; s++)
+        epoch_last_entry(s, 40'h1340 + 40'(s), 40'h1350 + 40'(s));
       revoke_with_reads_out();
 
       drain(3000);
@@ -2517,6 +2675,65 @@ module guard_tb;
         end
       end
       fabric_req_budget[s] = -1;
+      wait_not_busy();
+      active_ranges = staged_ranges;
+    endtask
+
+    // Fill tracker entries with 15 reads of one line and a 16th with a read of another line, both lines behind failed
+    // writes. Release the first line before the commit, then resend the second line's write after it and keep the
+    // fabric's read data back. The last entry's read is then the only old request left, and busy must stay high.
+    task automatic epoch_last_entry(int s, logic [39:0] first_line, logic [39:0] last_line);
+      Request first_blocker;
+      Request last_blocker;
+      Request reads [$];
+      Request last_read;
+      Request r;
+      logic [31:0] status;
+      $display("config: commit with one old read held in the last tracker entry of slice %0d", s);
+      first_blocker = make_write(s, first_line, 6'd1, 1);
+      first_blocker.manual_resend = 1'b1;
+      send(first_blocker);
+      last_blocker = make_write(s, last_line, 6'd1, 1);
+      last_blocker.manual_resend = 1'b1;
+      send(last_blocker);
+      wait_retries(first_blocker, 1, 1500);
+      wait_retries(last_blocker, 1, 1500);
+      for (int n = 0; n < 15; n++) begin
+        r = make_read(s, first_line, 6'd1);
+        r.check_data = 1'b1;
+        r.expect_data = first_blocker.data;
+        reads.push_back(r);
+        send(r);
+      end
+      foreach (reads[i])
+        wait_taken(reads[i], 1, 300);
+      last_read = make_read(s, last_line, 6'd1);
+      last_read.check_data = 1'b1;
+      last_read.expect_data = last_blocker.data;
+      send(last_read);
+      wait_taken(last_read, 1, 300);
+
+      // empty the first 15 entries before the commit
+      resend(first_blocker);
+      wait_closed(first_blocker, 1500);
+      foreach (reads[i])
+        wait_closed(reads[i], 600);
+      guard_cycles(8);
+      commit_ranges(1'b0);
+      guard_cycles(20);
+
+      fabric_hold[s] = 1'b1;
+      resend(last_blocker);
+      wait_closed(last_blocker, 1500);
+      wait_departed(last_read, 300);
+      guard_cycles(20);
+      for (int p = 0; p < 3; p++) begin
+        ahb_read(REG_STATUS, status);
+        if (!status[0])
+          fail($sformatf("config: busy fell while slice %0d's old read from the last tracker entry had not returned", s));
+      end
+      fabric_hold[s] = 1'b0;
+      wait_closed(last_read, 300);
       wait_not_busy();
       active_ranges = staged_ranges;
     endtask
@@ -2790,6 +3007,38 @@ module guard_tb;
       guard_cycles(100);
       drain(4000);
       check_error_log();
+      test_mode_reset();
+    endtask
+
+    // Enter test mode with both resets asserted. The synchronizers are bypassed from the reset ports then, so every
+    // slice must stay in reset, and the port monitor checks the ports at every edge. Leave test mode with both resets
+    // still asserted, as required after test, and check that a line works again.
+    task automatic test_mode_reset();
+      Request r;
+      $display("reset_guard: both resets held through test mode");
+      guard_flush = 1'b1;
+      guard_rst_n = 1'b0;
+      fabric_rst_n = 1'b0;
+      drop_guard_drives();
+      clear_range_shadow();
+      clear_log_counts();
+      guard_cycles(10);
+      test_mode = 1'b1;
+      guard_cycles(16);
+      test_mode = 1'b0;
+      guard_cycles(10);
+      guard_rst_n = 1'b1;
+      fabric_rst_n = 1'b1;
+      guard_release_time = $realtime;
+      guard_flush = 1'b0;
+      guard_cycles(4);
+      configure_standard();
+      r = make_write(2, 40'h1009, 6'd1);
+      send(r);
+      wait_closed(r, 1500);
+      read_expect(2, 40'h1009, r.data);
+      drain(1000);
+      check_error_log();
     endtask
 
     // Fabric reset alone in mid-traffic and mid-access
@@ -2969,7 +3218,7 @@ module guard_tb;
     cycle++;
     if (!guard_rst_n || guard_flush) begin
       guard_reset_edges++;
-      if (guard_reset_edges >= 4 && !guard_rst_n) begin
+      if ((guard_reset_edges >= 4 || test_mode) && !guard_rst_n) begin
         if (link_req_ready != '0 || link_wr_ready != '0 || fabric_rsp_ready != '0)
           bench.fail($sformatf("guard reset: a slice takes a transfer (link_req_ready %h link_wr_ready %h fabric_rsp_ready %h)",
                          link_req_ready, link_wr_ready, fabric_rsp_ready));
