@@ -74,6 +74,7 @@
       "rtl/guard_registers.sv",
       "rtl/guard_top.sv",
       "rtl/register_bridge.sv",
+      "rtl/scan_lockup.sv",
       "tb/threefish_pkg.sv",
       "tb/guard_tb.sv"
     ],
