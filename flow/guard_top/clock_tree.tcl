@@ -177,12 +177,15 @@ dict for {group sinks} $groups {
   puts [format "clock_tree: tap %s on leaf %d at (%.1f, %.1f) um, %d sinks" $group $leaf $x $y [llength $sinks]]
 }
 
-# Route the trunk and the H-tree at double width and spacing, and keep the
-# clock's upper nets on M5 to M7. On the stock M4 the routed branches had
-# 1.7 times the resistance of M6, and neighbours on the next track set up to
-# two thirds of their load.
+# Route the trunk and the H-tree at double spacing and the plain width, and
+# keep the clock's upper nets on M5 to M7. On the stock M4 the routed
+# branches had 1.7 times the resistance of M6, and neighbours on the next
+# track set up to two thirds of their load. The kit allows no wire of twice
+# the minimum width on M4 to M7 (the LEF's width tables, the deck's M4.W.3 to
+# M7.W.3), and the double-width rule left 246 Rect Only markers where those
+# wires met vias.
 set_routing_layers -clock M5-M7
-create_ndr -name guard_clk_tree -width {M4:M7 *2} -spacing {M4:M7 *2}
+create_ndr -name guard_clk_tree -width {M4:M7 *1} -spacing {M4:M7 *2}
 set tree_nets 0
 foreach tree_net [$block getNets] {
   if {[regexp {^guard_clk_(trunk|htree)_[0-9_]+_out$} [$tree_net getName]]} {
