@@ -56,22 +56,20 @@ Ports                          External delay, max (min)    Clock
 ``scan_in``, ``scan_out`` 17   560 ps (0 ps)                ``fabric_clk``
 ============================== ============================ ==================
 
-Mean insertion delay from the clock pin to the registers, from the first
-routed top (``runs/measure_second.rst``):
+Mean insertion delay from the clock pin to the registers, from the routed
+top of commit 1b2ff0b (``make measure``, ``runs/signoff_fifth.rst``):
 
 =========== ================================ ==========================
 Corner      ``guard_clk`` (ps)               ``fabric_clk`` (ps)
 =========== ================================ ==========================
-SS          1,303.5 (slice pins 780 to 887)  143.5
-TT          1,013.6 (slice pins 616 to 707)  109.7
-FF          842.8 (slice pins 520 to 601)    91.1
+SS          1,064.3 (slice pins 709 to 717)  183.1
+TT          815.6 (slice pins 549 to 557)    138.6
+FF          673.6 (slice pins 456 to 464)    114.0
 =========== ================================ ==========================
 
-These figures are from a first pass whose clock tree is not balanced yet. The
-slice clock pins spread over 106 ps at SS, and the top's port registers sit
-about 500 ps before the mean of its guard-clock registers. Do not align your
-registers to them. The table will be replaced once the top's tree meets the
-sign-off window.
+On that top, sign-off finds every port register within its window of the
+mean at every corner. The next build of the top changes the trunk and
+H-tree, and these figures will change with it.
 
 Resets
 ------

@@ -30,3 +30,6 @@ cts_slice_staged,guard_slice,clock tree stage of the 939d993 slice (staged fabri
 make_signoff_slice_ccbaff5,guard_slice,routed to GDS by make signoff on the grid of cc4fbf9 (sign-off timing; whole run not finished),-150.6,-66510,-24.8,0,0,,88305,19808,,signoff_third.rst
 make_signoff_top_ccbaff5,guard_top,routed by make signoff (six detailed passes; final report),-300.9,-280463,-72.3,0,0,,,,,signoff_third.rst
 grt_slew_repair,guard_slice,global route of the 939d993 slice with slew repair at a 30% margin,-68.6,-13648,,,,,,,,grt_slew_repair.rst
+make_signoff_slice_2a01b7f,guard_slice,whole sign-off run on the 1b2ff0b databases (SIGNOFF OPEN),-103.6,,-35.3,0,0,,86863,20076,,signoff_fifth.rst
+make_signoff_top_2a01b7f,guard_top,whole sign-off run on the 1b2ff0b databases (SIGNOFF OPEN),-289.6,,-37.8,0,259,,,,,signoff_fifth.rst
+top_closure_trial_grt,guard_top,global route of the SLVT trunk and placed configuration banks (one-corner probe at SS),-392.7,-167824,,0,,,,,,top_closure_trial.rst

@@ -16,3 +16,20 @@ guard_slice,setup_slack_ns,-0.103546
 guard_slice,synth_cells,96221
 guard_slice,timed_endpoints,105296
 guard_slice,wire_length_um,938446
+guard_top,bench_line_check_cycles,72
+guard_top,bench_read_request_latency_cycles,5
+guard_top,bench_read_response_latency_cycles,1
+guard_top,bench_request_interval_cycles,1
+guard_top,cell_area_um2,3368.9
+guard_top,core_area_um2,422827
+guard_top,die_area_um2,424491
+guard_top,excepted_endpoints,2230
+guard_top,exceptions,12
+guard_top,hold_slack_ns,-0.037774
+guard_top,max_delays_ns,33.028
+guard_top,period_ns,0.889
+guard_top,power_mw,398.572
+guard_top,setup_slack_ns,-0.289599
+guard_top,synth_cells,7773
+guard_top,timed_endpoints,37849
+guard_top,wire_length_um,701665
