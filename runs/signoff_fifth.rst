@@ -92,9 +92,9 @@ mutants         25 of 30 over all modules (at least 26), the control draw passes
                 run used the bench of commit 2a01b7f
 routing         259 markers: ``Rect Only`` 45 on M4 and 201 on M5 along the trunk and
                 H-tree, metal spacing 9, end-of-line keep-out 3, one short on M2
-drc             7 rules: even-multiple widths on M4 to M7 (29, 13, 10 and 2), bends on M4
-                and M5 (10 and 34), all on the trunk and H-tree, and 4 M4 spacing
-                markers beside the error log
+drc             7 rules: even-multiple widths on M4 to M7 (29, 13, 10 and 2) and bends on
+                M4 and M5 (10 and 34), as the double-width rule makes them, and 4 M4
+                spacing markers beside the error log
 lvs             one short, ``net18141`` to the inside of
                 ``u_error_log.g_entry[24].value[59]_reg``
 levels          the slice's own run is OPEN, not PASS
@@ -102,8 +102,8 @@ goals           72 cycles a line against the goal of 36
 record          17 figures written to ``runs/signoff.csv``, the top's first
 =============== ============================================================================
 
-The drc deck confirms what the router reported. The trunk and H-tree's rule
-of double width is illegal on M4 to M7 (M4.W.3 to M7.W.3), and its wide
+The drc deck agrees with the router. The trunk and H-tree's rule of double
+width is illegal on M4 to M7 (M4.W.3 to M7.W.3), and its wide
 wires bend where they meet vias (M4.AUX.3, M5.AUX.3). The flow now keeps the
 double spacing and drops the double width (``runs/top_closure_trial.rst``).
 The causes of the setup misses are in the same record.
@@ -114,8 +114,9 @@ mutants``, commit f579999, beside this chain) caught 28 of 30 over all
 modules and 19 of 20 in control logic, so the top's mutants row is removed
 from ``signoff/pending``.
 
-Memory reached 46.3 of 47 GB at 02:38, in the run's first twenty minutes,
-when the driver (17.3 GB) and two Yosys proofs (11.8 GB each) ran together.
+Memory came within 2 GB of the machine's 47 GB at 02:38, in the run's first
+twenty minutes, when the driver (17.3 GB) and two Yosys proofs (11.8 GB each)
+ran together.
 The kernel killed one process at 03:06, the proof of the separate mutants
 run, which had been marked as the first victim. No process of the chain was
 killed.

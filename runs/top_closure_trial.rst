@@ -55,8 +55,8 @@ reaches ``u_slice0/scan_in[4]`` through a ``BUFx2`` that drives 45 fF with a
 the ``scan_out`` ports on the west edge: ``_07587_`` in the channel between
 slices 1 and 2 drives ``scan_out[12]`` through buffers at x = 356, 207 and
 202 um. No horizontal layer crosses a slice (M7 is vertical, M8 and M9 carry
-power), so these nets detour round the slices. The port table of the plan
-puts the scan ports on the north edge.
+power), so these nets detour round the slices. Scan ports on the north edge,
+near the chains' ends, would keep them out of the slice row.
 
 Tree rule
 ---------
