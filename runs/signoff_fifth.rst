@@ -28,6 +28,19 @@ both sign-off runs and every own check ran again on the 1b2ff0b databases.
    check  scan-sim-faults        exit 0       6 min
    check  xcheck-slice           exit 0       1 min
    check  signoff-guard_top      exit 0     131 min  SIGNOFF OPEN guard_top (not signed off): 19 passed; open: mutants, routing, ir, drc, lvs, slack, clocks, electrical, levels, goals
+   check  flat-timing            exit 0      50 min
+   check  grid-analysis          exit 2      18 min
+   check  measure                exit 2       5 min
+   check  scan-sim-top           exit 0       9 min
+   check  xcheck-top             exit 0       6 min
+   build  handoff                exit 0       1 min
+   finished 2026-12-27 06:01:50
+   result: not signed off
+
+This is the first chain of ``make signoff`` that ran to its end in one piece,
+in 5 hours 14 minutes with every build reused. The grid analysis and the
+measurement fail on the drop shares and the aims named below. The hand-off
+views of both levels were collected from the final databases.
 
 Slice
 -----
@@ -128,7 +141,8 @@ The chain runs the top's own checks after its sign-off run. Flat timing ran
 in the chain, one session at a time, 50 minutes for the four. The scan,
 four-state, grid and measurement checks were also started by hand in the
 same clone, with the chain's commands, as soon as the top's run had ended,
-so that their results were known before the chain reached them.
+so that their results were known before the chain reached them. The chain's
+own runs of them gave the same results.
 
 ======================================== ===================================================
 Check                                    Result
