@@ -71,18 +71,23 @@ output_ns = [0.0, 0.560]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# top share of the 19 mV drop at 1.25 times peak power, checked at 1.0 times
+# top share of the 19 mV (3% of 0.63 V) drop at 1.25 times peak power,
+# checked at 1.0 times at SS; slice and top shares add to 2.35% of 0.63 V
 [limits]
-ir_drop_pct = 1.85
+ir_drop_pct = 1.35
+
+# the drop is solved at SS, where the slices draw the most current
+[power]
+corner = "SS"
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# one line checked every 144/ROUNDS cycles, ROUNDS = 4
+# one line checked every 144/ROUNDS cycles, ROUNDS = 2
 [[goal]]
 figure = "bench_line_check_cycles"
-max = 36.0
+max = 72.0
 
 # one request a cycle through the check
 [[goal]]
@@ -97,3 +102,9 @@ max = 5
 [[goal]]
 figure = "bench_read_response_latency_cycles"
 max = 4
+
+# outline: eight slices at their outline goal in one row, channels of at
+# most 12 um, the keep-out column and the north band
+[[goal]]
+figure = "die_area_um2"
+max = 444000
