@@ -134,6 +134,10 @@ foreach entry $::sram_clock_pins {
 }
 estimate_parasitics -placement
 
+# Reorder the chains by leaf net, so that most hops need no hold buffer
+source $::env(PROJECT_ROOT)/flow/guard_slice/scan_reorder.tcl
+estimate_parasitics -placement
+
 # Report the tree and slack before repair
 report_clock_arrivals built
 report_clock_latency -scenes slow -digits 1

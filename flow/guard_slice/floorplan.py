@@ -16,10 +16,11 @@ TARGET_UTILIZATION = 0.54
 ASPECT_RATIO = 2.0
 CORE_MARGIN = 1.08
 
-# Cell area after scan, clock tree and repair. The first synthesis gave
-# 12,927 um2 of cells with 19,742 flops; the scan swap adds 0.0729 um2 a flop
-# (1,439 um2), and the tree and repair are allowed 12%.
-PLANNED_CELL_AREA = 16100.0
+# Cell area of the routed slice. The first synthesis gave 12,927 um2 of
+# cells with 19,742 flops, and the routed slices of the first full pass held
+# about 17,000 um2 after scan, the tree and repair, which put a core sized
+# for 16,100 um2 at 56%.
+PLANNED_CELL_AREA = 17000.0
 TAP_AREA = 150.0
 
 # Macros, south to north, in the west column
