@@ -38,7 +38,8 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/guard_top/$(TOP_VARIANT)
 SLICE_GDS ?= $(SLICE_WORK)/results/asap7/guard_slice/base/6_final.gds
 TOP_CTS_INPUTS = flow/guard_top/config.mk flow/guard_top/clock_tree.tcl flow/guard_top/cts.tcl \
   flow/guard_top/report_stage.tcl flow/common/clone_gates.tcl constraints/guard_top.sdc
-TOP_ROUTE_INPUTS = flow/guard_top/config.mk flow/guard_top/final_report.tcl flow/guard_top/layer_rc.tcl
+TOP_ROUTE_INPUTS = flow/guard_top/config.mk flow/guard_top/final_report.tcl flow/guard_top/layer_rc.tcl \
+  flow/common/post_global_route.tcl
 
 define update_stamp
 	@mkdir -p $(dir $@)
