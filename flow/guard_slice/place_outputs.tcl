@@ -1,4 +1,4 @@
-# Link output registers on the south edge
+# Output registers at the edges
 
 # Return the flop and the inverters or buffers between it and a port, or
 # an empty list when the port is driven by logic
@@ -28,10 +28,12 @@ proc output_register {bterm} {
   return {}
 }
 
-# Hold each link output's register and its inverter beside the port, in the
-# rows along the south edge, while the rest is placed around them. The
-# output budget leaves about 440 ps from the clock pin to the port, and a
-# register placed with its fan-in used most of it on the wire to the edge.
+# Hold each link and fabric output's register and its inverter beside the
+# port, in the rows along its edge, while the rest is placed around them.
+# The link budget leaves about 440 ps from the clock pin to the port, and a
+# register placed with its fan-in used most of it on the wire to the edge
+# (link_rsp_data, -51.2 ps routed). The fabric outputs on the north edge
+# lost 123 ps on one wire the same way (fabric_wr_data[44] at placement).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
@@ -41,7 +43,7 @@ set held {}
 set logic {}
 set shared {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || ![string match link_* [$bterm getName]]} {
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(link|fabric)_} [$bterm getName]]} {
     continue
   }
   set cells [output_register $bterm]
@@ -69,6 +71,7 @@ foreach bterm [$block getBTerms] {
   }
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set north [expr {[$box yMin] > ([$core yMin] + [$core yMax]) / 2}]
   set row 0
   foreach cell $cells {
     if {[string match BUF* [[$cell getMaster] getName]]} {
@@ -77,17 +80,22 @@ foreach bterm [$block getBTerms] {
     set width [[$cell getMaster] getWidth]
     set cell_x [expr {max([$core xMin], min($x - $width / 2, [$core xMax] - $width))}]
     set cell_x [expr {[$core xMin] + (($cell_x - [$core xMin]) / $site_width) * $site_width}]
-    $cell setLocation $cell_x [expr {[$core yMin] + $row * $row_height}]
+    if {$north} {
+      set cell_y [expr {[$core yMin] + (([$core yMax] - [$core yMin]) / $row_height - 1 - $row) * $row_height}]
+    } else {
+      set cell_y [expr {[$core yMin] + $row * $row_height}]
+    }
+    $cell setLocation $cell_x $cell_y
     $cell setPlacementStatus LOCKED
     lappend held [$cell getName]
     incr row
   }
 }
-puts "place_outputs: [llength $held] cells held at the south edge"
+puts "place_outputs: [llength $held] cells held at the link and fabric edges"
 if {[llength $logic]} {
-  puts "place_outputs: [llength $logic] link outputs driven by logic, not held: [lrange [lsort $logic] 0 9]"
+  puts "place_outputs: [llength $logic] outputs driven by logic, not held: [lrange [lsort $logic] 0 9]"
 }
 if {[llength $shared]} {
-  puts "place_outputs: [llength $shared] link outputs on registers that also feed logic, not held: [lrange [lsort $shared] 0 9]"
+  puts "place_outputs: [llength $shared] outputs on registers that also feed logic, not held: [lrange [lsort $shared] 0 9]"
 }
 set ::guard_held_outputs [lsort -unique $held]

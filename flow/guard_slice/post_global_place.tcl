@@ -1,6 +1,6 @@
 # Slice after global placement
 
-# Free the link output registers for legalization and repair
+# Free the output registers for legalization and repair
 if {[info exists ::guard_held_outputs]} {
   foreach name $::guard_held_outputs {
     set cell [[ord::get_db_block] findInst $name]
@@ -8,7 +8,7 @@ if {[info exists ::guard_held_outputs]} {
       $cell setPlacementStatus PLACED
     }
   }
-  puts "post_global_place: [llength $::guard_held_outputs] link output cells freed at the south edge"
+  puts "post_global_place: [llength $::guard_held_outputs] output cells freed at the edges"
 }
 
 # Stitch the scan chains by location
