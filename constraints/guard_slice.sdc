@@ -83,17 +83,19 @@ set_input_delay {*}$outside -min 0 $band_inputs
 set_output_delay {*}$outside -max 515 $band_outputs
 set_output_delay {*}$outside -min 0 $band_outputs
 
-# Give the flow's free test ports and scan enables the shift clock's timing
+# Give the flow's free test ports and scan enables the shift clock's timing.
+# make scan-exceptions traces what these cover on the netlists, and the
+# benches' scan_timing_check stops any stimulus that breaks the budget.
 if {$::guard_mode eq "flow"} {
-  # scan_en changes only while shifting at 10 ns, so its paths get eleven guard periods
+  # scan_en changes only just after a 10 ns shift edge, so its paths get eleven guard periods
   set_multicycle_path -setup 11 -from [get_ports scan_en]
   # Hold stays at the launch edge of those paths
   set_multicycle_path -hold 10 -from [get_ports scan_en]
-  # test_mode is static within a test, so its paths get eleven guard periods too
+  # test_mode changes only in a held reset or eleven guard periods before an edge, so its paths get eleven too
   set_multicycle_path -setup 11 -from [get_ports test_mode]
   # Hold stays at the launch edge of those paths
   set_multicycle_path -hold 10 -from [get_ports test_mode]
-  # Scan enables follow scan_en and test_mode, so their paths get eleven guard periods as well
+  # SE pins see only scan_en, test_mode and test_entered (D from test_mode), so their paths get eleven as well
   set_multicycle_path -setup 11 -to [get_pins -hierarchical */SE]
   # Hold stays at the launch edge of those paths
   set_multicycle_path -hold 10 -to [get_pins -hierarchical */SE]

@@ -97,27 +97,29 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports scan_out[17]]
 set scan_outputs [get_ports scan_out[*]]
 set scan_inputs [get_ports scan_in[*]]
 
-# Give the flow's free test ports and scan enables the shift clock's timing
+# Give the flow's free test ports and scan enables the shift clock's timing.
+# make scan-exceptions traces what these cover on the netlists, and the
+# benches' scan_timing_check stops any stimulus that breaks the budget.
 if {$::guard_mode eq "flow"} {
-  # Scan ports move only while shifting at 10 ns, so their paths get eleven guard periods
+  # scan_out comes only from chain ends through lockup latches and the test_mode gate, read once a 10 ns shift cycle
   set_multicycle_path -setup 11 -to $scan_outputs
   # Hold stays at the launch edge of those paths
   set_multicycle_path -hold 10 -to $scan_outputs
-  # Scan inputs move only while shifting at 10 ns as well
+  # scan_in reaches only chain heads through buffers and changes only just after a 10 ns shift edge
   set_multicycle_path -setup 11 -from $scan_inputs
   # Hold stays at the launch edge of those paths
   set_multicycle_path -hold 10 -from $scan_inputs
   # The crossing bounds would otherwise take scan_en and test_mode paths into the fabric domain at two guard periods
   set_max_delay -ignore_clock_latency [expr {11 * $guard_period}] -from [get_ports {scan_en test_mode}] -to [get_clocks fabric_clk]
-  # scan_en changes only while shifting at 10 ns, so its paths get eleven guard periods
+  # scan_en changes only just after a 10 ns shift edge, so its paths get eleven guard periods
   set_multicycle_path -setup 11 -from [get_ports scan_en]
   # Hold stays at the launch edge of those paths
   set_multicycle_path -hold 10 -from [get_ports scan_en]
-  # test_mode is static within a test, so its paths get eleven guard periods too
+  # test_mode changes only in a held reset or eleven guard periods before an edge, so its paths get eleven too
   set_multicycle_path -setup 11 -from [get_ports test_mode]
   # Hold stays at the launch edge of those paths
   set_multicycle_path -hold 10 -from [get_ports test_mode]
-  # Scan enables follow scan_en and test_mode, so their paths get eleven guard periods as well
+  # SE pins see only scan_en, test_mode and the test_entered flops (D from test_mode), so their paths get eleven as well
   set_multicycle_path -setup 11 -to [get_pins -hierarchical */SE]
   # Hold stays at the launch edge of those paths
   set_multicycle_path -hold 10 -to [get_pins -hierarchical */SE]

@@ -77,6 +77,7 @@
       "rtl/register_bridge.sv",
       "rtl/scan_lockup.sv",
       "tb/threefish_pkg.sv",
+      "tb/scan_timing_check.sv",
       "tb/guard_tb.sv"
     ],
     "inc": [],

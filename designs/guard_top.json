@@ -58,6 +58,7 @@
     "top": "guard_tb",
     "files": [
       "tb/threefish_pkg.sv",
+      "tb/scan_timing_check.sv",
       "tb/guard_tb.sv"
     ],
     "inc": [],

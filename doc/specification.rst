@@ -863,6 +863,9 @@ scan shift and key leak          ``make scan-sim``           the routed slice's 
                                                              161,567 flops)
 planted scan faults              ``make scan-sim-faults``    the placed slice's netlist, each fault
                                                              caught
+scan multicycle cones            ``make scan-exceptions``    synthesized and final netlists of both
+                                                             levels (1b2ff0b), pass; a planted
+                                                             register on an SE pin is refused
 floorplan check                  ``make check-floorplan``    placed slice, pass
 flat timing across both levels   ``make flat-timing``        routed levels, functional mode at SS and
                                                              FF, misses listed in ``signoff/pending``

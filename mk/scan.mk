@@ -49,3 +49,44 @@ scan-sim-faults:
 	  echo "scan-sim-faults: $$fault caught"; \
 	done
 	@echo "scan-sim-faults: passed, both faults caught"
+
+# Trace the cones that the flow's scan multicycles cover, on the synthesized
+# and final netlists of both levels
+SCAN_EXCEPTIONS = $(PYTHON) tests/scan/scan_exceptions.py
+SCAN_SLICE_SYNTH ?= build/flow/guard_slice/results/asap7/guard_slice/base/1_2_yosys.v
+SCAN_TOP_SYNTH ?= build/flow/guard_top/results/asap7/guard_top/base/1_2_yosys.v
+SCAN_EXCEPTION_FAULT = tests/cases/scan_exceptions/se_from_register.v
+
+.PHONY: scan-exceptions scan-exceptions-fault
+
+scan-exceptions:
+	@mkdir -p $(SCAN_OUT)/exceptions; failed=""; \
+	for run in "guard_slice $(SCAN_SLICE_SYNTH) synth" "guard_slice $(SCAN_SLICE_NETLIST) final" \
+	           "guard_top $(SCAN_TOP_SYNTH) synth" "guard_top $(SCAN_TOP_NETLIST) final"; do \
+	  set -- $$run; \
+	  stitched=$$([ $$3 = final ] && echo --stitched); \
+	  echo "scan-exceptions: $$1 $$3 netlist $$2"; \
+	  $(SCAN_EXCEPTIONS) --level $$1 --netlist $$2 $$stitched | tee $(SCAN_OUT)/exceptions/$$1_$$3.log; \
+	  grep -q "^PASS scan_exceptions" $(SCAN_OUT)/exceptions/$$1_$$3.log || failed="$$failed $$1_$$3"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan-exceptions: FAIL on$$failed"; exit 1; fi; \
+	echo "scan-exceptions: every netlist passed"
+
+# Pass only if the check refuses the planted register on an SE pin and a missing netlist
+scan-exceptions-fault:
+	@mkdir -p $(SCAN_OUT)/exceptions
+	@echo "scan-exceptions-fault: $(SCAN_EXCEPTION_FAULT), a FAIL is expected"
+	@$(SCAN_EXCEPTIONS) --level guard_slice --stitched --netlist $(SCAN_EXCEPTION_FAULT) \
+	  > $(SCAN_OUT)/exceptions/fault.log 2>&1; status=$$?; \
+	grep -E "error:|^(PASS|FAIL) " $(SCAN_OUT)/exceptions/fault.log; \
+	if [ $$status -eq 0 ] || ! grep -q "second_reg SE (scan flop) has flop u_fault.state_reg" $(SCAN_OUT)/exceptions/fault.log; then \
+	  echo "scan-exceptions-fault: FAIL the planted register was not refused"; exit 1; \
+	fi
+	@echo "scan-exceptions-fault: a missing netlist, a FAIL is expected"
+	@$(SCAN_EXCEPTIONS) --level guard_slice --netlist $(SCAN_OUT)/exceptions/missing.v \
+	  > $(SCAN_OUT)/exceptions/missing.log 2>&1; status=$$?; \
+	tail -2 $(SCAN_OUT)/exceptions/missing.log; \
+	if [ $$status -eq 0 ] || ! grep -q "no netlist" $(SCAN_OUT)/exceptions/missing.log; then \
+	  echo "scan-exceptions-fault: FAIL the missing netlist was not refused"; exit 1; \
+	fi
+	@echo "scan-exceptions-fault: passed, both refused"

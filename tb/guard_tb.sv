@@ -116,6 +116,17 @@ module guard_tb;
 
   guard_top dut (.*);
 
+  // Scan port timing that the flow's scan multicycles assume
+  scan_timing_check u_scan_timing (
+    .guard_clk    (guard_clk),
+    .fabric_clk   (fabric_clk),
+    .guard_rst_n  (guard_rst_n),
+    .fabric_rst_n (fabric_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in)
+  );
+
   // Clocks
   real guard_period_ns = 0.889;
   real fabric_period_ns = 1.25;
@@ -3143,7 +3154,8 @@ module guard_tb;
 
     // Enter test mode with both resets asserted. The synchronizers are bypassed from the reset ports then, so every
     // slice must stay in reset, and the port monitor checks the ports at every edge. Leave test mode with both resets
-    // still asserted, as required after test, and check that a line works again.
+    // still asserted, as required after test, for twelve cycles so that the flow's eleven-cycle budget on test_mode
+    // paths has passed, and check that a line works again.
     task automatic test_mode_reset();
       Request r;
       $display("reset_guard: both resets held through test mode");
@@ -3157,7 +3169,7 @@ module guard_tb;
       test_mode = 1'b1;
       guard_cycles(16);
       test_mode = 1'b0;
-      guard_cycles(10);
+      guard_cycles(12);
       guard_rst_n = 1'b1;
       fabric_rst_n = 1'b1;
       guard_release_time = $realtime;

@@ -56,6 +56,19 @@ module guard_slice_scan_tb;
 
   guard_slice dut (.*);
 
+  scan_timing_check #(
+    .SCAN_WIDTH  (CHAINS),
+    .FAIL_PREFIX ("scan_tb: FAIL")
+  ) u_scan_timing (
+    .guard_clk    (guard_clk),
+    .fabric_clk   (1'b0),
+    .guard_rst_n  (guard_rst_n),
+    .fabric_rst_n (1'b0),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in)
+  );
+
   // Functional clock first, then the 10 ns shift clock
   real half_period = 0.4445;
 
@@ -67,6 +80,7 @@ module guard_slice_scan_tb;
   string             dump_file;
   int                dump;
   int                engine_cycles;
+  bit                late_scan_in;
 
   task automatic cycles(input int count);
     repeat (count) @(negedge guard_clk);
@@ -153,18 +167,33 @@ module guard_slice_scan_tb;
     cycles(engine_cycles);
     $display("scan_tb: %0.3f ns write taken, engine ran %0d cycles", $realtime, engine_cycles);
 
-    // Enter test mode, then shift at 10 ns
-    test_mode = 1'b1;
-    cycles(3);
+    // Slow the clock to 10 ns, then enter test mode and shift. test_mode and
+    // scan_en change 0.1 ns after an edge and clear the flow's eleven-cycle
+    // budget before the next one.
     half_period = 5.0;
-    cycles(1);
+    @(posedge guard_clk);
+    #0.1;
+    test_mode = 1'b1;
+    repeat (2) @(posedge guard_clk);
+    #0.1;
     scan_en = 1'b1;
     $display("scan_tb: %0.3f ns test mode entered, shifting %0d cycles", $realtime, `SCAN_SHIFT_CYCLES);
 
-    // Drive each bit after the falling edge and sample scan_out late in the low phase
+    // Drive each bit after the rising edge and sample scan_out late in the low
+    // phase. +late_scan_in drives on the falling edge instead, which breaks
+    // the budget and must stop the run.
+    late_scan_in = $test$plusargs("late_scan_in");
     for (int cycle = 0; cycle < `SCAN_SHIFT_CYCLES; cycle++) begin
-      @(negedge guard_clk);
+      if (late_scan_in) begin
+        @(negedge guard_clk);
+      end else begin
+        @(posedge guard_clk);
+        #0.1;
+      end
       scan_in = stimulus[cycle];
+      if (!late_scan_in) begin
+        @(negedge guard_clk);
+      end
       #(half_period / 2);
       $fdisplay(dump, "%b", scan_out);
       if (cycle % 500 == 0) begin

@@ -64,6 +64,19 @@ module guard_top_scan_tb;
 
   guard_top dut (.*);
 
+  scan_timing_check #(
+    .SCAN_WIDTH  (CHAINS),
+    .FAIL_PREFIX ("scan_tb: FAIL")
+  ) u_scan_timing (
+    .guard_clk    (guard_clk),
+    .fabric_clk   (fabric_clk),
+    .guard_rst_n  (guard_rst_n),
+    .fabric_rst_n (fabric_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in)
+  );
+
   assign ahb_hready = ahb_hreadyout;
 
   // Functional clocks first, then one 10 ns shift clock on both
@@ -217,19 +230,25 @@ module guard_top_scan_tb;
     cycles(engine_cycles);
     $display("scan_tb: %0.3f ns writes taken, engines ran %0d cycles", $realtime, engine_cycles);
 
-    // Enter test mode, then shift at 10 ns
-    test_mode = 1'b1;
-    cycles(3);
+    // Switch both clocks to the 10 ns shift clock, then enter test mode and
+    // shift. test_mode and scan_en change 0.1 ns after an edge and clear the
+    // flow's eleven-cycle budget before the next one.
     @(negedge shift_clock);
     shift_mode = 1'b1;
-    cycles(1);
+    @(posedge guard_clk);
+    #0.1;
+    test_mode = 1'b1;
+    repeat (2) @(posedge guard_clk);
+    #0.1;
     scan_en = 1'b1;
     $display("scan_tb: %0.3f ns test mode entered, shifting %0d cycles", $realtime, `SCAN_SHIFT_CYCLES);
 
-    // Drive each bit after the falling edge and sample scan_out late in the low phase
+    // Drive each bit after the rising edge and sample scan_out late in the low phase
     for (int cycle = 0; cycle < `SCAN_SHIFT_CYCLES; cycle++) begin
-      @(negedge guard_clk);
+      @(posedge guard_clk);
+      #0.1;
       scan_in = stimulus[cycle];
+      @(negedge guard_clk);
       #2.5;
       $fdisplay(dump, "%b", scan_out);
       if (cycle % 2000 == 0) begin

@@ -159,7 +159,7 @@ def main():
         fail("no macro models in rtl/macros")
     bench = HERE / f"{args.level}_scan_tb.sv"
     top = f"{args.level}_scan_tb"
-    sources = [str(bench)] + [str(name) for name in macros + netlists]
+    sources = [str(root / "tb/scan_timing_check.sv"), str(bench)] + [str(name) for name in macros + netlists]
     if args.simulator == "verilator":
         cells = work / "asap7_liberty_cells.v"
         if subprocess.run([sys.executable, str(HERE / "liberty_models.py"), "--out", str(cells)]).returncode:
