@@ -40,6 +40,12 @@ if {$::guard_mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
   # Shift mode: test mode is on, so the keys are cleared and the reset bypassed
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # Flow mode: test mode is off as in functional mode. test_mode is static
+  # within a test, so neither sign-off mode times a path from it, and timed
+  # free at the guard period its reset bypass put 335 endpoints of the
+  # placed slice under repair (u_fabric_egress queue words, -12.3 ps).
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Group the ports by edge
@@ -91,10 +97,6 @@ if {$::guard_mode eq "flow"} {
   set_multicycle_path -setup 11 -from [get_ports scan_en]
   # Hold stays at the launch edge of those paths
   set_multicycle_path -hold 10 -from [get_ports scan_en]
-  # test_mode changes only in a held reset or eleven guard periods before an edge, so its paths get eleven too
-  set_multicycle_path -setup 11 -from [get_ports test_mode]
-  # Hold stays at the launch edge of those paths
-  set_multicycle_path -hold 10 -from [get_ports test_mode]
   # SE pins see only scan_en, test_mode and test_entered (D from test_mode), so their paths get eleven as well
   set_multicycle_path -setup 11 -to [get_pins -hierarchical */SE]
   # Hold stays at the launch edge of those paths

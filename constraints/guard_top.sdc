@@ -123,6 +123,18 @@ if {$::guard_mode eq "flow"} {
   set_multicycle_path -setup 11 -to [get_pins -hierarchical */SE]
   # Hold stays at the launch edge of those paths
   set_multicycle_path -hold 10 -to [get_pins -hierarchical */SE]
+  # Chain 17 shifts on fabric_clk, where eleven periods would be 13.75 ns, so its paths get eight (10 ns)
+  set_multicycle_path -setup 8 -from [get_ports scan_in[17]]
+  # Hold stays at the launch edge of those paths
+  set_multicycle_path -hold 7 -from [get_ports scan_in[17]]
+  # The chain's output likewise
+  set_multicycle_path -setup 8 -to [get_ports scan_out[17]]
+  # Hold stays at the launch edge of those paths
+  set_multicycle_path -hold 7 -to [get_ports scan_out[17]]
+  # And the fabric flops' SE pins, from the fabric side's own test_entered flop
+  set_multicycle_path -setup 8 -from [get_clocks fabric_clk] -to [get_pins -hierarchical */SE]
+  # Hold stays at the launch edge of those paths
+  set_multicycle_path -hold 7 -from [get_clocks fabric_clk] -to [get_pins -hierarchical */SE]
 }
 
 # Reset ports, zero at the pin, so only the bounds below time them

@@ -182,3 +182,26 @@ the flow gives them 11 x 1,250 = 13,750 ps against a 10 ns shift period. The
 flow's budget for them is looser than sign-off's shift mode, which times them
 at 10 ns. ``scan_en`` and ``test_mode`` into the fabric domain are held to
 9,779 ps by their maximum delay.
+
+Changes after the check
+-----------------------
+
+Two changes to the flow mode followed from this record and from the first
+placement of the current slice (commit 0f66289).
+
+The top now gives chain 17 eight periods of ``fabric_clk`` (10,000 ps, hold
+at seven) from ``scan_in[17]``, to ``scan_out[17]`` and from ``fabric_clk``
+into every ``SE`` pin, so no flow budget of the chain is looser than the
+shift period.
+
+The slice's flow mode now holds ``test_mode`` at 0, as the functional mode
+does, and its two ``test_mode`` multicycles are gone. Timed free at the guard
+period, the reset bypass behind ``test_mode`` carried ``guard_rst_n`` into
+every synchronously reset flop, and the placement repair of the slice worked
+on 335 such endpoints in ``u_fabric_egress`` (worst -12.3 ps on
+``g_queue[2].stored[43]_reg``). Neither sign-off mode times a path from
+``test_mode``, which is held by case analysis in both, so the port rule above
+carries it. ``scan_en`` stays free, and ``test_entered`` still launches into
+the ``SE`` pins, so the shift paths keep their hold repair. The top keeps
+``test_mode`` free, since its ``scan_out`` gates would otherwise lose their
+hold repair.
