@@ -213,9 +213,10 @@ the Top-level testbench notes.
      - Port budgets count from the mean clock arrival at the registers, and the
        neighbouring registers are assumed at the same mean insertion delay. The
        integration notes publish that delay for each corner.
-     - constraints of both levels set against the mean arrival. Flat timing,
-       port-register skew and the insertion-delay table from the routed top:
-       not run yet
+     - constraints of both levels set against the mean arrival; flat timing
+       and port-register skew on the routed 1b2ff0b levels
+       (``runs/signoff_fifth.rst``); reference registers and insertion delays
+       from ``make handoff`` and ``make measure`` in the integration notes
    * - F1
      - The first estimate of 9,300 flops and 24,000 cells a slice cannot hold
        with the interface's tables. The 64 slots, 64-entry retry list,

@@ -247,3 +247,119 @@ Two checks guard the reports. ``make grid-report-check`` feeds the report a
 drop of 2.5 mV against the slice's 2.1 mV and passes only when the report
 refuses it. ``make grid-tracks-check`` passes only when the track report
 refuses a shape file that was cut short.
+
+Grid description
+~~~~~~~~~~~~~~~~
+
+Both grids are built by pdngen from ``flow/guard_slice/pdn.tcl`` and
+``flow/guard_top/pdn.tcl``, whose numbers for the top stand in
+``flow/guard_top/grid.tcl``. The positions below are those of the routed
+databases of commit 1b2ff0b, listed with ``flow/handoff/grid_listing.tcl``
+(``make grid-listing``), which reads each ``6_final.odb`` and prints the
+special nets' wires and via arrays by layer. Coordinates are wire centres in
+um from the level's own origin (the lower-left corner of its die). The grid
+scripts have not changed since that commit.
+
+Each pair of straps is VSS and VDD side by side, so a pitch is that of one
+net. The slice's grid lies on M1 to M6, which it shares with the cells and
+the signal routing. The top routes signals on M2 to M7, so M8 and M9 carry
+power only.
+
+Slice grid as built:
+
+======= =========== =========== =========== ===================================================
+Layer   Direction   Width (um)  Pitch (um)  Position
+======= =========== =========== =========== ===================================================
+M1      horizontal  0.018       0.54        rails on the row boundaries, VSS at
+                                            y = 1.08 + 0.54j, VDD at y = 1.35 + 0.54j
+M2      horizontal  0.018       0.54        on the M1 rails
+M5      vertical    0.12        2.7         VSS at x = 1.604 + 2.7k (k = 0 to 51), VDD 0.192 east;
+                                            the pair at x = 36.704 is the first on the rows east
+                                            of the SRAM column
+M5      vertical    0.12        1.9         five pairs over ``u_macs`` (y = 107.8 to 135.5), VSS
+                                            at x = 1.268 + 1.9k (k = 0 to 4), VDD 0.192 east, in
+                                            place of the core pairs there
+M6      horizontal  0.288       5.4         VSS at y = 2.280 + 5.4j (j = 0 to 51), VDD 0.384
+                                            north, from x = 1.08 to 141.372
+======= =========== =========== =========== ===================================================
+
+The M5 offset is computed by ``pdn.tcl`` from the rows, which is why it is
+given here as built. M3 and M4 hold only the pads of the via stacks.
+
+======= =================================== =================================================
+Vias    Cuts                                Where
+======= =================================== =================================================
+V1      one row along each rail, 0.036 um   M1 to M2 over the whole rail length
+        cut pitch
+V2      3 cuts at 0.036 um                  M2 to M5 stacks at every crossing of a rail and
+V3      2 cuts at 0.052 um                  an M5 strap (23,205 on VDD, 23,221 on VSS)
+V4      2 cuts at 0.058 um
+V5      2 cuts at 0.058 um                  M5 to M6 at every crossing (2,709 on each net)
+======= =================================== =================================================
+
+The SRAMs' M4 supply pins connect to the M5 straps that pass over them.
+
+The slice's supply pins are its M6 straps: 52 on VDD and 52 on VSS, each
+0.288 um wide and 140.292 um long, the full width of the core. The LEF
+abstract gives them as its only supply pins.
+
+Top grid as built:
+
+======= =========== =========== =========== ===================================================
+Layer   Direction   Width (um)  Pitch (um)  Position
+======= =========== =========== =========== ===================================================
+M1, M2  horizontal  0.018       0.54        rails of the top's own rows, VSS at
+                                            y = 0.54 + 0.54j, VDD at y = 0.81 + 0.54j
+M5      vertical    0.12        5.4         over the top's own rows, VSS at x = 0.732 + 5.4k,
+                                            VDD 0.192 east
+M6      horizontal  0.288       5.4         over the top's own rows, VSS at y = 1.053 + 5.4j,
+                                            VDD 0.384 north
+M7      vertical    0.544       10.176      over the whole top, VDD at x = 3.5 + 10.176i
+                                            (i = 0 to 125), VSS 1.6 east
+M8      horizontal  2.0         12.5        die edge to die edge, VDD at y = 9.5 + 12.5j
+                                            (j = 0 to 25), VSS 6.0 north
+M9      vertical    2.0         3.4 in a    a group under each bump column x = 25 + 50i:
+                                group, 50   VDD at 11.9, 8.5, 5.1 and 1.7 west of the column,
+                                between     VSS at 1.7, 5.1, 8.5 and 11.9 east of it
+                                groups
+======= =========== =========== =========== ===================================================
+
+M9 holds 104 VDD straps and 100 VSS straps. The last VDD group, at
+x = 1,275 um, lies beyond the last bump column and has no bump of its own.
+Because the slice pitch is 15 M7 pitches, the M7 straps cross every slice at
+the same offset (VDD 6.380 um east of the slice origin).
+
+======= =================================== =================================================
+Vias    Cuts                                Where
+======= =================================== =================================================
+V1 to   as in the slice                     rails, stacks and M5 to M6 of the top's own rows
+V5
+V6      2 x 3 cuts at 0.34 x 0.08 um        M6 to M7 in the top's rows and on every slice's
+                                            M6 pins (7,650 arrays on VDD, 7,643 on VSS)
+V7      7 x 26 cuts at 0.078 um             M7 to M8 at every crossing (3,256 and 3,253)
+V8      18 x 17 cuts at 0.114 um            M8 to M9 at every crossing (2,688 and 2,584)
+======= =================================== =================================================
+
+The V6 and V8 cut pitches are set in ``grid.tcl`` (``grid_m6_m7_cut_pitch``
+and ``grid_m8_m9_cut_pitch``), because pdngen's default arrays break the
+kit's via spacing. V7 keeps pdngen's default.
+
+Bumps
+^^^^^
+
+The bumps stand on a 50 um grid at x = 25 + 50i (i = 0 to 24) and
+y = 25 + 50j (j = 0 to 5). A site is VDD where i + j is even and VSS where it
+is odd, and site (0, 0) falls in the PLL keep-out and is left out, which
+leaves 74 VDD and 75 VSS bumps. Each bump is a 16 um pad that feeds its own
+net's second M9 strap out, 5 um from the column (west for VDD, east for VSS),
+at five points 4 um apart (y - 8 to y + 8 um). The feed points are listed in
+``signoff/guard_top.bumps.toml``, which ``flow/common/bumps.py`` writes from
+the top's floorplan and ``grid.tcl``.
+
+The keep-out is 50 x 50 um at the south-west corner and is blocked with a
+2 um margin. The top's floorplan check (``flow/guard_top/check_grid.tcl``)
+found no supply shape over the keep-out or its margin on the 1b2ff0b top, and
+VDD and VSS each passed ``check_power_grid`` there.
+
+The top's own supply pins are its M9 straps and the ends of its M8 straps at
+the die edge: 204 VDD and 196 VSS pin shapes on M9, and 48 of each on M8.

@@ -748,9 +748,9 @@ The top's ports have these external delays: link 355 ps and fabric 445 ps of the
 delays count from the mean clock arrival at the registers, not from the clock
 pin, and the constraints of both levels set every port delay against that
 arrival. The neighbouring PHY and fabric registers are taken to be clocked at
-the same mean insertion delay as Rigel-LG's. That delay has not been measured
-yet. The integration notes are to publish it for each corner once the clock
-tree is built.
+the same mean insertion delay as Rigel-LG's. The integration notes name the
+reference register of each clock and mode and give its arrival at each
+corner.
 
 A slice port sees the top's external delay plus the top's port buffer and wire
 between the top's pin and the slice's pin, and a margin for the difference

@@ -1,62 +1,53 @@
 # Hand-off views of both levels
 
-HANDOFF_OUT := build/handoff
+HANDOFF_OUT ?= build/handoff
 HANDOFF_SIGNOFF ?= build/signoff
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_TOP_RESULTS = $(TOP_WORK)/results/asap7/guard_top/base
+HANDOFF_TOP_RESULTS ?= $(TOP_WORK)/results/asap7/guard_top/base
+HANDOFF_VIEW_LOGS ?= $(VIEW_LOGS)
 
-# The top flow writes no LEF yet. Set TOP_LEF to hand one over.
-TOP_LEF ?=
+.PHONY: handoff handoff-check liberty-compare liberty-compare-check grid-listing
 
-# The per-corner SPEF comes from the sign-off run's own extraction, because
-# the flow writes a single 6_final.spef.
-HANDOFF_SLICE_FILES = $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/guard_slice.lef \
-  $(SLICE_VIEWS)/guard_slice_ss.lib $(SLICE_VIEWS)/guard_slice_tt.lib $(SLICE_VIEWS)/guard_slice_ff.lib \
-  $(SLICE_RESULTS)/6_final.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/guard_slice/parasitics/$(corner).spef) \
-  constraints/guard_slice.func.sdc constraints/guard_slice.shift.sdc
+# Collect the layouts, views and sign-off's extraction, write the netlists
+# and resolved constraints from the final databases, and list every file
+handoff:
+	$(PYTHON) flow/handoff/handoff.py --out $(HANDOFF_OUT) \
+	  --slice-results $(SLICE_RESULTS) --top-results $(HANDOFF_TOP_RESULTS) \
+	  --slice-stamps $(SLICE_WORK)/chain-stamps --top-stamps $(TOP_WORK)/chain-stamps \
+	  --views $(SLICE_VIEWS) --view-logs $(HANDOFF_VIEW_LOGS) --signoff $(HANDOFF_SIGNOFF)
 
-HANDOFF_TOP_FILES = $(HANDOFF_TOP_RESULTS)/6_final.gds $(TOP_LEF) $(HANDOFF_TOP_RESULTS)/6_final.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/guard_top/parasitics/$(corner).spef) \
-  constraints/guard_top.func.sdc constraints/guard_top.shift.sdc
+# Compare the slice's Liberty views with its own timing on the final database
+LIBERTY_WORK ?= build/liberty
+LIBERTY_CORNERS ?= ss tt ff
+LIBERTY_ODB ?= $(SLICE_RESULTS)/6_final.odb
+LIBERTY_SPEF_DIR ?= $(HANDOFF_SIGNOFF)/guard_slice/parasitics
 
-.PHONY: handoff handoff-slice handoff-top
+liberty-compare:
+	$(PYTHON) tests/liberty/liberty_compare.py --views $(SLICE_VIEWS) --odb $(LIBERTY_ODB) \
+	  --spef-dir $(LIBERTY_SPEF_DIR) --sdc constraints/guard_slice.func.sdc \
+	  --work $(LIBERTY_WORK) --corners $(LIBERTY_CORNERS)
 
-handoff: handoff-slice handoff-top
-	@echo "handoff: manifests in $(HANDOFF_OUT)/guard_slice and $(HANDOFF_OUT)/guard_top"
+# Alter one arc in a copy of the SS view and expect the comparison to name
+# it, on the layout timing of the last liberty-compare
+liberty-compare-check:
+	$(PYTHON) tests/liberty/altered_arc.py --views $(SLICE_VIEWS) --layout $(LIBERTY_WORK) \
+	  --work $(LIBERTY_WORK)/altered
 
-# Copy one level's files under names of the level, then list them with size and sha256
-define handoff_level
-	@missing=""; \
-	for file in $(2); do test -s $$file || missing="$$missing $$file"; done; \
-	if [ -n "$$missing" ]; then \
-	  for file in $$missing; do echo "handoff: FAIL $(1) is missing $$file"; done; \
-	  exit 1; \
-	fi
-	rm -rf $(HANDOFF_OUT)/$(1)
-	mkdir -p $(HANDOFF_OUT)/$(1)
-	@for file in $(2); do \
-	  case $$file in \
-	    */6_final.gds) name=$(1).gds;; \
-	    */6_final.v) name=$(1).v;; \
-	    */parasitics/*.spef) name=$(1)_$$(basename $$file .spef | tr A-Z a-z).spef;; \
-	    *) name=$$(basename $$file);; \
-	  esac; \
-	  cp $$file $(HANDOFF_OUT)/$(1)/$$name || exit 1; \
-	  echo "handoff: $(1)/$$name from $$file"; \
+# List both levels' supply wires and vias by layer, for the grid description
+GRID_LISTING_OUT ?= build/grid
+
+grid-listing:
+	mkdir -p $(GRID_LISTING_OUT)
+	@for level in guard_slice guard_top; do \
+	  odb=$$(test $$level = guard_slice && echo $(SLICE_RESULTS) || echo $(HANDOFF_TOP_RESULTS))/6_final.odb; \
+	  test -f $$odb || { echo "grid-listing: FAIL $$odb is missing"; exit 1; }; \
+	  GRID_ODB=$$odb openroad -no_splash -no_init -threads 1 -exit flow/handoff/grid_listing.tcl \
+	    > $(GRID_LISTING_OUT)/$$level.log 2>&1; \
+	  grep -q "^grid_listing: done" $(GRID_LISTING_OUT)/$$level.log || \
+	    { echo "grid-listing: FAIL see $(GRID_LISTING_OUT)/$$level.log"; exit 1; }; \
+	  grep "^grid_listing:" $(GRID_LISTING_OUT)/$$level.log; \
 	done
-	@commit=$$(git rev-parse --short HEAD); \
-	cd $(HANDOFF_OUT)/$(1) && { \
-	  echo "# $(1) hand-off, commit $$commit"; \
-	  echo "# file size_bytes sha256"; \
-	  for name in $$(ls | grep -v '^MANIFEST$$'); do \
-	    echo "$$name $$(stat -c %s $$name) $$(sha256sum $$name | cut -d' ' -f1)"; \
-	  done; } > MANIFEST
-	@cat $(HANDOFF_OUT)/$(1)/MANIFEST
-endef
 
-handoff-slice:
-	$(call handoff_level,guard_slice,$(HANDOFF_SLICE_FILES))
-
-handoff-top:
-	$(call handoff_level,guard_top,$(HANDOFF_TOP_FILES))
+# Feed the hand-off checks bad copies of a finished hand-off's views
+handoff-check:
+	$(PYTHON) tests/handoff/bad_views.py --handoff $(HANDOFF_OUT) --views $(SLICE_VIEWS) \
+	  --view-logs $(HANDOFF_VIEW_LOGS) --signoff $(HANDOFF_SIGNOFF) --work build/handoff-check
