@@ -1,4 +1,4 @@
-# Slice after global routing
+# Level after global routing
 
 # Report slew violations, slack and cell count on the global routes
 proc report_routed_state {label} {

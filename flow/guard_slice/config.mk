@@ -104,7 +104,7 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # the grid with M2 rails, the extracted slew of the routed slice's 220 pins
 # over the limit was 1.06 to 1.41 times their global-route estimate (at most
 # 1.30 on the old grid), so this repair aims 30% under the limit.
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/guard_slice/post_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_global_route.tcl
 export GRT_SLEW_MARGIN ?= 30
 
 # Final report and GDS. The fakeram and fakeregfile macros have no layout.

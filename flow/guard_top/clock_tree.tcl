@@ -178,14 +178,17 @@ dict for {group sinks} $groups {
 }
 
 # Route the trunk and the H-tree at five times the minimum width and three
-# times the minimum spacing, and keep the clock's upper nets on M5 to M7. The
-# kit's width tables allow 1, 5, 9, 13 and 17 times the minimum on M4 to M7,
-# so twice the width is illegal (the deck's M4.W.3 to M7.W.3), and the plain
-# width put the slice pins 137 ps later at global route. A wire above the
-# minimum width needs 0.072 um to its neighbours, which three times the
-# minimum spacing covers on each of these layers.
+# times the minimum spacing on M6 and M7, and keep the clock's upper nets on
+# M5 to M7. The kit's width tables allow 1, 5, 9, 13 and 17 times the minimum
+# on M4 to M7, so twice the width is illegal (the deck's M4.W.3 to M7.W.3),
+# and the plain width put the slice pins 137 ps later at global route. A wire
+# above the minimum width needs 0.072 um to its neighbours, which three times
+# the minimum spacing covers. On M4 and M5 the wide rule left spacing markers
+# at the slices' clock pins and Rect Only markers at the tree buffers in a
+# scratch detailed route, and the rule on M6 and M7 alone routed clean, so the
+# short drops on M4 and M5 keep the plain width.
 set_routing_layers -clock M5-M7
-create_ndr -name guard_clk_tree -width {M4:M7 *5} -spacing {M4:M7 *3}
+create_ndr -name guard_clk_tree -width {M6:M7 *5} -spacing {M6:M7 *3}
 set tree_nets 0
 foreach tree_net [$block getNets] {
   if {[regexp {^guard_clk_(trunk|htree)_[0-9_]+_out$} [$tree_net getName]]} {
@@ -193,7 +196,7 @@ foreach tree_net [$block getNets] {
     incr tree_nets
   }
 }
-puts "clock_tree: guard_clk_tree rule (five times the width, three times the spacing) on $tree_nets trunk and H-tree nets, clock nets on M5 to M7"
+puts "clock_tree: guard_clk_tree rule (five times the width, three times the spacing on M6 and M7) on $tree_nets trunk and H-tree nets, clock nets on M5 to M7"
 
 # Build the subtrees below the taps and fabric_clk only. Without the list
 # the tree builder would buffer the trunk again. Each gate drives its own

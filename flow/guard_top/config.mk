@@ -130,6 +130,7 @@ export TOP_TREE_COLUMN_X = 8
 export TOP_TREE_ROW_STEP = 2.16
 export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 export TOP_DELAY_STAGE_PS = 20
+export TOP_LATCH_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
 # Hold cells that cts.tcl puts on the port paths into the slices after the
@@ -137,11 +138,16 @@ export HOLD_SLACK_MARGIN = 10
 export TOP_HOLD_BUFFER = BUFx2_ASAP7_75t_SL
 export TOP_HOLD_SETUP_COST_PS = 25
 
-# Routing. Repair at global route is skipped for the first route. The
-# detailed router runs on eight threads and stops after six passes, because
-# its first two passes took 23 and 25 minutes on four threads and left 1,892
-# violations.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Routing. The flow repairs setup and hold again on the global routes, and
+# post_global_route.tcl repairs slew 30% under the limit there, because the
+# routed 1b2ff0b top, repaired on placement estimates alone, had 518 pins
+# over the slew limit at SS (worst 1,687 ps on a west column wire), and its
+# global route estimate already showed 330. The detailed router runs on eight threads
+# and stops after six passes, because its first two passes took 23 and 25
+# minutes on four threads and left 1,892 violations.
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_global_route.tcl
+export GRT_SLEW_MARGIN ?= 30
 export DETAILED_ROUTE_END_ITERATION = 6
 
 # Each stage prints its own per-corner figures, so the stock metrics, which

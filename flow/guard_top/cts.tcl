@@ -203,6 +203,37 @@ foreach entry $taps {
 global_connect
 estimate_parasitics -placement
 
+# Give every lockup latch a clock buffer of its own beside it. The tree
+# builder left each latch at the end of a long subtree net (35.6 fF and a
+# 135.9 ps slew at SS for one of tap 5's), and twelve latch clock pins of the
+# routed top were over the 60 ps clock slew limit at TT.
+set latch_master [[ord::get_db] findMaster $::env(TOP_LATCH_CLOCK_BUFFER)]
+set latch_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 963 "cts: [$inst getName] has no clock"
+  }
+  set buffer [odb::dbInst_create $block $latch_master latch_clock_buffer_$latch_buffers]
+  set output [odb::dbNet_create $block latch_clock_net_$latch_buffers]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $output
+  [$buffer findITerm Y] connect $output
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr latch_buffers
+}
+puts "cts: $latch_buffers lockup latches on clock buffers of their own"
+global_connect
+estimate_parasitics -placement
+
 # Read the constraints again with the taps balanced, so that the port
 # budgets count from the registers' mean clock arrival. Read before the
 # balancing, they took their reference register from the unbalanced tree.

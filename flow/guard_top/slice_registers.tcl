@@ -90,5 +90,31 @@ proc slice_register_places {} {
   set x1 [expr {$east_x0 - 40 * $site_width / double($dbu)}]
   set x0 [expr {$x1 - ($east_x1 - $east_x0)}]
   dict set places relay [list $x0 $y0 $x1 $y1 $cells]
+
+  # Put the error log's grant and record registers above the middle of the
+  # stage boxes, one box height up. Every slice's stage sends its record and
+  # takes its ready from these registers, and placed freely over slices 2
+  # and 3 the log was 540 to 840 um from slice 7's stage, whose ready path
+  # was the worst of the top after the ports.
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_error_log\.(position|err_ready|record_valid|record_data|record_slice|u_record_gate\.)} [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  if {[llength $cells] < 76} {
+    utl::error FLW 975 "slice_registers: the error log has [llength $cells] grant and record cells (at least 76)"
+  }
+  set stage_xs [lmap slice [dict keys $places] {
+    if {$slice eq "relay"} continue
+    lindex [dict get $places $slice] 0
+  }]
+  set middle [expr {([tcl::mathfunc::min {*}$stage_xs] + [tcl::mathfunc::max {*}$stage_xs] + $width) / 2.0}]
+  lassign [dict get $places u_slice0] stage_x0 stage_y0 stage_x1 stage_y1
+  set x0 [expr {($core_x + $site_width * ceil((($middle - $width / 2.0) * $dbu - $core_x) / $site_width)) / $dbu}]
+  set x1 [expr {$x0 + $site_width * round($width * $dbu / $site_width) / double($dbu)}]
+  set y0 [expr {$stage_y1 + $row_height * 4 / double($dbu)}]
+  set y1 [expr {$y0 + ($stage_y1 - $stage_y0)}]
+  dict set places log [list $x0 $y0 $x1 $y1 $cells]
   return $places
 }
