@@ -131,3 +131,29 @@ maximum delay and not a setup arc, and so are ``scan_en`` and ``test_mode``,
 which are held by case analysis in the functional mode. The shift mode was
 not compared, because the views are written from the functional
 constraints.
+
+Second run, views with driven inputs
+------------------------------------
+
+``flow/common/write_views.tcl`` now leaves out only the clock port's driving
+cell, so the data inputs keep the constraints' ``BUFx4_ASAP7_75t_L`` driver in
+the view session. The views of the same 1b2ff0b slice were written again
+with ``make views-slice`` into a scratch folder and compared with the same
+command. Every input group now reads 0.0 ps at every corner:
+
+.. code-block:: text
+
+   link inputs            setup              776     -0.0     -0.0  link_wr_data[102] rise          38.7
+   link outputs           clock to output    554      0.7      1.8  link_req_ready rise             37.5   180.8
+   fabric outputs         clock to output    650      7.3     22.1  fabric_req_data[47] rise        33.5    42.5  FAIL
+   liberty_compare: FAIL 12 faults in SS, TT, FF
+
+A first try also left out the constraints' output loads. The 8 fF groups
+then read up to 18.1 ps early (``fabric_wr_data[227]`` at FF, -17.6 ps at SS)
+and the link outputs up to 6.3 ps early, so the view would have been the
+optimistic side of the top's timing. Why an arc written at zero load reads
+early at the constraints' load was not found. The loads were put back, and
+the outputs keep the late error of the first run (22.1 ps at SS, 14.5 ps at
+TT, 10.2 ps at FF on the 8 fF groups, 1.8 ps on the link outputs). The
+12 remaining faults are all clock-to-output arcs on the late side, and the
+comparison stays failing until the cause is found.

@@ -24,18 +24,40 @@ if {[file exists $spef]} {
   puts "write_views: parasitics of $stage estimated from its global routes"
 }
 
-# Read the constraints without set_driving_cell, because write_timing_model
-# would count the driver of the clock port into every arc
+# Read the constraints without the clock port's driving cell, because
+# write_timing_model would count it into every arc. The data inputs keep
+# theirs, since the check arcs take the input slew of this session: with
+# none, the views asked up to 31.7 ps less setup at SS than the slice's own
+# timing (runs/liberty_compare_first.rst). The output loads stay, although
+# the clock-to-output arcs then read 22 ps late at SS: written without them,
+# the arcs read up to 18 ps early against the slice's own timing, and a view
+# must never be the optimistic side.
 set ::dropped_drivers 0
 rename ::set_driving_cell ::view_set_driving_cell
 proc ::set_driving_cell {args} {
-  incr ::dropped_drivers
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set kept {}
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] in $clock_ports} {
+      incr ::dropped_drivers
+    } else {
+      lappend kept $port
+    }
+  }
+  if {[llength $kept]} {
+    ::view_set_driving_cell {*}[lrange $args 0 end-1] $kept
+  }
 }
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 rename ::set_driving_cell {}
 rename ::view_set_driving_cell ::set_driving_cell
-puts "write_views: $::dropped_drivers set_driving_cell commands left out"
+puts "write_views: driving cells left out on $::dropped_drivers clock ports"
 
 # Report what the view is written from
 report_clock_latency -digits 1
