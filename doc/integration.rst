@@ -302,7 +302,21 @@ Shift runs at 100 MHz, with every clock at 10 ns and ``scan_en`` and
 Scan enable timing
 ~~~~~~~~~~~~~~~~~~
 
-The timing rule for ``scan_en`` is given in this section.
+Drive ``scan_en`` and every ``scan_in`` bit only within 445 ps after a
+rising edge of the 10 ns shift clock, with ``guard_clk`` and ``fabric_clk``
+both running at that period, so that the next active edge comes at least
+eleven guard periods (9,779 ps) after the launching edge. The flow gives
+these paths eleven guard periods (chain 17, on ``fabric_clk``, eight fabric
+periods), and the benches stop any stimulus that breaks the rule
+(``tb/scan_timing_check.sv``).
+
+Change ``test_mode`` only while ``scan_en`` is low, and only while
+``guard_rst_n`` and ``fabric_rst_n`` are held asserted, from at least 8 guard
+cycles before the change to 11 guard cycles after it, or while neither clock
+has an edge for 11 guard periods after the change. Neither sign-off mode
+times a path from ``test_mode``, so this rule is what keeps the key clears
+ahead of the chains. Read ``scan_out`` only while shifting, and assert both
+resets before functional use after test mode.
 
 Placement of the slices
 -----------------------
