@@ -6,7 +6,9 @@ step, from the requirements and the plan alone: area and pin counts against the
 floorplan, budgets across the boundaries and corners, the clock and power plans,
 and the design's own hazards. Each row below is a case that failed on the plan
 as first written. R1 to R12 came from the first pass and S1 to S6 from a second
-reading. F1 came from the first synthesis of the slice. The plan was changed as
+reading. F1 came from the first synthesis of the slice. V1 to V5 came from a
+reading of the budgets as revised after the first full pass, with the figures
+that pass measured. The plan was changed as
 the fix says, and the specification and the interface document describe the
 result.
 
@@ -228,6 +230,78 @@ the Top-level testbench notes.
        cycles and misses the throughput goal of 36 set for R = 4.
      - first synthesis count. The cell limit and the throughput goal are still
        missed
+   * - V1
+     - The slice's outline goal of 41,100 um2 was the core that 54% needs, not
+       the die. The routed slice's cells, taps and macros (22,135 um2) need a
+       core of 40,991 um2 at 54%, and the 1.08 um margin makes the die 145.3 x
+       288.5 um, 41,924 um2. On 41,100 um2 the slice would sit at 55.1%. The
+       top's goal of 436,000 um2 was short in the same way.
+     - high
+     - The die goals are at most 42,000 um2 for the slice and 444,000 um2 for
+       the top, derived under Outline goals in the specification.
+     - sign-off's goals on ``die_area_um2`` and the own utilization measurement
+       (``make measure``) on a slice resized to these figures: not run yet. The
+       1b2ff0b slice (40,308 um2) reads 56.2% in ``make measure`` (run record
+       make signoff at commit 2a01b7f on the 1b2ff0b builds)
+   * - V2
+     - 19 mV is 3% of the 0.63 V slow supply, and a slice draws more current at
+       SS than at TT (53.9 against 51.7 mA), because the stated SRAM power is
+       fixed and the leakage at 100 C is highest. A grid exactly on the old
+       split at TT reaches 15.05 x 1.044 x 1.25 = 19.6 mV at SS.
+     - high
+     - The drop is solved at SS (``[power] corner`` in both levels' limits),
+       and the shares are of 0.63 V: 1.00% for the slice and 1.35% for the top,
+       2.35% against the 2.41% that 1.25 times peak power leaves.
+     - sign-off's ``ir`` check at SS on both levels: not run yet. The own
+       per-slice sum at 1.25 times (``make ir-peak``) on the 1b2ff0b databases:
+       every slice misses 19 mV with the current at each via as the slice's
+       solve feeds it (24.19 to 28.55 mV), and every slice holds it with the
+       current spread evenly (worst ``u_slice7`` VSS 18.84 mV), run record
+       Static drop of both grids, third analysis
+   * - V3
+     - The top's worst node is a clock tap buffer in the north band at 47 mV,
+       which denser M7 landings over the slices cannot reach. The top's figure
+       at the slices also grows with the power that sign-off gives a slice
+       (49.3 mW against the estimate of 36.9 mW).
+     - high
+     - The north band's rows and straps are to be mended where the tap buffers
+       draw their current. M7 landings lower the top's figure at the slices,
+       and the split is 1.00% slice and 1.35% top of 0.63 V.
+     - the top's sign-off ``ir`` check after a trial of the north-band grid:
+       not run yet, no such trial has been built. Per-slice figures in
+       ``make grid-analysis`` on the 1b2ff0b databases: the top's figure at the
+       slices 9.03 to 16.50 mV (slice's spread, worst over the register file)
+       or 4.01 to 8.73 mV (even spread), and the top's own cells 51.22 mV on
+       VDD at ``guard_clk_tap_5`` (missed, run record Static drop of both
+       grids, third analysis)
+   * - V4
+     - The own script added a slice fed at the M7 landings to a top solve that
+       sank each slice's current at the middles of its M6 pins. The M6 between
+       the landings and the pin middles then stood in both levels' figures,
+       while sign-off's slice check, fed along the whole pins, holds none of it
+       (5.82 against 2.90 mV on VSS).
+     - high
+     - ``make grid-analysis`` solves both levels with one boundary, the M7 to
+       M6 landing vias. The slice is fed there and the top is solved down to
+       them, and the two are added for all eight slices with ``u_slice0``
+       apart.
+     - ``make grid-analysis`` on the final databases at SS: not run yet, as no
+       final design exists. On the 1b2ff0b databases every sum misses 15.2 mV
+       with the slice's spread (``u_slice0`` 20.18 mV, worst ``u_slice1``
+       22.84 mV) and holds it with an even spread (``u_slice0`` 11.06 mV, worst
+       ``u_slice7`` 15.07 mV), run record Static drop of both grids, third
+       analysis
+   * - V5
+     - The planned 90,000 cells a slice were below the 96,221 that the flow's
+       synthesis of the frozen RTL counts. With the size check's ratio of 1.5
+       on a ceiling of twice the plan, a slice of three times the plan would
+       pass.
+     - medium
+     - The planned size is 96,000 cells, from the measured count, and the
+       ceiling is 192,000, twice the estimate, because synthesis settings alone
+       move the count by about half. The ratio of 1.5 is the command's own.
+     - sign-off's ``size`` check on the slice with the revised limits: not run
+       yet
 
 Model findings
 --------------

@@ -54,24 +54,46 @@ registers annotated the same way. It was not run at SS.
 Static drop
 ~~~~~~~~~~~
 
-Both levels are solved with OpenROAD's ``analyze_power_grid`` at TT with the
-power above, VDD at 0.70 V. Lower layers use the platform's resistances, and M8
-and M9 take 8.4e-3 and 8.9e-3 from the extraction rules.
+Both levels are solved with OpenROAD's ``analyze_power_grid`` at SS, with VDD
+at 0.63 V and the power of the SS libraries. Lower layers use the platform's
+resistances, and M8 and M9 take 8.4e-3 and 8.9e-3 from the extraction rules.
 
-The slice is fed at its M6 supply pins where the top's M7 straps cross them
-(VDD at 6.380 um east of the slice origin and every 10.176 um, VSS 1.6 um east
-of each). This is the slice's share as the specification defines it, from the
-M7 landings to the cells. With ``GRID_FEED=pins`` the slice is fed instead
-every micrometre along each M6 pin, which is how the sign-off ``ir`` check
-feeds a block. The top is fed at the bump points of
-``signoff/guard_top.bumps.toml`` on its M9 straps (370 for VDD, 375 for VSS),
-and each slice draws its power at its supply pins. The per-slice figure is the
-top's drop at the slice plus the slice's own worst drop.
+The two solves share one boundary, the V6 vias where the top's M7 straps land
+on each slice's M6 pins. ``flow/common/grid_landings.tcl`` finds them in the
+top database: 728 on each net of every slice, at the same offsets from each
+slice's origin (VDD at x = 6.380 um and every 10.176 um, VSS 1.6 um east of
+each, on every M6 pin). The analysis stops if two slices see different
+landings, because one slice solve then cannot stand for all eight.
 
-Note that the solver's own summary line gives 24.3 mW for the slice. It leaves
-the SRAMs' Liberty power out of its total but still applies the stated-power
-adjustment. The currents it solves add up to 52.7 mA, which is the 36.88 mW
-that ``grid_analysis`` reports.
+* The slice is fed at those vias, each an ideal source on the M6 pin under
+  its via.
+* The top is fed at the bump points of ``signoff/guard_top.bumps.toml`` on its
+  M9 straps (370 for VDD, 375 for VSS) and solved down to the same vias. In a
+  copy of the top database the slices' supply pins are cut from the grid, and
+  a sink cell on the M6 shape of every landing via draws the share of the
+  slice's current that the slice's own solve feeds through that via.
+
+So the slice's M6 pins stand in the slice's solve only, and the V6 vias and
+everything above them in the top's only. The sink cells are needed because
+PSM ties every pin shape of a block to one node of the instance and sinks the
+block's current there. The top's solve would then treat a slice as ideal
+between the middles of its pins and carry its current along up to 70 um of M6
+inside the abstract.
+
+The slice's solve writes every branch current, and
+``flow/common/grid_spread.py`` sums the current that leaves the M6 nodes fed
+by each via, taken as the solver takes them (the nodes under the via, or else
+the nearest one). The shares must add up to the current that the slice draws,
+within 2%, or the analysis stops. With ``GRID_SPREAD=even`` each via draws
+1/728 of the slice's current instead.
+
+For each slice and rail the analysis adds the top's worst drop at that slice's
+landing vias to the slice's own worst drop. The two nodes need not lie above
+each other, so the sum errs on the high side. The top's own cells outside the
+slices are held to the whole budget, because no slice drop adds to them. Note
+that the slice's solve holds all its landings at one voltage, while in the
+top's solve they differ across a slice, so the shares are those of an ideal
+top.
 
 Where the slice draws its current
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,7 +147,8 @@ from the analysis below.
   pairs, one over the middle, bring the register file from 6.38 to 4.49 mV
   (VDD, fed at the landings).
 
-Results of the slice on this grid, placed slice ``slice_r4`` at 36.88 mW:
+The second grid analysis sized the grid at TT on the placed slice
+``slice_r4`` at 36.88 mW, against the share of that time (0.30% of 0.70 V):
 
 ================================== ============ ============ ============ ============
 Feed                               VDD (mV)     VSS (mV)     Cells only   Share (mV)
@@ -189,8 +212,10 @@ from the feed points.
   slices' current up to 25 um to the nearest M9 of its net, about 0.9 mV,
   against 2.2 mV for 1.6 um straps at 25 um.
 
-Results of the top at the workload's power, each slice drawing 36.88 mW, on
-a copy of the placed top (``top_r3``):
+The second analysis sized the top's grid at TT with each slice drawing
+36.88 mW, on a copy of the placed top (``top_r3``), against the share of that
+time (1.85% of 0.70 V). Each slice's current was then sunk at the middle of its
+M6 pins:
 
 ============================================== ============ ============ ============
 Top grid                                       VDD (mV)     VSS (mV)     Share (mV)
@@ -207,43 +232,87 @@ the others reach it only at the M8 crossings, so the present grid misses the
 share on VDD by 0.41 mV. A fifth strap gains 0.14 mV, which shows that M9 is
 no longer the main term.
 
-========== ============= =============== ============ ===========
-Slice      Top (mV)      Slice (mV)      Sum (mV)     Sum (%)
-========== ============= =============== ============ ===========
-u_slice0   12.06         5.82            17.88        2.55
-u_slice1   12.69         5.82            18.51        2.64
-u_slice2   12.57         5.82            18.40        2.63
-u_slice3   13.09         5.82            18.91        2.70
-u_slice4   13.08         5.82            18.90        2.70
-u_slice5   13.21         5.82            19.03        2.72
-u_slice6   13.14         5.82            18.97        2.71
-u_slice7   13.36         5.82            19.18        2.74
-========== ============= =============== ============ ===========
+The present grids were solved at SS on the routed databases of commit 1b2ff0b
+(run record Static drop of both grids, third analysis). Each slice draws
+45.72 mW and the top's own cells 4.15 mW at the workload's power. The slice's
+own worst node is the register file ``u_write_buffer.u_macs.u_ram`` on both
+nets, 5.00 mV on VDD and 6.34 mV on VSS, 0.04 mV over the slice's share. The
+sums in mV, at 1.0 times, are:
 
-Slice 0 beside the keep-out is the best of the eight, not the worst. No slice
-meets the 15.2 mV budget.
+============================== =========== =========== =========== ===========
+Slice                          VDD, slice  VSS, slice  VDD, even   VSS, even
+                               spread      spread      spread      spread
+============================== =========== =========== =========== ===========
+``u_slice0``, beside keep-out  18.53       20.18       9.00        11.06
+``u_slice1``                   14.02       22.84       9.13        10.92
+``u_slice2``                   19.35       19.24       9.04        11.11
+``u_slice3``                   15.22       21.78       9.17        11.02
+``u_slice4``                   19.90       16.95       9.09        11.15
+``u_slice5``                   16.82       20.90       9.12        11.03
+``u_slice6``                   21.16       16.80       9.13        11.12
+``u_slice7``                   19.49       20.89       12.79       15.07
+============================== =========== =========== =========== ===========
 
-In the top the solver sinks each slice's current at the middle of each of its
-M6 pins, so up to 70 um of the slice's own M6 lies in every path. That path
-holds most of the top's figure. With M6 made ideal in the top's solve (on the
-grid with one 8.0 um M9 strap a net), the slices drop 1.4 to 1.7 mV at the top
-(VDD 3.70 mV, VSS 1.63 mV overall, both at the top's own rows). The true top
-figure lies between the two. The sign-off check of the top sees the slice
-through the same abstract and will probably read high in the same way.
+With the current at each via as the slice's own solve feeds it, no slice holds
+15.2 mV. The vias over the register file then carry up to 19 times an even
+share, since the slice's solve holds every landing at one voltage and the
+register file's 9.8 mA takes the shortest path up. On every slice's worse rail
+the top's worst landing sits there, 13.8 to 16.5 mV down, at x = 6.38 um (VDD)
+or 7.98 um (VSS) in the slice. With an even spread every slice holds 15.2 mV,
+and the worst is ``u_slice7`` on VSS, whose east edge lies 44 um beyond the
+last bump column (x = 1,225 um). The drop that a cell sees lies between the
+two spreads, because the top's own resistance would move some of the register
+file's current to other vias. At 1.25 times every figure is 1.25 times larger,
+against 19 mV. ``u_slice0`` beside the keep-out is neither the best nor the
+worst.
+
+The top's own cells miss the limit on VDD with either spread: 51.22 mV at the
+clock tap buffer ``guard_clk_tap_5`` at (893.05, 290.79) um in the north band
+(52.20 mV with the even spread).
+
+Note that the solver's own summary line gives 33.1 mW for the slice. It leaves
+the stated SRAMs' Liberty power out of its total but still applies the
+stated-power adjustment. The currents that it solves add up to the 45.72 mW
+that ``grid_analysis`` reports.
 
 Running the analysis
 ~~~~~~~~~~~~~~~~~~~~
 
-You run ``make power-slice`` for the power table and ``make grid-analysis`` for
-the drops. ``make grid-analysis`` writes ``build/measure/ir_slices.json`` and
-exits non-zero when either level is over its share. Set
-``GRID_TRIAL_SLICE=flow/guard_slice/pdn.tcl`` (and ``GRID_TRIAL_TOP`` for the
-top) to replace the database's grid with the present one on a copy before the
-solve, because the placed databases in the build area still hold the grid they
-were built with. ``GRID_FEED=pins`` feeds the slice along its pins.
-``make grid-tracks`` gives the share of tracks that the slice grid takes.
+You run ``make power-slice`` for the power table, ``make grid-analysis`` for
+the drops at the workload's power and ``make ir-peak`` for the same analysis
+at 1.25 times (``GRID_SCALE=1.25``). These variables choose the inputs:
 
-Two checks guard the reports. ``make grid-report-check`` feeds the report a
-drop of 2.5 mV against the slice's 2.1 mV and passes only when the report
-refuses it. ``make grid-tracks-check`` passes only when the track report
-refuses a shape file that was cut short.
+======================== ===================================================================
+Variable                 Meaning
+======================== ===================================================================
+``POWER_SLICE_ODB``      slice database and its constraints (``POWER_SLICE_SDC``)
+``POWER_TOP_ODB``        top database and its constraints (``POWER_TOP_SDC``)
+``POWER_SLICE_LIB``      the slice's SS timing view, read for the top's power
+``POWER_ACTIVITY_DIR``   the workload's activity, ``build/power`` from ``make power-activity``
+``GRID_SCALE``           multiple of the workload's power, 1.0 by default
+``GRID_SPREAD``          ``slice`` (the default) or ``even``, each slice's current at its vias
+``GRID_TRIAL_SLICE``     a grid script built on a copy of the slice before the solve
+``GRID_TRIAL_TOP``       the same for the top
+``POWER_THREADS``        threads of each solve, 2 by default
+======================== ===================================================================
+
+Each run writes ``grid_report.json`` in ``build/power/grid_x<scale>_slice``,
+or in ``build/power/grid_x<scale>`` with the even spread, and a run at 1.0
+times also writes ``build/measure/ir_slices.json``, which ``make measure``
+reads. The target fails when a slice's sum or the top's own cells are over the
+limit on either rail, and when a figure cannot be computed: a missing or
+unparsed file, a slice without all its landing nodes in the top's solve, or
+slices with different landings. A run holds at most about 5.5 GB, in the top's
+solve. Set ``GRID_TRIAL_SLICE=flow/guard_slice/pdn.tcl`` (and
+``GRID_TRIAL_TOP`` for the top) to replace a database's grid with the present
+one on a copy before the solve. ``make grid-tracks`` gives the share of tracks
+that the slice grid takes.
+
+Two checks guard the reports. ``make grid-report-check`` runs the report on a
+good case first and then on two bad ones: a slice drop of 11.0 mV on VDD
+beside a top drop of 5.0 mV, 16.0 mV against 15.2 mV, and a top solve without
+the VSS landings of ``u_slice5``. It then gives ``grid_spread.py`` branch
+currents whose landings carry 4.0 of the 8.0 mA drawn. It passes only when all
+three are refused.
+``make grid-tracks-check`` passes only when the track report refuses a shape
+file that was cut short.

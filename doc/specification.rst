@@ -283,29 +283,29 @@ carries one beat a cycle and a read needs two, so a slice sustains about one
 read every two cycles.
 
 ``ROUNDS`` is set by a fixed rule: the legal value whose slice cell count comes
-nearest to the planned 24,000 cells. The count is split into the MAC loop, which
-scales with R, and the rest, which does not. With the same plain Yosys map to
+nearest to the first plan of 24,000 cells. The count is split into the MAC loop,
+which scales with R, and the rest, which does not. With the same plain Yosys map to
 LVT cells, the slice counts 72,279 cells at R = 2 and 76,731 at R = 4, so two
 round stages take about 4,450 cells. R = 8 then estimates at about 85,600.
 
-``ROUNDS`` is 2, so a slice checks one line every 72 cycles. Note that the
-specification's throughput goal of 36 cycles a line was set for R = 4, and the
-slice misses it by a factor of two. Every legal R also misses the planned 24,000
-cells and the ceiling of 48,000, for the reason given under Size.
+``ROUNDS`` is 2, so a slice checks one line every 72 cycles. No legal R comes
+near 24,000 cells, for the reason given under Size, and the planned slice size
+now follows the synthesized RTL.
 
 Two bench figures measure throughput. ``line_check_cycles`` comes from the
-workload run and must be at most 144/R. ``request_interval_cycles`` is measured
-over a burst of 32 requests into an idle slice with the fabric ready and must be
-at most 1.
+workload run and must be at most 144/R, which is 72 cycles at R = 2 (the goal
+in the specification's limits). ``request_interval_cycles`` is measured over a
+burst of 32 requests into an idle slice with the fabric ready and must be at
+most 1.
 
 Size
 ----
 
 The first synthesis of the slice (``make synth-slice``, flat, at R = 4, before
-scan) gave 87,873 cells, 19,742 flops and 223 clock gates, 3.7 times the planned
-cell count. The first estimate of 9,300 flops did not count the tables that the
-interface fixes: 64 slots, a 64-entry retry list, a 16-entry tracker and 16
-ranges, active and staged. Those tables alone hold about 13,800 flops.
+scan) gave 87,873 cells, 19,742 flops and 223 clock gates, 3.7 times the first
+plan's cell count. The first estimate of 9,300 flops did not count the tables
+that the interface fixes: 64 slots, a 64-entry retry list, a 16-entry tracker
+and 16 ranges, active and staged. Those tables alone hold about 13,800 flops.
 
 =========================== ========= ===========================================
 Unit                        Flops     Holds
@@ -322,8 +322,14 @@ total                       19,742
 
 With the MAC engine and the control around the tables the slice holds 19,742
 flops, and the synthesis maps about 4.5 cells for every flop. Since the flops are
-set by the interface's tables, the cell count cannot come near 24,000 at any R. The slice has not yet been synthesized through the flow at
-R = 2 in a recorded run, and its first placement used the R = 4 netlist.
+set by the interface's tables, the cell count cannot come near 24,000 at any R.
+
+The flow's synthesis of the frozen RTL at R = 2 counts 96,221 cells a slice
+(sign-off's ``synth_cells`` in the run record make signoff at commit 1b2ff0b).
+The planned slice size is therefore 96,000 cells, and the ceiling is twice
+that, 192,000, because synthesis settings alone move the count by about half.
+No logic was added to reach the size, and no table was cut. The top's own logic keeps
+its plan of 14,000 cells (ceiling 28,000).
 
 Interface decisions and their reasons
 -------------------------------------
@@ -643,6 +649,37 @@ column. The clocks, resets, ``test_mode``, ``scan_en`` and the AHB-Lite ports
 are on the west edge on M4, from y = 54 um at 1 um pitch, with the clocks
 nearest the keep-out.
 
+Outline goals
+~~~~~~~~~~~~~
+
+The slice core above was sized on the synthesized cell area, and routing adds
+to it. On the routed slice of commit 1b2ff0b, ``make measure`` reads
+17,145 um2 of cells and taps beside 4,990 um2 of macros, 56.2% of the
+39,394 um2 core (run record make signoff at commit 2a01b7f on the 1b2ff0b
+builds). The outline goals are therefore derived from the routed area:
+
+============================================= =====================================
+Item                                          Value
+============================================= =====================================
+cells and taps, routed slice                  17,145 um2
+macros                                        4,990 um2
+total                                         22,135 um2
+slice core at 54%, 22,135 / 0.54              40,991 um2, 143.2 x 286.3 um at 2:1
+slice die with the 1.08 um margin             145.3 x 288.5 um, 41,924 um2
+top width                                     8 x 145.3 + 7 x 12 + 65 = 1,311.4 um
+top height                                    288.5 + 50 = 338.5 um
+top die                                       443,909 um2
+============================================= =====================================
+
+The top's width holds eight slices, seven channels at the 12 um limit and the
+65 um of margins across the row as built (the keep-out column west of the
+first slice and 7 um east of the last). Its height holds a slice and about
+50 um for the link strip below the row and the band above it. The
+specification's limits hold ``die_area_um2`` to at most 42,000 um2 for the
+slice and 444,000 um2 for the top. The present floorplans (40,308 and
+424,491 um2) are inside both goals, but the slice misses 54%. A slice resized
+to the figures above has not been built yet.
+
 Power grid
 ----------
 
@@ -704,25 +741,44 @@ points lie on their strap.
 IR budget
 ~~~~~~~~~
 
-The limit is 19 mV per rail at 1.25 times peak power. Static drop scales with
-current, so the analysis at the workload's power is held to 19 / 1.25 = 15.2 mV,
-which is 15.2 / 700 = 2.17% of the 0.70 V typical supply. The drops of the two
-levels add, so the budget is shared out:
+The limit is 19 mV per rail at 1.25 times peak power, which is 3% of the 0.63 V
+slow supply. Static drop scales with current, so at the workload's power the two
+levels together may take 19 / 1.25 = 15.2 mV, 2.41% of 0.63 V. The drop is
+solved at SS, because the slice draws its most current there: the stated SRAM
+power is fixed while the leakage at 100 C is highest. On the routed 1b2ff0b
+slice the own analysis draws 72.6 mA at SS (45.72 mW from 0.63 V, run record
+Static drop of both grids, third analysis) against 71.7 mA at TT (50.21 mW from
+0.70 V, run record make signoff at commit 2a01b7f on the 1b2ff0b builds). The
+drops of the two levels add, so the budget is shared out:
 
-============ =========== ============ ===========================================================
-Level        Share       Drop         What it covers
-============ =========== ============ ===========================================================
-slice        0.30%       2.1 mV       M1 rails, M5 straps and via stacks, fed at the M6 pins
-top          1.85%       12.95 mV     bumps, M9, M8, M7 and the slices' M6 between landings
-sum          2.15%       15.05 mV     0.15 mV inside the 15.2 mV
-============ =========== ============ ===========================================================
+============ ============ ============ =========================================================
+Level        Share        Drop (mV)    What it covers
+============ ============ ============ =========================================================
+slice        1.00%        6.3          M6 from the landing vias, M5, the via stacks and the rails
+top          1.35%        8.5          bumps, M9, M8, M7 and the V6 landing vias
+sum          2.35%        14.8         0.4 mV inside the 15.2 mV
+============ ============ ============ =========================================================
 
-The slice's share is small because its current travels at most a few micrometres
-before it reaches an M6 pin. At the workload's power P the average bump current
-is P / (0.70 V x 74), 1.9 mA for every 100 mW. For the analysis each 64x256 SRAM
-counts 1.2 mW and each 64x28 0.3 mW. The drop of slice 0, beside the keep-out, is
-reported apart, because its south-west corner draws from bumps farther away than
-the others.
+The slice's share is set by its densest loads. The register file draws its
+Liberty figure of 6.2 mW over 8.4 x 28 um, and the MAC engine's rounds draw 60%
+of the cells' power in 9% of the area. The slice grid, which already takes 14%
+of the M5 and M6 tracks, read 0.79% of 0.70 V in sign-off's ``ir`` check at TT
+(run record make signoff at commit ccbaff5), about 0.91% of 0.63 V once scaled
+to SS, and a smaller share would take tracks from the rotation wiring. The top
+takes what is left, and denser M7 landings over the slices lower its figure
+there.
+
+Sign-off's ``ir`` check holds each level to its share at 1.0 times. It feeds the
+slice along its whole M6 pins and sees the slice in the top through its
+abstract, so neither solve alone gives the drop that a cell in a slice sees.
+``make grid-analysis`` therefore solves both levels with one boundary, the M7 to
+M6 landing vias, adds the two for each of the eight slices and holds every sum
+to 15.2 mV at 1.0 times. ``make ir-peak`` runs the same analysis at 1.25 times
+against 19 mV. The drop of ``u_slice0``, beside the keep-out, is reported apart,
+because its south-west corner draws from bumps farther away than the others. At
+the workload's power P the average bump current is P / (0.63 V x 74), 2.1 mA for
+every 100 mW. For the analysis each 64x256 SRAM counts 1.2 mW and each 64x28
+0.3 mW.
 
 .. include:: power_grid.rst
 
@@ -868,7 +924,12 @@ flat timing across both levels   ``make flat-timing``        routed levels, func
                                                              FF, misses listed in ``signoff/pending``
 figures sign-off does not judge  ``make measure``            routed slice and top, misses listed in
                                                              ``signoff/pending``
-IR analysis with bump sources    ``make grid-analysis``      placed databases, misses both shares
+drop of each slice across both   ``make grid-analysis``,     routed 1b2ff0b databases at SS: with the
+levels, bumps to cells           ``make ir-peak``            current at each via as the slice's solve
+                                                             feeds it, every slice misses 15.2 mV
+                                                             (19.35 to 22.84 mV), spread evenly, all
+                                                             hold it (worst 15.07 mV); the top's own
+                                                             cells miss on VDD (51.22 mV)
 ================================ =========================== =========================================
 
 RTL freeze

@@ -92,6 +92,7 @@ measure-selftest:
 	$(call expect_fail,measure_slice_late,$(SELFTEST_FIGURES) --figures tests/measure/figures_slice_late.log,miss their aim: guard_top guard_clk ss slice registers)
 	$(call expect_fail,measure_no_view,$(SELFTEST_FIGURES) --figures tests/measure/figures_good.log --views tests/measure/absent,tests/measure/absent/guard_slice_ss.lib is missing)
 	$(call expect_fail,measure_no_ir,$(SELFTEST_FIGURES) --figures tests/measure/figures_good.log --ir tests/measure/absent.json,tests/measure/absent.json is missing)
+	$(call expect_fail,measure_ir_corner,$(SELFTEST_FIGURES) --figures tests/measure/figures_good.log --ir tests/measure/ir_slices_tt.json,solved at corner)
 	@echo "measure-selftest: the good figures must pass"
 	@$(SELFTEST_FIGURES) --figures tests/measure/figures_good.log > $(SELFTEST_OUT)/figures_good.log 2>&1 || \
 	  { echo "measure-selftest: FAIL the good figures failed"; tail -n 5 $(SELFTEST_OUT)/figures_good.log; exit 1; }

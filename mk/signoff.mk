@@ -21,11 +21,11 @@ TOP_SIGNOFF_ARGS ?=
 SIGNOFF_SLICE_FINAL = build/flow/guard_slice/results/asap7/guard_slice/base/6_final
 SIGNOFF_TOP_FINAL = build/flow/guard_top/results/asap7/guard_top/base/6_final
 SIGNOFF_GRID_DATABASES = POWER_SLICE_ODB=$(SIGNOFF_SLICE_FINAL).odb POWER_SLICE_SDC=$(SIGNOFF_SLICE_FINAL).sdc \
-  POWER_TOP_ODB=$(SIGNOFF_TOP_FINAL).odb POWER_TOP_SDC=$(SIGNOFF_TOP_FINAL).sdc
+  POWER_TOP_ODB=$(SIGNOFF_TOP_FINAL).odb POWER_TOP_SDC=$(SIGNOFF_TOP_FINAL).sdc POWER_SLICE_LIB=$(SLICE_VIEWS)/guard_slice_ss.lib
 
 # Every target that the chain calls, in order
 SIGNOFF_TARGETS := place-slice route-slice views-slice place-top cts-top route-top \
-                   flat-timing grid-analysis measure scan-sim scan-sim-faults xcheck handoff
+                   flat-timing grid-analysis ir-peak measure scan-sim scan-sim-faults xcheck handoff
 
 # Build inputs of each level. A build step is reused under SIGNOFF_CLEAN=0
 # when the content of these files, the tool versions and the stamps of the
@@ -138,6 +138,7 @@ signoff: signoff-targets
 # Run the project's own checks on the top
 	$(call signoff_step,check,flat-timing,$(SUBMAKE) flat-timing)
 	$(call signoff_step,check,grid-analysis,$(SUBMAKE) grid-analysis $(SIGNOFF_GRID_DATABASES))
+	$(call signoff_step,check,ir-peak,$(SUBMAKE) ir-peak $(SIGNOFF_GRID_DATABASES))
 	$(call signoff_step,check,measure,$(SUBMAKE) measure)
 	$(call signoff_step,check,scan-sim-top,$(SUBMAKE) scan-sim LEVEL=guard_top NETLIST="$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)")
 	$(call signoff_step,check,xcheck-top,$(SUBMAKE) xcheck LEVEL=guard_top NETLIST="$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)")

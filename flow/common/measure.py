@@ -19,7 +19,14 @@ UTILIZATION_MAX_PCT = 54.0
 CHANNEL_MAX_UM = 12.0
 SLVT_MAX_PCT = 35.0
 PORT_SKEW_PCT = 5.0
-IR_SUM_MV = 15.05
+
+# Static drop of each slice across both levels at the workload's power: the
+# 19 mV limit at 1.25 times, solved at SS, and the shares that sign-off holds
+IR_CORNER = "SS"
+IR_VDD = 0.63
+IR_SUM_MV = 19.0 / 1.25
+IR_SLICE_SHARE_MV = 6.3
+IR_TOP_SHARE_MV = 8.5
 
 
 class Failure(Exception):
@@ -305,7 +312,11 @@ def judge_ir(path, table):
     ir_file = Path(path)
     if not ir_file.is_file():
         raise Failure(f"{ir_file} is missing; the slice drop at the top is not measured")
-    drops = json.loads(ir_file.read_text()).get("slices")
+    result = json.loads(ir_file.read_text())
+    solved = (result.get("corner"), result.get("vdd"), result.get("scale"))
+    if solved != (IR_CORNER, IR_VDD, 1.0):
+        raise Failure(f"{ir_file} was solved at corner, supply and scale {solved}, not ({IR_CORNER}, {IR_VDD}, 1.0)")
+    drops = result.get("slices")
     if not isinstance(drops, dict):
         raise Failure(f"{ir_file} has no slices table")
     for name in SLICES:
@@ -313,8 +324,9 @@ def judge_ir(path, table):
         if not {"drop_mv", "top_mv", "slice_mv"} <= set(fields):
             raise Failure(f"{ir_file} has no drop_mv, top_mv and slice_mv for {name}")
         label = f"{name} static drop" + (" (beside the keep-out)" if name == "u_slice0" else "")
-        table.add(label, f"{fields['drop_mv']:.2f} mV (top {fields['top_mv']:.2f}, slice {fields['slice_mv']:.2f})",
-                  f"at most {IR_SUM_MV} mV", fields["drop_mv"] <= IR_SUM_MV)
+        table.add(label, f"{fields['drop_mv']:.2f} mV at {IR_CORNER} (top {fields['top_mv']:.2f}, share {IR_TOP_SHARE_MV}; "
+                         f"slice {fields['slice_mv']:.2f}, share {IR_SLICE_SHARE_MV})",
+                  f"at most {IR_SUM_MV:.1f} mV", fields["drop_mv"] <= IR_SUM_MV)
     return drops
 
 
@@ -343,7 +355,7 @@ def measure(args):
     except Failure as failure:
         drops = None
         ir_failure = failure
-        table.add("slice static drop at the top", "not available", f"at most {IR_SUM_MV} mV", False)
+        table.add("slice static drop at the top", "not available", f"at most {IR_SUM_MV:.1f} mV", False)
 
     table.print()
     result = {"figures": figures, "ir_slices": drops, "table": table.rows, "missed": table.missed}

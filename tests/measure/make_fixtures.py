@@ -143,9 +143,11 @@ def main():
     write("views_late/guard_slice_ss.lib", VIEW.format(note=NOTE, early="500.0", late="540.0"))
 
     # Write the drops of each slice
-    drops = {"slices": {f"u_slice{index}": {"drop_mv": 7.0, "top_mv": 5.0, "slice_mv": 2.0} for index in range(8)}}
+    drops = {"corner": "SS", "vdd": 0.63, "scale": 1.0,
+             "slices": {f"u_slice{index}": {"drop_mv": 7.0, "top_mv": 5.0, "slice_mv": 2.0} for index in range(8)}}
     drops["note"] = NOTE
     write("ir_slices.json", json.dumps(drops, indent=2) + "\n")
+    write("ir_slices_tt.json", json.dumps(dict(drops, corner="TT", vdd=0.7), indent=2) + "\n")
 
     # Cut the last section from a whole flat report of the fixture design
     if len(sys.argv) > 1:
