@@ -145,3 +145,38 @@ run on these databases. Its drop rows were read from this run's
 all eight miss 15.2 mV there. ``make grid-report-check`` refused its three bad
 cases, and ``make measure-selftest`` passed, including its new case of a drop
 file solved at TT.
+
+North band trial
+----------------
+
+Every node of the band's first row, at y = 290.79 um, dropped 15 to 52 mV on
+VDD in the even-spread solve, while the row above it (y = 291.33 um) dropped
+2.1 to 3.5 mV along the whole row. ``guard_clk_tap_5`` was only the largest
+load on that row. The row's VDD rail lies 2.07 um above the slices' north
+edge (288.72 um), and the slices' macro grid in ``flow/guard_top/pdn.tcl``
+had a 2 um halo, so pdngen ended the top's M5 and M6 straps at 290.72 um,
+0.07 um short of the rail, and put no via on it. The rail was fed only along
+its length from far ends.
+
+The halo is now 1 um on the north side. ``make grid-analysis
+GRID_SPREAD=even GRID_TRIAL_TOP=flow/guard_top/pdn.tcl`` rebuilt the top's
+grid on a copy of the 1b2ff0b top (12.5 minutes, 2 threads) and solved it
+again:
+
+.. code-block:: text
+
+   grid_report: top's own cells VDD worst 7.38 mV at FILLER_643_23600 (1275.21, 174.15), within 15.20 mV
+   grid_report: top's own cells VSS worst 8.30 mV at FILLER_2_23485 (1269.22, 1.08), within 15.20 mV
+   grid_report: every slice within 15.20 mV on both rails
+
+========================== ====================== ======================
+Even spread, 1.0 times     2 um halo              1 um halo on the north
+========================== ====================== ======================
+top's own cells, VDD       52.20 mV (tap 5)       7.38 mV (east edge)
+worst slice sum            15.07 mV (``u_slice7``) 12.79 mV (``u_slice7``)
+========================== ====================== ======================
+
+The slices' sums did not change with the halo except where a slice's worst
+landing lay in the band. The trial rebuilt the grid only, so the placed rows
+and cells are those of 1b2ff0b, and no design has been placed or routed on
+the new grid yet.
