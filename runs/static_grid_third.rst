@@ -173,10 +173,11 @@ again:
 Even spread, 1.0 times     2 um halo              1 um halo on the north
 ========================== ====================== ======================
 top's own cells, VDD       52.20 mV (tap 5)       7.38 mV (east edge)
-worst slice sum            15.07 mV (``u_slice7``) 12.79 mV (``u_slice7``)
+worst slice sum            15.07 mV (``u_slice7``, 15.07 mV (``u_slice7``,
+                           VSS)                   VSS)
 ========================== ====================== ======================
 
-The slices' sums did not change with the halo except where a slice's worst
-landing lay in the band. The trial rebuilt the grid only, so the placed rows
+The slices' sums did not change, since no slice's worst landing lies in the
+band. The trial rebuilt the grid only, so the placed rows
 and cells are those of 1b2ff0b, and no design has been placed or routed on
 the new grid yet.
