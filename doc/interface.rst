@@ -440,12 +440,12 @@ alone clears only its domain. While a domain is in reset, its ports take no
 transfer (ready low) and offer none (valid low). Both clocks must run while a
 reset is asserted.
 
-============== ====================== ==========================================
-Reset          Minimum length         Clears
-============== ====================== ==========================================
-guard_rst_n    8 ``guard_clk`` cycles  slices, guard side of the top, both bridge halves
-fabric_rst_n   4 ``fabric_clk`` cycles AHB slave, both bridge halves
-============== ====================== ==========================================
+============== ======================== ==================================================
+Reset          Minimum length           Clears
+============== ======================== ==================================================
+guard_rst_n    8 ``guard_clk`` cycles   slices, guard side of the top, both bridge halves
+fabric_rst_n   4 ``fabric_clk`` cycles  AHB slave, both bridge halves
+============== ======================== ==================================================
 
 Each reset passes a two-flop synchronizer, so the logic enters reset two
 cycles of its clock after the port falls and keeps working normally until

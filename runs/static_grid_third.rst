@@ -169,13 +169,12 @@ again:
    grid_report: top's own cells VSS worst 8.30 mV at FILLER_2_23485 (1269.22, 1.08), within 15.20 mV
    grid_report: every slice within 15.20 mV on both rails
 
-========================== ====================== ======================
-Even spread, 1.0 times     2 um halo              1 um halo on the north
-========================== ====================== ======================
-top's own cells, VDD       52.20 mV (tap 5)       7.38 mV (east edge)
-worst slice sum            15.07 mV (``u_slice7``, 15.07 mV (``u_slice7``,
-                           VSS)                   VSS)
-========================== ====================== ======================
+========================== ========================== ==========================
+Even spread, 1.0 times     2 um halo                  1 um halo on the north
+========================== ========================== ==========================
+top's own cells, VDD       52.20 mV (tap 5)           7.38 mV (east edge)
+worst slice sum            15.07 mV (u_slice7, VSS)   15.07 mV (u_slice7, VSS)
+========================== ========================== ==========================
 
 The slices' sums did not change, since no slice's worst landing lies in the
 band. The trial rebuilt the grid only, so the placed rows
