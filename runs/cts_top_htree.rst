@@ -66,14 +66,14 @@ slice pin should remove it, and has not been tried.
 The top's own registers (3,003) against the slice pin mean plus the view's
 insertion delay:
 
-=========================== ================== ==================
-Database                     SS mean, range     FF mean, range
-=========================== ================== ==================
-45aab87, clock tree          -0.6, -60.6/+26.7  -24.8, -59.5/-6.1
-45aab87, routed              +56.4, -15.6/+91.0 not run
-new tree, clock tree         +10.4, -59.8/+45.2 -19.0, -60.2/+3.8
-new tree, global route       +21.3, -51.2/+70.4 not run
-=========================== ================== ==================
+============================ ==================== ====================
+Database                     SS mean, range       FF mean, range
+============================ ==================== ====================
+45aab87, clock tree          -0.6, -60.6/+26.7    -24.8, -59.5/-6.1
+45aab87, routed              +56.4, -15.6/+91.0   not run
+new tree, clock tree         +10.4, -59.8/+45.2   -19.0, -60.2/+3.8
+new tree, global route       +21.3, -51.2/+70.4   not run
+============================ ==================== ====================
 
 A BUFx4 chain slows about 0.58 times from SS to FF, against 0.653 for the
 slice's own tree, so no chain meets both corners, and the best found is

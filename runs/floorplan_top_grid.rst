@@ -71,16 +71,16 @@ west edge to ``u_slice6`` missed by 666 ps through 14 buffers, and
 functional mode and run at 10 ns in shift mode, so the top now places with the
 functional constraints.
 
-======================================== ================= =================
-Figure (placeholder slice view)          Flow constraints  Func constraints [1]_
-======================================== ================= =================
-WNS (ps)                                 -695              -194
-worst path                               test_mode broadcast  ``err_valid`` to ``err_ready`` of slice 7
+======================================== ====================== ==========================================
+Figure (placeholder slice view)          Flow constraints       Func constraints [1]_
+======================================== ====================== ==========================================
+WNS (ps)                                 -695                   -194
+worst path                               test_mode broadcast    ``err_valid`` to ``err_ready`` of slice 7
 top cells after repair                   18,812
 own cell area (um2)                      2,278
 utilization of own area                  3.8%
 global route overflow                    0
-======================================== ================= =================
+======================================== ====================== ==========================================
 
 The slice arcs of the placeholder are not characterized, so none of these
 slacks stands for the design. Hold, clock tree and detailed routing were not
