@@ -21,6 +21,11 @@ eco-slice:
 	  echo "eco-slice: keeping the routed database as 5_2_route_pre_eco.odb"; \
 	  cp -p $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_pre_eco.odb; \
 	fi
+	@echo "eco-slice: extraction of the routed slice, in a session of its own"
+	$(call orfs,guard_slice,$(SLICE_WORK),NUM_CORES=4 run \
+	  RUN_SCRIPT=$(CURDIR)/flow/guard_slice/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
+	@grep -q "^eco_extract: wrote" $(SLICE_LOGS)/5_2_eco_extract.log || \
+	  { echo "eco-slice: FAIL no extraction, see $(SLICE_LOGS)/5_2_eco_extract.log"; exit 1; }
 	@echo "eco-slice: hold and setup repair, then the changed nets routed again"
 	$(call orfs,guard_slice,$(SLICE_WORK),NUM_CORES=$(ECO_CORES) run \
 	  RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco)

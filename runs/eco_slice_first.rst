@@ -60,7 +60,8 @@ File (under the work area)                   Contents
 ``results/.../5_2_route_pre_eco.odb``        the router's database, which every ECO run reads
 ``results/.../5_2_route.odb``                the repaired and rerouted database, read by fill
 ``results/.../5_2_eco-failed.odb``           written instead when the route is not clean
-``objects/.../5_2_eco_before.spef``          extraction before repair
+``objects/.../5_2_eco_before.spef``          extraction before repair, from its own session
+``logs/.../5_2_eco_extract.log``              that session's log
 ``objects/.../5_2_eco_after.spef``           extraction after the ECO route
 ``logs/.../5_2_eco.log``                     the stage's log, with the ``eco:`` lines
 ``reports/.../5_2_eco_drc.rpt``              the router's violations
@@ -231,8 +232,10 @@ the whole slice from the guides:
 It grew to 37 GB and was killed by the kernel for lack of memory 9 minutes
 in. The line above already shows the fault: 1,897 changed nets had no wires
 before the stage removed any. Where the wires are lost (the repair's own
-incremental global route is the first suspect) has not been found, so the
-stage cannot route an ECO yet.
+incremental global route is the first suspect) was not found in this run.
+The second run (Post-route timing ECO of the slice, second run) traced it
+to the extraction before repair, which rewrites the wires of every net. The
+changed nets without wires are the repair's own and expected.
 
 Not run
 -------

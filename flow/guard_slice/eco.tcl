@@ -2,15 +2,6 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Extract the routed wires and annotate every corner
-proc extract_corners {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
 # Return worst slack, total negative slack and failing endpoints for each
 # corner and check, in ps
 proc corner_figures {} {
@@ -70,6 +61,38 @@ proc footprint {master} {
 set ::footprints [dict create]
 set ::footprint_names [dict create]
 
+# Print how many signal nets have wires and guides, and the length of their
+# wires, so that a step that loses wires shows in the log
+proc report_wires {step} {
+  set wired 0
+  set guided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      incr wired
+    }
+    if {[llength [$net getGuides]]} {
+      incr guided
+    }
+  }
+  set file $::env(OBJECTS_DIR)/5_2_eco_wires.csv
+  file delete $file
+  report_wire_length -net * -detailed_route -file $file
+  set length 0.0
+  set channel [open $file]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    set length [expr {$length + [lindex $line 2]}]
+  }
+  close $channel
+  puts [format "eco: after %s, %d nets with wires (%.0f um), %d with guides" \
+    $step $wired $length $guided]
+}
+suppress_message GRT 239
+suppress_message GRT 240
+
 # Return a net's pins with the footprint, location and orientation of their
 # cells. Any change to it means that the net's wires no longer fit.
 proc net_signature {net} {
@@ -100,17 +123,23 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(GUARD_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
+report_wires loading
 
-# Extract the routed slice
-puts "eco: extracting the slice before repair"
-define_process_corner -ext_model_index 0 X
-extract_corners $::env(OBJECTS_DIR)/5_2_eco_before.spef
+# Read the parasitics that eco_extract.tcl wrote from the same database.
+# Extraction rewrites the wires that it measures (orderWires), which left
+# the routed slice full of shorts, so it must not run in this session before
+# the route.
+set spef $::env(OBJECTS_DIR)/5_2_eco_before.spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/$source_name]} {
+  utl::error FLW 955 "eco: $spef is missing or older than $source_name"
+}
+puts "eco: reading the parasitics of the slice before repair"
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 set before [corner_figures]
 report_corners before $before
-
-# Drop the extracted network from the database, or the ECO's database would
-# carry it stale. STA keeps the SPEF that was read.
-$block destroyParasitics [$block getNets]
+report_wires "reading the parasitics"
 
 # Hold the clock nets and the cells that drive them
 set held {}
@@ -155,11 +184,13 @@ if {![grt::have_routes]} {
 # they ripped nets up twice and underflowed the router's grid (GRT-0228).
 puts "eco: repairing hold"
 repair_timing_helper -hold
+report_wires "hold repair"
 puts "eco: repairing setup"
 
 # Keep every buffer. Removing one merges two routed nets, and the incremental
 # router lost track of one of them (GRT-0013).
 repair_timing_helper -setup -skip_buffer_removal
+report_wires "setup repair"
 
 # Lock every cell that kept its footprint, so that only new and resized
 # cells move and their neighbours' wires stay valid
@@ -202,6 +233,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+report_wires legalization
 
 # Remove the wires of every net whose pins changed or moved
 set touched 0
@@ -227,11 +259,14 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires removed from $touched changed nets ($clock_touched clock nets), $unrouted changed nets had none"
+report_wires "wire removal"
 
-# Check that every net without wires has guides
+# Check that every net without wires has guides. Repair also destroys the
+# wires of some nets whose pins end up unchanged, so those are counted apart.
 set unguided {}
 set bare 0
 set bare_clocks 0
+set bare_unchanged 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} {
     continue
@@ -243,11 +278,15 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     incr bare_clocks
   }
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    incr bare_unchanged
+  }
   if {![llength [$net getGuides]]} {
-    lappend unguided [$net getName]
+    lappend unguided $name
   }
 }
-puts "eco: $bare nets to route ($bare_clocks clock nets), [llength $unguided] of them without guides"
+puts "eco: $bare nets to route ($bare_clocks clock nets, $bare_unchanged with unchanged pins), [llength $unguided] of them without guides"
 if {[llength $unguided]} {
   utl::error FLW 951 "eco: nets without guides: [lrange $unguided 0 9]"
 }
@@ -255,6 +294,39 @@ if {[llength $unguided]} {
 # Release the clock tree
 foreach object $held {
   $object setDoNotTouch 0
+}
+
+# Hold back the guides of every net that keeps its wires, and give them back
+# after the route. Track assignment lays wires along every guide that it
+# reads, routed nets included.
+set ::held_guides [dict create]
+set held_count 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  incr held_count [llength $boxes]
+  dict set ::held_guides $net $boxes
+  $net clearGuides
+}
+puts "eco: $held_count guides of [dict size $::held_guides] routed nets held back from the router"
+
+# Give held guides back to their nets
+proc restore_guides {nets} {
+  foreach net $nets {
+    foreach box [dict get $::held_guides $net] {
+      lassign $box layer via_layer x_min y_min x_max y_max congested
+      odb::dbGuide_create $net $layer $via_layer \
+        [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
+    }
+    dict unset ::held_guides $net
+  }
 }
 
 # Set up the detailed route as the flow's own
@@ -284,6 +356,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
   if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt == 3} {
+    restore_guides [dict keys $::held_guides]
     orfs_write_db $::env(RESULTS_DIR)/5_2_eco-failed.odb
     error $message
   }
@@ -292,15 +365,21 @@ for {set attempt 1} {1} {incr attempt} {
     set iterm [$block findITerm $pin]
     set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      restore_guides [dict keys $::held_guides]
       orfs_write_db $::env(RESULTS_DIR)/5_2_eco-failed.odb
       utl::error FLW 953 "eco: DRT-1231 on $pin, which has no wires to remove"
     }
     puts "eco: DRT-1231 on $pin, removing the wires of [$net getName]"
     odb::dbWire_destroy [$net getWire]
+    if {[dict exists $::held_guides $net]} {
+      restore_guides [list $net]
+    }
   }
 }
 set routed_minutes [expr {([clock seconds] - $routed_start) / 60.0}]
 set_thread_count [expr {min(4, $::env(NUM_CORES))}]
+restore_guides [dict keys $::held_guides]
+report_wires "detailed route"
 
 # Check the route
 set violations [detailed_route_num_drvs]
@@ -316,9 +395,14 @@ if {$violations > 0 || $antennas > 0 || ![design_is_routed]} {
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 puts "eco: wrote 5_2_route.odb"
 
-# Extract the repaired slice
+# Extract the repaired slice, now that its database is written
 puts "eco: extracting the slice after repair"
-extract_corners $::env(OBJECTS_DIR)/5_2_eco_after.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_2_eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_eco_after.spef
+}
 set after [corner_figures]
 report_corners after $after
 
