@@ -180,3 +180,20 @@ The slices' sums did not change, since no slice's worst landing lies in the
 band. The trial rebuilt the grid only, so the placed rows
 and cells are those of 1b2ff0b, and no design has been placed or routed on
 the new grid yet.
+
+Sign-off's ``ir`` check ran on the same grid trial (the 1b2ff0b top with its
+grid rebuilt by ``GRID_TRIAL_TOP``), with ``signoff run signoff/guard_top.toml
+--only ir`` at SS and the bumps as sources (923 s):
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 923 s
+           fail pending/*: nothing fails under the pending row guard_top:ir: remove the row
+   figures: ir_drop_pct=0.464 ir_drop_mv=2.921
+
+The top's drop is 0.46% of 0.63 V against its 1.35% share, and the pending
+row ``guard_top:ir`` is removed. The database was not routed again with the
+new grid, so its signal wires may cross the added strap ends, and the whole
+run of the next top must confirm the figure. With the current spread as the
+slice's own solve feeds it, the same grid misses 15.2 mV on 15 of the 16
+rails (14.02 to 22.84 mV), all at the top's landings over the register file.
