@@ -197,3 +197,17 @@ new grid, so its signal wires may cross the added strap ends, and the whole
 run of the next top must confirm the figure. With the current spread as the
 slice's own solve feeds it, the same grid misses 15.2 mV on 15 of the 16
 rails (14.02 to 22.84 mV), all at the top's landings over the register file.
+
+Sign-off's ``ir`` check also ran on the routed 1b2ff0b slice at SS, fed over
+its 52 M6 pin shapes on each rail (``signoff run signoff/guard_slice.toml
+--only ir``, 2,616 s on a loaded machine):
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 2616 s
+           fail pending/*: nothing fails under the pending row guard_slice:ir: remove the row
+   figures: ir_drop_pct=0.972 ir_drop_mv=6.123
+
+The slice's drop is 0.97% of 0.63 V against its 1.00% share, with 0.18 mV
+to spare, and the pending row ``guard_slice:ir`` is removed. The closure
+changes add cells, so the margin must be watched on the next slice.
