@@ -90,3 +90,39 @@ bypass (worst -12.3 ps). That path exists only in the flow's mode, where
 to the north edge, which is why the fabric outputs are now held as well.
 
 Trial A was not routed.
+
+Trial B
+-------
+
+Trial B added two RTL changes, built on a branch and not merged: the line
+tracker's release picks held one-hot in registers a cycle ahead with the
+egress queue's first free slot held one-hot (``runs/rtl_change_release_picks.rst``
+on that branch), and one-hot copies of the write buffer's picks in place of
+``notice_pick`` (from an attempt on the link outputs, whose output registers
+were left out). Both were taken for their shorter logic in synthesis without
+wires: the tracker to egress queue path from 518.1 to 398.1 ps, while the
+write buffer's ``line_address`` paths did not improve. The testbench passed
+12 of 12 runs on the pair. The trial also had the flow mode's ``test_mode``
+held at 0 and the fabric outputs held at the north edge.
+
+========================================== ======================== ========================
+Stage                                      Trial A                  Trial B
+========================================== ======================== ========================
+placement repair, final WNS                -18.5 ps (335 endpoints  +0.005 ps, 0 endpoints
+                                           through the reset bypass)
+tree and repair, setup WNS, TNS            -29.8, -52.7 ps          -34.7, -89.1 ps
+hold buffers after the tree                3,851                    3,900
+global route, before its repair            -82.4 ps, 804 endpoints  -339.4 ps, 2,638 endpoints
+global route wire length, usage            1,178,371 um, 39.87%     1,315,809 um, 44.73%
+========================================== ======================== ========================
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -339.436 |   -38289.5 |  -159935.1 |   2638 | u_write_buffer.line_address\[22\]_reg/D
+
+On the global routes the worst path starts in the write buffer and ends at
+``line_address``, 257 ps worse than trial A, with 12% more wire. The one-hot
+copies add about 250 flops whose selects fan out across the 64 slots, and
+the wire they bring costs more than the logic they save. The trial was
+stopped during the global route's repair, and the write buffer change is
+dropped. Trial C builds the tracker change alone.
