@@ -108,8 +108,7 @@ held at 0 and the fabric outputs held at the north edge.
 ========================================== ======================== ========================
 Stage                                      Trial A                  Trial B
 ========================================== ======================== ========================
-placement repair, final WNS                -18.5 ps (335 endpoints  +0.005 ps, 0 endpoints
-                                           through the reset bypass)
+placement repair, final WNS                -18.5 ps, 323 endpoints  +0.005 ps, 0 endpoints
 tree and repair, setup WNS, TNS            -29.8, -52.7 ps          -34.7, -89.1 ps
 hold buffers after the tree                3,851                    3,900
 global route, before its repair            -82.4 ps, 804 endpoints  -339.4 ps, 2,638 endpoints
