@@ -211,3 +211,34 @@ its 52 M6 pin shapes on each rail (``signoff run signoff/guard_slice.toml
 The slice's drop is 0.97% of 0.63 V against its 1.00% share, with 0.18 mV
 to spare, and the pending row ``guard_slice:ir`` is removed. The closure
 changes add cells, so the margin must be watched on the next slice.
+
+Denser landings
+---------------
+
+With the current as the slice's own solve feeds it, the worst landings lie
+over the register file ``u_write_buffer.u_macs.u_ram``, whose current the
+slice's 10 um M7 pitch gathers into a few vias. A trial halved the top's M7
+pitch (``floorplan_m7_pitch`` 5.088 um in a copy of the 1b2ff0b floorplan
+numbers, 1,456 landing vias a net on each slice against 728) and solved the
+rebuilt grid with the slice spread (``GRID_TRIAL_TOP``, 1 um north halo):
+
+.. code-block:: text
+
+   grid_report: VDD slice's own worst 3.84 mV (share 6.30), top's worst landing 11.97 mV (share 8.51)
+   grid_report: FAIL 2 figures over 15.20 mV: u_slice1 VSS 15.78 mV, u_slice6 VDD 15.80 mV
+
+====================== ========================= =========================
+Slice spread, 1.0 x    M7 pitch 10.176 um         M7 pitch 5.088 um
+====================== ========================= =========================
+slice's own worst      5.00 mV VDD, 6.34 mV VSS  3.84 mV VDD, 3.92 mV VSS
+sums over 15.2 mV      15 of 16                  2 of 16
+worst sum              22.84 mV (u_slice1 VSS)   15.80 mV (u_slice6 VDD)
+top's own cells        5.93 mV VDD               5.48 mV VDD
+====================== ========================= =========================
+
+``flow/guard_top/floorplan.py`` now aims at a 5 um M7 pitch. On the larger
+slice of the second closure pass it gives 4.992 um, a slice pitch of 154.752
+um with 9.384 um channels, and a top die of 1,293.840 x 338.310 um. The two
+rails still over 15.2 mV are not mended, and the M7 tracks the pairs take
+from the top's routing over the slices (about 22%) have not been tried in a
+route.
