@@ -19,6 +19,7 @@
     "rtl/request_check.sv",
     "rtl/reset_sync.sv",
     "rtl/response_merge.sv",
+    "rtl/response_output.sv",
     "rtl/retry_list.sv",
     "rtl/sram_64x256.sv",
     "rtl/sram_64x28.sv",

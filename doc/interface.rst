@@ -138,8 +138,10 @@ on ``fabric_req``. The fabric takes writes as posted and sends no response for
 them. It returns read data on ``fabric_rsp`` as two beats, half 0 first, with
 the read's tag, and it returns reads in the order that they left on
 ``fabric_req``. It must order two requests to one line as they left the slice.
-``fabric_rsp_ready`` is high unless the slice has a response beat of its own
-waiting, so fabric data can wait behind local responses.
+``fabric_rsp_ready`` is high unless the slice has a response of its own
+waiting that it has not yet offered on ``link_rsp``, so fabric data can wait
+behind local responses. A local beat already offered on ``link_rsp`` does not
+hold it low.
 
 Normal operation
 ----------------

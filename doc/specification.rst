@@ -96,12 +96,24 @@ Read response path
 ~~~~~~~~~~~~~~~~~~
 
 A beat taken from ``fabric_rsp`` in cycle 0 is captured in a staging register
-of ``response_merge`` and written into its two-entry queue in cycle 1. It is
-offered on ``link_rsp`` in cycle 1, from the staging register when it is the
-head of the queue, three cycles inside the limit of four. ``response_merge``
-never starts a response while another is between its beats.
+of ``response_merge`` and written into its two-entry queue in cycle 1. When it
+is the head of the queue, the merge hands it from the staging register to the
+link output register (``response_output``) in cycle 1, and it is offered on
+``link_rsp`` in cycle 2, two cycles inside the limit of four.
+``response_merge`` never starts a response while another is between its
+beats, and write done and retry notices pass through the same register.
+
+The output register holds one beat. It takes the merge's head whenever it is
+empty or ``link_rsp_ready`` is high, so beats still leave one a cycle, and it
+keeps their order. Every ``link_rsp`` port is driven by a flop of the register
+that feeds nothing else. A second flop (``full``) tells the merge when the
+register can take a beat. A fabric read counts as returned, for key loads and
+range commits, when its last beat leaves on ``link_rsp``.
+
 ``fabric_rsp_ready`` is registered. It is high while the queue has room and
-either no local response waits or a fabric response is between its beats.
+either no local response waits in the merge or a fabric response is between
+its beats. A local beat that waits in the output register has already left the
+merge and does not hold it low.
 
 Slice units
 -----------
@@ -125,6 +137,7 @@ Unit                Job
                     for ``fabric_req`` and ``fabric_wr``. Released requests go first.
 ``response_merge``  Fabric read data, local poisoned data, write done and retry notices onto
                     ``link_rsp``, one whole response at a time.
+``response_output`` The one-beat register that drives every ``link_rsp`` port.
 ``config_sink``     Decodes the configuration bus, stages range entries and key loads, and
                     writes ``u_keys`` and ``u_attr``. Drives ``cfg_busy``.
 ``error_queue``     The four-entry queue of error records and the count of those dropped.
@@ -357,7 +370,8 @@ deadlock or a security hole. These are the reasons.
   before the load is then checked with the key it was sent under, and a revoked
   key gets no data from a read already at the fabric.
 * The fabric must return reads in the order they left. The slice then passes
-  fabric data straight through ``response_merge`` within the four-cycle limit,
+  fabric data straight through ``response_merge`` and the output register
+  within the four-cycle limit,
   which leaves no room for a reorder buffer, and it counts the old reads of a
   pending commit with one counter instead of a table of tags.
 
@@ -769,9 +783,12 @@ link outputs                     355       45             420         442 ps
 and test ports
 ================================ ========= ============== =========== ============
 
-What is left inside is 889 - 27 ps less the slice budget. The configuration bus
-comes from the top's broadcast registers, so its budget is their clock-to-output
-and wire, not a port delay. The error channel, busy and test ports run to the
+What is left inside is 889 - 27 ps less the slice budget. Every link output
+leaves a flop that drives nothing else, through at most an inverter once the
+flow has removed the synthesis buffers, so the flow can hold these flops at the
+south edge and leave the 442 ps to clock-to-output and the wire. The
+configuration bus comes from the top's broadcast registers, so its budget is
+their clock-to-output and wire, not a port delay. The error channel, busy and test ports run to the
 north band like the fabric ports and take their budget. The minimum delays stay
 at 0 ps at both levels, which is conservative for hold because the top's buffers
 only add delay. The AHB-Lite ports are on the top only and leave
@@ -888,8 +905,8 @@ written. The sign-off record of that slice says whether its netlist matches
 the frozen RTL.
 
 Every later RTL change needs a reason from a report, a review finding or a
-failing test, and a record in ``runs/`` that names it. Seven changes have been
-made since the freeze, four in the top and three in the slice. The top now
+failing test, and a record in ``runs/`` that names it. Eight changes have been
+made since the freeze, four in the top and four in the slice. The top now
 wires chains 0 to 15 through the slices and their lockup latches in its RTL,
 and holds every ``scan_out`` bit low outside test mode (commit 71548af, ``runs/rtl_change_scan_chains.rst``), because the
 top's sign-off run found 112 slice scan inputs that differed from the
@@ -929,7 +946,7 @@ the same box above the slice, and the relay, the registers, the bridge and
 the log take the ninth. Every copy loads the same first stage, so the guard
 side leaves reset on the same edge as before. The change adds eight flops.
 
-The slice RTL has three changes. The first is in ``rtl/response_merge.sv``
+The slice RTL has four changes. The first is in ``rtl/response_merge.sv``
 (``runs/rtl_change_fabric_staging.rst``). The sign-off run of the frozen slice
 ended its worst setup path at the fabric response gates (-155.7 ps at SS from
 ``fabric_rsp_valid``). Every beat from ``fabric_rsp`` is now captured on 272
@@ -954,6 +971,22 @@ own clock, about 100 ps ahead of its registers, so it missed setup by
 143.3 ps after the tree. Each word is still read only behind its held valid.
 A bounded check of 24 cycles from reset finds no difference at the queue's
 ports (``make unit-error-input``).
+
+The fourth puts a one-beat register (``rtl/response_output.sv``) between
+``response_merge`` and the ``link_rsp`` ports, and gives ``link_req_ready``
+and ``link_wr_ready`` each a copy of their ready flop that drives only the
+port (``runs/rtl_change_link_output_stage.rst``). In the routed trial of the
+first slice closure pass, output setup at SS missed on 122 of 684 output
+endpoints, 109 of them ``link_rsp_data``, worst -51.2 ps from
+``u_response_merge.offer_stage_reg`` through the head select of 270 bits and
+the wire to the south edge. Every link output now leaves a flop that feeds
+nothing else, so the flow's output placement can hold all of them at the south
+edge. The change has been synthesized but not yet placed. A read response beat
+now leaves in cycle 2 after its ``fabric_rsp`` handshake instead of cycle 1,
+inside the limit of four, and write done and retry notices also leave one
+cycle later. The rule for ``fabric_rsp_ready`` under Read response path now
+names the merge, since a local beat in the output register no longer holds it
+low. The change adds 279 flops and one clock gate.
 
 These candidates are known from the pass and are not made yet:
 

@@ -80,6 +80,16 @@ module guard_slice
   logic                      old_in_tracker;
   logic                      read_return;
 
+  // Response merge head
+  logic                      head_valid;
+  logic                      head_ready;
+  logic [255:0]              head_data;
+  logic                      head_poison;
+  logic [13:0]               head_tag;
+  logic [1:0]                head_kind;
+  logic                      head_last;
+  logic                      head_return;
+
   // Lookup and compares
   logic [LINE_BITS-1:0]      query_line;
   logic [KEY_BITS-1:0]       query_key;
@@ -468,14 +478,36 @@ module guard_slice
     .fabric_rsp_poison (fabric_rsp_poison),
     .fabric_rsp_tag    (fabric_rsp_tag),
     .fabric_rsp_last   (fabric_rsp_last),
-    .link_rsp_valid    (link_rsp_valid),
-    .link_rsp_ready    (link_rsp_ready),
-    .link_rsp_data     (link_rsp_data),
-    .link_rsp_poison   (link_rsp_poison),
-    .link_rsp_tag      (link_rsp_tag),
-    .link_rsp_kind     (link_rsp_kind),
-    .link_rsp_last     (link_rsp_last),
-    .read_return       (read_return)
+    .link_rsp_valid    (head_valid),
+    .link_rsp_ready    (head_ready),
+    .link_rsp_data     (head_data),
+    .link_rsp_poison   (head_poison),
+    .link_rsp_tag      (head_tag),
+    .link_rsp_kind     (head_kind),
+    .link_rsp_last     (head_last),
+    .read_return       (head_return)
+  );
+
+  response_output u_response_output (
+    .clk             (guard_clk),
+    .reset           (reset[7]),
+    .test_enable     (test_enable),
+    .head_valid      (head_valid),
+    .head_ready      (head_ready),
+    .head_data       (head_data),
+    .head_poison     (head_poison),
+    .head_tag        (head_tag),
+    .head_kind       (head_kind),
+    .head_last       (head_last),
+    .head_return     (head_return),
+    .link_rsp_valid  (link_rsp_valid),
+    .link_rsp_ready  (link_rsp_ready),
+    .link_rsp_data   (link_rsp_data),
+    .link_rsp_poison (link_rsp_poison),
+    .link_rsp_tag    (link_rsp_tag),
+    .link_rsp_kind   (link_rsp_kind),
+    .link_rsp_last   (link_rsp_last),
+    .read_return     (read_return)
   );
 
   error_queue u_error_queue (

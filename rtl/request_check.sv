@@ -8,7 +8,7 @@ module request_check
   input  logic                   test_enable,
 
   input  logic                   link_req_valid,
-  output logic                   link_req_ready,
+  (* keep *) output logic        link_req_ready,
   input  logic [63:0]            link_req_data,
 
   // Configuration state
@@ -106,6 +106,7 @@ module request_check
 
   logic                      handshake;
   logic                      ready_next;
+  (* keep *) logic           request_ready;
 
   logic                      s1_valid;
   request_t                  s1_word;
@@ -215,7 +216,7 @@ module request_check
   endfunction
 
   // Capture the request and read its key attributes
-  assign handshake = link_req_valid & link_req_ready;
+  assign handshake = link_req_valid & request_ready;
 
   clock_gate u_s1_gate (
     .clk         (clk),
@@ -519,7 +520,7 @@ module request_check
     end
   end
 
-  assign needed = 4'(in_flight) + 4'(link_req_ready) + 4'd1;
+  assign needed = 4'(in_flight) + 4'(request_ready) + 4'd1;
   assign notice_room = local_free >= needed;
   assign side_room = {1'b0, egress_free} >= needed;
 
@@ -529,10 +530,14 @@ module request_check
                     & ({1'b0, order_free} >= needed)
                     & (slot_free_count >= 7'(needed));
 
+  // Drive the port from a copy of the ready flop that feeds nothing else, so
+  // that it can be placed at the south edge
   always_ff @(posedge clk) begin
     if (reset) begin
+      request_ready <= 1'b0;
       link_req_ready <= 1'b0;
     end else begin
+      request_ready <= ready_next;
       link_req_ready <= ready_next;
     end
   end

@@ -39,7 +39,7 @@ module write_buffer
 
   // Link write data
   input  logic                   link_wr_valid,
-  output logic                   link_wr_ready,
+  (* keep *) output logic        link_wr_ready,
   input  logic [255:0]           link_wr_data,
   input  logic [63:0]            link_wr_mac,
   input  logic                   link_wr_last,
@@ -133,6 +133,7 @@ module write_buffer
   order_t                order_head;
   logic                  beat;
   logic                  beat_take;
+  (* keep *) logic       beat_ready;
   logic                  reserve0;
   logic                  reserve1;
 
@@ -360,7 +361,7 @@ module write_buffer
   end
 
   assign order_head = order[order_read];
-  assign beat_take = link_wr_valid & link_wr_ready;
+  assign beat_take = link_wr_valid & beat_ready;
   assign order_pop = beat_take & beat;
   assign order_count_next = order_count + 3'(order_push) - 3'(order_pop);
   assign order_free = 3'(WRITE_ORDER_DEPTH) - order_count;
@@ -368,14 +369,17 @@ module write_buffer
   // Reserve the half memory that the next beat may write. Beats are written
   // straight from the port, so the reservation is made from registered state
   // and holds whether or not the beat arrives in that cycle.
-  assign reserve0 = link_wr_ready & order_head.store & !beat;
-  assign reserve1 = link_wr_ready & order_head.store & beat;
+  assign reserve0 = beat_ready & order_head.store & !beat;
+  assign reserve1 = beat_ready & order_head.store & beat;
 
+  // Load the ready flop and its port copy together. The copy drives only
+  // link_wr_ready, so that it can be placed at the south edge.
   always_ff @(posedge clk) begin
     if (reset) begin
       order_read <= '0;
       order_count <= '0;
       beat <= 1'b0;
+      beat_ready <= 1'b0;
       link_wr_ready <= 1'b0;
     end else begin
       if (order_pop) begin
@@ -385,6 +389,7 @@ module write_buffer
       if (beat_take) begin
         beat <= !beat;
       end
+      beat_ready <= order_count_next != 0;
       link_wr_ready <= order_count_next != 0;
     end
   end

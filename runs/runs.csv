@@ -38,3 +38,4 @@ top_closure_third_grt,guard_top,global route of the third closure trial with the
 slice_closure_trial1_grt,guard_slice,global route of the reset-copy trial at commit 7ff2171 (flow report after its repairs),-78.4,-2127,-26.2,0,,,110828,,,slice_closure_first.rst
 slice_closure_trial2_grt,guard_slice,global route of the reset-copy and error queue trial at commit 5d2c8bf (flow report after its repairs),-52.8,-265,-20.9,0,,,110267,,,slice_closure_first.rst
 slice_closure_trial2_route,guard_slice,routed trial at commit 5d2c8bf (sign-off slack and electrical only; setup at SS and hold at FF),-62.2,-3940,-20.6,0,0,,,,56,slice_closure_first.rst
+synth_link_output_stage,guard_slice,synthesis of the link output register change (two threads),,,,,,18609,97375,20364,,rtl_change_link_output_stage.rst

@@ -3552,7 +3552,8 @@ module guard_tb;
   end
 
   // Check that fabric_rsp_ready falls behind a waiting local response unless a fabric response is between its
-  // beats. The ready flop follows the cycle in which the local response waited.
+  // beats. The ready flop follows the cycle in which the local response waited. Only a beat not yet offered on
+  // link_rsp holds it low, so the rule applies while the first beat of a local read waits.
   bit fabric_open [SLICES];
   bit local_waited [SLICES];
 
@@ -3566,7 +3567,8 @@ module guard_tb;
           bench.fail($sformatf("slice %0d: fabric_rsp_ready high while a local response waited", s));
         if (fabric_rsp_valid[s] && fabric_rsp_ready[s])
           fabric_open[s] = !fabric_rsp_last[s];
-        local_waited[s] = link_rsp_valid[s] && !link_rsp_ready[s] && !fabric_open[s] && bench.local_response(s);
+        local_waited[s] = link_rsp_valid[s] && !link_rsp_ready[s] && !fabric_open[s] && bench.local_response(s) &&
+                          link_rsp_kind[2*s +: 2] == KIND_READ && !link_rsp_last[s];
       end
     end
   end
