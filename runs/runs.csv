@@ -42,3 +42,4 @@ slice_closure_trialA_grt,guard_slice,global route of trial A at commit 0f66289 (
 eco_slice_second,guard_slice,ECO repair on the routed 5d2c8bf trial (estimated; route stopped at 14.9 GB in its first pass),-48.6,-75,,,,,110663,,,eco_slice_second.rst
 top_closure_fourth_grt,guard_top,global route of the fourth closure trial with the error log region and repair at global route (one-corner probe at SS; views with driven inputs),-137.9,-141834,,0,,,41709,,,top_closure_fourth.rst
 slice_closure_trialB_grt,guard_slice,global route of trial B with the tracker picks and the write buffer's one-hot picks (before the repair; stopped),-339.4,-159935,,0,,,,,,slice_closure_second.rst
+synth_link_output_stage,guard_slice,synthesis of the link output register change (two threads),,,,,,18609,97375,20364,,rtl_change_link_output_stage.rst
