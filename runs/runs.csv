@@ -44,3 +44,4 @@ top_closure_fourth_grt,guard_top,global route of the fourth closure trial with t
 slice_closure_trialB_grt,guard_slice,global route of trial B with the tracker picks and the write buffer's one-hot picks (before the repair; stopped),-339.4,-159935,,0,,,,,,slice_closure_second.rst
 synth_link_output_stage,guard_slice,synthesis of the link output register change (two threads),,,,,,18609,97375,20364,,rtl_change_link_output_stage.rst
 synth_link_outputs_attempt,guard_slice,synthesis of the per-bit link output registers (not merged; ideal clocks and no wires),-64.6,-2136,,,,,96716,20609,,rtl_attempt_link_outputs.rst
+slice_closure_trialC_grt,guard_slice,global route of trial C with the tracker release picks alone (flow report after its repairs; 120 slew misses left),-51.1,-448.7,0.8,0,,,105877,,,slice_closure_second.rst

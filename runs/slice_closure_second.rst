@@ -125,3 +125,38 @@ copies add about 250 flops whose selects fan out across the 64 slots, and
 the wire they bring costs more than the logic they save. The trial was
 stopped during the global route's repair, and the write buffer change is
 dropped. Trial C builds the tracker change alone.
+
+Trial C
+-------
+
+Trial C built the line tracker change of trial B alone (the release picks
+and the egress queue's first free slot held one-hot, the opcode decoded
+before S4), on the flow of trial B and without the link output stage, which
+was merged later. The change is on a branch and is not merged.
+
+========================================== ======================== ========================
+Stage                                      Trial A                  Trial C
+========================================== ======================== ========================
+placement repair, final WNS                -18.5 ps, 323 endpoints  +0.079 ps, 0 endpoints
+tree and repair, setup WNS, TNS            -29.8, -52.7 ps          -41.3, -57.8 ps
+hold buffers after the tree                3,851                    3,585
+global route, before its repair            -82.4 ps, 804 endpoints  -68.6 ps, 1,074 endpoints
+global route, after the flow's repair      -38.5 ps, 4 endpoints    -51.1 ps, 41 endpoints
+global route, after the slew repair        -38.5, -81.1 ps          -51.1, -448.7 ps
+global route wire length, usage            1,178,371 um, 39.87%     1,170,334 um, 39.55%
+========================================== ======================== ========================
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -68.589 |    -2984.3 |   -21743.8 |   1074 | u_response_merge.g_local\[7\].stored\[8\]_reg/D
+       final |      28 |     579 |       61 |      8 |    58 |    +0.0% |  -51.077 |     -982.8 |     -264.8 |     41 | u_error_queue.count\[2\]_reg/D
+   post_global_route: after repair: 120 pins over the slew limit, worst 1929.5 ps, 105877 cells
+
+No failing path starts at the tracker or ends in the egress queue any more,
+but the slice as a whole is not better than trial A after repair, and its
+worst endpoint is again ``u_error_queue.count[2]_reg``. The slew repair on
+the global routes left 120 pins over the limit, worst 1,929.5 ps, where
+trial A left none. Which net that is, and whether the change or the run
+caused it, was not found before the session's end. The tracker change is not
+merged, and the error queue's count path, which leads both trials, is the
+next target.
