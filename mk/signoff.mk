@@ -97,9 +97,10 @@ define signoff_level
 	status=$$(cat $(SIGNOFF_LOGS)/signoff-$(1).rc); \
 	minutes=$$(( ($$(date +%s) - start + 59) / 60 )); \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_LOGS)/signoff-$(1).log | tail -1); \
-	printf '%-6s %-22s exit %-3s %5s min  %s\n' check signoff-$(1) $$status $$minutes "$${verdict:-no verdict}" \
-	  | cut -c1-200 >> $(SIGNOFF_SUMMARY); \
-	grep -E '^(FAIL|OPEN|ERROR) ' $(SIGNOFF_LOGS)/signoff-$(1).log | cut -c1-160 | sed 's/^/         /' >> $(SIGNOFF_SUMMARY); \
+	{ printf '%-6s %-22s exit %-3s %5s min  %s\n' check signoff-$(1) $$status $$minutes "$${verdict:-no verdict}" | cut -c1-200; \
+	  grep -E '^(FAIL|OPEN|ERROR) ' $(SIGNOFF_LOGS)/signoff-$(1).log | cut -c1-160 | sed 's/^/         /'; } \
+	  > $(SIGNOFF_LOGS)/signoff-$(1).summary; \
+	cat $(SIGNOFF_LOGS)/signoff-$(1).summary >> $(SIGNOFF_SUMMARY); \
 	if [ -z "$$verdict" ] || [ $$status -gt 1 ]; then \
 	  echo "signoff: signoff run $(1) broke (exit $$status), log in $(SIGNOFF_LOGS)/signoff-$(1).log"; \
 	fi
@@ -130,18 +131,9 @@ signoff: signoff-targets
 	$(call signoff_build,views-slice,$(SLICE_CHAIN_STAMPS),$(SIGNOFF_SLICE_INPUTS),$(SLICE_CHAIN_STAMPS)/route-slice,$(SIGNOFF_VIEW_FILES),$(SUBMAKE) views-slice VIEW_STAGE=6_final SLICE_VIEWS=$(SLICE_VIEWS))
 
 # Judge the slice and run its own checks while the top is built on its
-# views. The top's run waits for both, since its levels check reads the
-# slice's report.
-	@$(SUBMAKE) -j2 signoff-slice-level signoff-top-build
-	$(call signoff_level,guard_top,$(TOP_SIGNOFF_ARGS))
-
-# Run the project's own checks on the top
-	$(call signoff_step,check,flat-timing,$(SUBMAKE) flat-timing)
-	$(call signoff_step,check,grid-analysis,$(SUBMAKE) grid-analysis $(SIGNOFF_GRID_DATABASES))
-	$(call signoff_step,check,ir-peak,$(SUBMAKE) ir-peak $(SIGNOFF_GRID_DATABASES))
-	$(call signoff_step,check,measure,$(SUBMAKE) measure)
-	$(call signoff_step,check,scan-sim-top,$(SUBMAKE) scan-sim LEVEL=guard_top NETLIST="$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)")
-	$(call signoff_step,check,xcheck-top,$(SUBMAKE) xcheck LEVEL=guard_top NETLIST="$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)")
+# views, then judge the top while its own checks run. The top's run waits
+# for the slice's, since its levels check reads the slice's report.
+	@$(SUBMAKE) -j3 signoff-top-level signoff-top-checks
 
 # Collect the hand-off views
 	$(call signoff_step,build,handoff,$(SUBMAKE) handoff HANDOFF_SIGNOFF=build/signoff)
@@ -154,6 +146,25 @@ signoff-slice-level:
 	$(call signoff_step,check,scan-sim-slice,$(SUBMAKE) scan-sim LEVEL=guard_slice NETLIST=$(SCAN_SLICE_NETLIST))
 	$(call signoff_step,check,scan-sim-faults,$(SUBMAKE) scan-sim-faults)
 	$(call signoff_step,check,xcheck-slice,$(SUBMAKE) xcheck LEVEL=guard_slice NETLIST=$(SCAN_SLICE_NETLIST))
+
+# Judge the top once both levels are built and the slice is judged
+.PHONY: signoff-top-level signoff-top-checks
+signoff-top-level: signoff-slice-level signoff-top-build
+	$(call signoff_level,guard_top,$(TOP_SIGNOFF_ARGS))
+
+# Run the project's own checks on the top beside its sign-off run. Start them
+# once that run has passed its equivalence proofs, because the driver and two
+# proofs together took 41 GB of the machine's 47 GB in the run of 2a01b7f.
+signoff-top-checks: signoff-top-build
+	@echo "signoff: top checks wait for the top's proofs"; \
+	until grep -Eq '^[A-Z/]+ +rtl ' $(SIGNOFF_LOGS)/signoff-guard_top.log 2>/dev/null \
+	  || [ -f $(SIGNOFF_LOGS)/signoff-guard_top.rc ]; do sleep 20; done
+	$(call signoff_step,check,flat-timing,$(SUBMAKE) flat-timing)
+	$(call signoff_step,check,grid-analysis,$(SUBMAKE) grid-analysis $(SIGNOFF_GRID_DATABASES))
+	$(call signoff_step,check,ir-peak,$(SUBMAKE) ir-peak $(SIGNOFF_GRID_DATABASES))
+	$(call signoff_step,check,measure,$(SUBMAKE) measure)
+	$(call signoff_step,check,scan-sim-top,$(SUBMAKE) scan-sim LEVEL=guard_top NETLIST="$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)")
+	$(call signoff_step,check,xcheck-top,$(SUBMAKE) xcheck LEVEL=guard_top NETLIST="$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)")
 
 # Build the top on the slice's views
 signoff-top-build:
