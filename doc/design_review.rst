@@ -8,7 +8,8 @@ and the design's own hazards. Each row below is a case that failed on the plan
 as first written. R1 to R12 came from the first pass and S1 to S6 from a second
 reading. F1 came from the first synthesis of the slice. V1 to V5 came from a
 reading of the budgets as revised after the first full pass, with the figures
-that pass measured. The plan was changed as
+that pass measured. C1 came from the closure trials of the top. The plan was
+changed as
 the fix says, and the specification and the interface document describe the
 result.
 
@@ -303,6 +304,19 @@ the Top-level testbench notes.
        move the count by about half. The ratio of 1.5 is the command's own.
      - sign-off's ``size`` check on the slice with the revised limits: not run
        yet
+   * - C1
+     - The top's port delays count from one of its own registers, whose clock
+       path took about 1,360 ps at SS from the west-edge pin. The timer gives
+       such a delay no credit for the clock path that it shares with the
+       capturing register, so with the 5% derates each port path into a
+       slice lost about a tenth of both latencies. At global route 4,001 of
+       these endpoints failed, by up to 137.9 ps.
+     - high
+     - ``guard_clk`` enters in the middle of the north edge, above the root
+       of the H-tree, and the trunk along the band is gone. The slice pins
+       then see about 403 ps at SS in place of 960 ps.
+     - top global route with a probe at SS, run record Fifth top closure
+       trial: 968 endpoints fail, by up to 77.7 ps; not routed yet
 
 Model findings
 --------------

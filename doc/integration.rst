@@ -26,9 +26,12 @@ Ports                             Edge      Layer    Position
 ``scan_out[16]``                  north     M5       above the west end of ``u_slice7``
 ``scan_in[17:16]``,               north     M5       above the west column
 ``scan_out[17]``
-clocks, resets, ``test_mode``,    west      M4       from y = 54 um at 1 um pitch, in this order:
-``scan_en``, ``ahb_*``                               ``guard_clk``, ``fabric_clk``, ``guard_rst_n``,
-                                                     ``fabric_rst_n``, ``test_mode``, ``scan_en``,
+``guard_clk``                     north     M5       midway between the clock pins of ``u_slice0``
+                                                     and ``u_slice7``, over the channel between
+                                                     ``u_slice3`` and ``u_slice4``
+``fabric_clk``, resets,           west      M4       from y = 54 um at 1 um pitch, in this order:
+``test_mode``, ``scan_en``,                          ``fabric_clk``, ``guard_rst_n``,
+``ahb_*``                                            ``fabric_rst_n``, ``test_mode``, ``scan_en``,
                                                      ``ahb_*``
 ================================= ========= ======== ==================================================
 
@@ -67,9 +70,9 @@ Clocks
 ============== ========== ============================================ ===========================
 Clock          Period     Pin                                          Reaches
 ============== ========== ============================================ ===========================
-``guard_clk``  889 ps     west edge, just north of the PLL keep-out    every slice, fabric and
+``guard_clk``  889 ps     middle of the north edge                     every slice, fabric and
                                                                        link channels, guard side
-``fabric_clk`` 1,250 ps   west edge, next to ``guard_clk``             AHB-Lite slave and the
+``fabric_clk`` 1,250 ps   west edge, just north of the PLL keep-out    AHB-Lite slave and the
                                                                        bridge's fabric half
 ============== ========== ============================================ ===========================
 
@@ -82,8 +85,14 @@ The guard clock runs from the top's pin through a trunk and H-tree to the
 clock pin in the middle of each slice's north edge, and through each slice's
 own tree to its registers. The link and fabric ports are registered inside
 the slices, so their port registers sit at a slice pin's arrival plus the
-slice's own insertion delay. The figures are from the 1b2ff0b databases with
-extracted parasitics.
+slice's own insertion delay. The figures in the table are from the 1b2ff0b
+databases with extracted parasitics, whose clock pin was still on the west
+edge and fed a trunk of 11 buffers to the middle of the row. With the pin in
+the middle of the north edge, the fifth top closure trial reads the slice pins
+at 400.9 to 403.8 ps at SS and 262.2 to 264.5 ps at FF after the clock tree
+step, and the mean of the top's own guard registers at 779.5 ps at SS on its
+global routes. Those are estimates from the flow, and the routed figures will
+replace the table.
 
 ======= ================ =================== ================ ================== ===============
 Corner  ``guard_clk`` to Slice pin to its    Slice port       ``guard_clk`` to   ``fabric_clk``

@@ -403,15 +403,25 @@ one integrated clock gate. Its test enable is ``scan_en`` or ``test_mode``, and
 its enable is the bank's enable ORed with the domain's synchronized reset, so
 that a gated bank still sees its synchronous reset.
 
-The clock tree has not been built. The guard clock enters the top on its west
-edge just north of the keep-out and is to be carried to the middle of the row in
-the band above the slices. A three-level H-tree with spans of about 611, 305 and
-153 um then reaches the clock pin in the middle of each slice's north edge over
-the same length. A trunk fed from one end would reach slice 7 about 480 ps after
-slice 0 (1,068 um at 0.45 ps/um), against a skew of 44 ps (5% of the period)
-allowed at the port registers. The top's own guard registers are to be balanced
-to the slices' insertion delay, read from the slice's timing views. The fabric
-clock stays in the west column.
+The guard clock enters the top in the middle of its north edge, above the
+middle of the row, and drops to the spine of the H-tree in the band above the
+slices. A three-level H-tree with spans of about 611, 305 and 153 um then
+reaches the clock pin in the middle of each slice's north edge over the same
+length. A trunk fed from one end would reach slice 7 about 480 ps after slice 0
+(1,068 um at 0.45 ps/um), against a skew of 44 ps (5% of the period) allowed at
+the port registers. The top's own guard registers are balanced to the slices'
+insertion delay, read from the slice's timing views. The fabric clock stays in
+the west column.
+
+The pin's place follows from the port budgets. The top's input and output
+delays count from its own registers, and the timer gives a delay counted from
+a register's clock pin no credit for the clock path that it shares with the
+capturing register. With the 5% derates, every port path into a slice
+therefore loses about a tenth of the launch and capture clock latencies. Fed
+from the west edge, the clock took 960 ps at SS to reach the slice pins, and
+the port paths into the slices failed by up to 137.9 ps at global route. From
+the middle of the north edge it takes about 403 ps (run record Fifth top
+closure trial).
 
 Resets
 ------
@@ -659,9 +669,11 @@ north edge too, at their chains' ends: ``scan_in[15:0]`` above the scan inputs
 of ``u_slice0``, ``scan_out[15:0]`` above the scan outputs of ``u_slice7``,
 ``scan_out[16]`` above the west end of ``u_slice7``, where the guard chain
 ends, and ``scan_in[16]``, ``scan_in[17]`` and ``scan_out[17]`` above the west
-column. The clocks, resets, ``test_mode``, ``scan_en`` and the AHB-Lite ports
-are on the west edge on M4, from y = 54 um at 1 um pitch, with the clocks
-nearest the keep-out.
+column. ``guard_clk`` is on the north edge midway between the clock pins of
+``u_slice0`` and ``u_slice7``, above the channel between ``u_slice3`` and
+``u_slice4``. ``fabric_clk``, the resets, ``test_mode``, ``scan_en`` and the
+AHB-Lite ports are on the west edge on M4, from y = 54 um at 1 um pitch, with
+``fabric_clk`` nearest the keep-out.
 
 Outline goals
 ~~~~~~~~~~~~~

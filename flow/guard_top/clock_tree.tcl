@@ -71,33 +71,24 @@ set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 set row_step $::env(TOP_TREE_ROW_STEP)
 set spine_y [expr {$core_top - $row_step / 2.0}]
 set level_rows [lmap level {1 2 3} {expr {$spine_y - $level * $row_step}}]
-set column_x $::env(TOP_TREE_COLUMN_X)
 set pitch [expr {[lindex $floorplan_slices 1 1] - [lindex $floorplan_slices 0 1]}]
 set center_x [expr {([lindex $slice_pins 0 0] + [lindex $slice_pins end 0]) / 2.0}]
 set pin_box [[lindex [[$block findBTerm guard_clk] getBPins] 0] getBBox]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 
-# Carry the clock from its pin up the west column and along the spine to
-# the middle of the row
+# Carry the clock from its pin straight down to the spine, then along the
+# spine to the middle of the row
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
-set rise [expr {$spine_y - $pin_y}]
-set length [expr {$rise + $center_x - $column_x}]
+set length [expr {abs($center_x - $pin_x)}]
 set count [expr {int(ceil($length / $::tree_step))}]
-set net [tree_buffer guard_clk_trunk_0 $column_x $pin_y $clock_net]
+set net [tree_buffer guard_clk_trunk_0 $pin_x $spine_y $clock_net]
 for {set index 1} {$index <= $count} {incr index} {
-  set distance [expr {$length * $index / double($count)}]
-  if {$distance <= $rise} {
-    set x $column_x
-    set y [expr {$pin_y + $distance}]
-  } else {
-    set x [expr {$column_x + $distance - $rise}]
-    set y $spine_y
-  }
-  set net [tree_buffer guard_clk_trunk_$index $x $y $net]
+  set x [expr {$pin_x + ($center_x - $pin_x) * $index / double($count)}]
+  set net [tree_buffer guard_clk_trunk_$index $x $spine_y $net]
 }
-puts "clock_tree: trunk of [expr {$count + 1}] buffers over [format %.1f $length] um to x = [format %.1f $center_x] um"
+puts "clock_tree: trunk of [expr {$count + 1}] buffers from the pin at x = [format %.1f $pin_x] um to x = [format %.1f $center_x] um"
 
 # Fan out through three H-tree levels to the slice pins, two slice pitches,
 # one and a half at each side

@@ -106,17 +106,17 @@ export SLEW_MARGIN = 20
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # Clock tree. clock_tree.tcl copies each clock gate for every 16 registers,
-# as the slice does, carries guard_clk from its pin to the middle of the row
-# and through the H-tree to the slice pins, and puts the top's own sinks on
-# taps fed beside the leaves. The trunk and each H-tree level run on rows of
-# their own, TOP_TREE_ROW_STEP apart, along the north edge of the band. The
-# tree builder then fills in below the taps and fabric_clk. cts.tcl delays
-# each tap to the slice's insertion delay at SS and FF, reads the constraints
-# again with the tree built and repairs. The delay chains are SLVT, whose
-# BUFx4 takes 0.65 of its SS delay at FF in the Liberty tables, as the
-# slice's own tree does (0.653). With the LVT cell (0.61) tap 1 sat 27 ps
-# late at SS and 18 ps early at FF, which narrowed the port paths into the
-# slices from both sides.
+# as the slice does, carries guard_clk from its pin in the middle of the north
+# edge down to the spine and through the H-tree to the slice pins, and puts
+# the top's own sinks on taps fed beside the leaves. The trunk and each H-tree
+# level run on rows of their own, TOP_TREE_ROW_STEP apart, along the north
+# edge of the band. The tree builder then fills in below the taps and
+# fabric_clk. cts.tcl delays each tap to the slice's insertion delay at SS and
+# FF, reads the constraints again with the tree built and repairs. The delay
+# chains are SLVT, whose BUFx4 takes 0.65 of its SS delay at FF in the
+# Liberty tables, as the slice's own tree does (0.653). With the LVT cell
+# (0.61) tap 1 sat 27 ps late at SS and 18 ps early at FF, which narrowed the
+# port paths into the slices from both sides.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -126,7 +126,6 @@ export GATE_CLONE_MASTER = ICGx4_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export TOP_TREE_BUFFER = BUFx12_ASAP7_75t_L
 export TOP_TREE_STEP = 100
-export TOP_TREE_COLUMN_X = 8
 export TOP_TREE_ROW_STEP = 2.16
 export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 export TOP_DELAY_STAGE_PS = 20

@@ -146,8 +146,21 @@ if {[llength $unplaced] > 0} {
 }
 puts "floorplan: [llength $scan_pins] scan pins on the north edge at their chains' ends"
 
-# Order the west edge: clocks next to the keep-out, then resets, test and AHB
-set west_order {guard_clk fabric_clk guard_rst_n fabric_rst_n test_mode scan_en ahb_*}
+# Put guard_clk on the north edge above the middle of the row, where the
+# H-tree starts. Fed from the west edge, the clock took about 560 ps at SS to
+# reach the middle, and every port path into a slice lost 10% of that trunk
+# to the derates, since input delays counted from a register get no common
+# path credit.
+set first_clock [[$first_slice findITerm guard_clk] getBBox]
+set last_clock [[$last_slice findITerm guard_clk] getBBox]
+set clock_x [expr {([$first_clock xMin] + [$first_clock xMax] + [$last_clock xMin] + [$last_clock xMax]) / 4.0 / [$block getDefUnits]}]
+set west_pins [lsearch -all -inline -not -exact $west_pins guard_clk]
+place_pin -pin_name guard_clk -layer $edge_layer -location [list [on_track $clock_x $edge_track] $die_top] \
+  -pin_size {0.024 0.240} -force_to_die_boundary
+puts "floorplan: guard_clk on the north edge at x = [format %.3f $clock_x] um"
+
+# Order the west edge: the fabric clock next to the keep-out, then resets, test and AHB
+set west_order {fabric_clk guard_rst_n fabric_rst_n test_mode scan_en ahb_*}
 set ordered {}
 foreach pattern $west_order {
   foreach name [lsort -dictionary $west_pins] {
