@@ -68,13 +68,13 @@ set_load 8 $band_outputs
 # Budget the link side, 6 um from the top's edge
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival guard_clk]
-set_input_delay {*}$outside -max 410 $link_inputs
+set_input_delay {*}$outside -max 450 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 420 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # Budget the fabric side, across the top's 40 um band
-set_input_delay {*}$outside -max 515 $fabric_inputs
+set_input_delay {*}$outside -max 555 $fabric_inputs
 set_input_delay {*}$outside -min 0 $fabric_inputs
 set_output_delay {*}$outside -max 515 $fabric_outputs
 set_output_delay {*}$outside -min 0 $fabric_outputs

@@ -836,22 +836,34 @@ corner.
 
 A slice port sees the top's external delay plus the top's port buffer and wire
 between the top's pin and the slice's pin, and a margin for the difference
-between the slice's mean clock arrival and the top's. So the slice's budget is::
+between the slice's mean clock arrival and the top's. An input also loses the
+derates on the clock latency that the top adds. Its delay counts from a
+register's clock pin, and the timer gives such a delay no credit for the
+clock path that it shares with the capturing register, so 5% of each of the
+two latencies is lost at SS. At the top the reference register sits about
+780 ps from the clock pin and a slice's port registers about 757 ps, against
+about 360 and 330 ps inside the slice alone, so the top adds
+0.05 x (420 + 427), about 42 ps. So the slice's budget is::
 
     slice delay = top delay + top buffer and wire (SS, derated) + 20 ps
+                  (+ 40 ps for inputs)
 
 ================================ ========= ============== =========== ============
 Slice ports                      Top (ps)  Top path (ps)  Slice (ps)  Left inside
 ================================ ========= ============== =========== ============
-link inputs                      355       35             410         452 ps
+link inputs                      355       35             450         412 ps
 link outputs                     355       45             420         442 ps
-``fabric_*``                     445       50             515         347 ps
+``fabric_*`` inputs              445       50             555         307 ps
+``fabric_*`` outputs             445       50             515         347 ps
 ``cfg_*`` inputs                                          200         662 ps
 ``err_*``, ``cfg_busy``, scan                             515         347 ps
 and test ports
 ================================ ========= ============== =========== ============
 
-What is left inside is 889 - 27 ps less the slice budget. Every link output
+The outputs keep their budgets. Their paths lose the same derates, but at
+global route of the fifth top closure trial no output path of a slice failed
+at SS with them, while 968 input endpoints did. What is left inside is
+889 - 27 ps less the slice budget. Every link output
 leaves a flop that drives nothing else, through at most an inverter once the
 flow has removed the synthesis buffers, so the flow can hold these flops at the
 south edge and leave the 442 ps to clock-to-output and the wire. The
