@@ -53,8 +53,8 @@ set link_inputs [get_ports {link_req_valid link_req_data[*] link_wr_valid link_w
 set link_outputs [get_ports {link_req_ready link_wr_ready link_rsp_valid link_rsp_data[*] link_rsp_poison link_rsp_tag[*] link_rsp_kind[*] link_rsp_last}]
 set fabric_inputs [get_ports {fabric_req_ready fabric_wr_ready fabric_rsp_valid fabric_rsp_data[*] fabric_rsp_poison fabric_rsp_tag[*] fabric_rsp_last}]
 set fabric_outputs [get_ports {fabric_req_valid fabric_req_data[*] fabric_wr_valid fabric_wr_data[*] fabric_wr_poison fabric_wr_last fabric_rsp_ready}]
-set config_inputs [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]
-set band_inputs [get_ports {err_ready scan_en test_mode scan_in[*]}]
+set config_inputs [get_ports {cfg_valid cfg_addr[*] cfg_data[*] err_ready}]
+set band_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set band_outputs [get_ports {cfg_busy err_valid err_data[*] scan_out[*]}]
 
 # Drive the inputs from the top's port buffers
@@ -79,11 +79,12 @@ set_input_delay {*}$outside -min 0 $fabric_inputs
 set_output_delay {*}$outside -max 515 $fabric_outputs
 set_output_delay {*}$outside -min 0 $fabric_outputs
 
-# Budget the configuration bus from the top's broadcast registers
+# Budget the configuration bus and err_ready from the top's registers beside
+# the slice (the broadcast copy and the error channel stage)
 set_input_delay {*}$outside -max 200 $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
 
-# Budget the error channel, busy and test ports like the fabric side
+# Budget the error channel outputs, busy and test ports like the fabric side
 set_input_delay {*}$outside -max 515 $band_inputs
 set_input_delay {*}$outside -min 0 $band_inputs
 set_output_delay {*}$outside -max 515 $band_outputs

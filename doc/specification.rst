@@ -855,9 +855,10 @@ link inputs                      355       35             450         412 ps
 link outputs                     355       45             420         442 ps
 ``fabric_*`` inputs              445       50             555         307 ps
 ``fabric_*`` outputs             445       50             515         347 ps
-``cfg_*`` inputs                                          200         662 ps
-``err_*``, ``cfg_busy``, scan                             515         347 ps
-and test ports
+``cfg_*`` inputs, ``err_ready``                           200         662 ps
+``err_valid``, ``err_data``,                              515         347 ps
+``cfg_busy``, scan and test
+ports
 ================================ ========= ============== =========== ============
 
 The outputs keep their budgets. Their paths lose the same derates, but at
@@ -868,7 +869,10 @@ leaves a flop that drives nothing else, through at most an inverter once the
 flow has removed the synthesis buffers, so the flow can hold these flops at the
 south edge and leave the 442 ps to clock-to-output and the wire. The
 configuration bus comes from the top's broadcast registers, so its budget is
-their clock-to-output and wire, not a port delay. The error channel, busy and test ports run to the
+their clock-to-output and wire, not a port delay. ``err_ready`` comes from
+the ready flop of the slice's error channel stage, which is placed in the
+same box of the band above the slice's pins as the configuration copy, so it
+takes the same budget. The other error channel, busy and test ports run to the
 north band like the fabric ports and take their budget. The minimum delays stay
 at 0 ps at both levels, which is conservative for hold because the top's buffers
 only add delay. The AHB-Lite ports are on the top only and leave
