@@ -17,7 +17,18 @@ report_routed_state "before repair"
 
 # Repair slew and capacitance on the global routes. The earlier repairs work
 # on placement estimates, which read well under the routed wires of this grid.
+# The ports in REPAIR_CONSTANT_PORTS are released from case analysis for it,
+# because repair_design skips a net held constant and sign-off checks its
+# slew in every mode (the slice's inverted test_mode net, 116 loads, read
+# 1,986 ps at global route).
+set constant_ports [get_ports -quiet [expr {[info exists ::env(REPAIR_CONSTANT_PORTS)] ? $::env(REPAIR_CONSTANT_PORTS) : ""}]]
+if {[llength $constant_ports]} {
+  unset_case_analysis $constant_ports
+}
 repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN)
+if {[llength $constant_ports]} {
+  set_case_analysis 0 $constant_ports
+}
 global_connect
 
 # Legalize the new buffers and route only the nets they changed

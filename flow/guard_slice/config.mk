@@ -106,6 +106,8 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # 1.30 on the old grid), so this repair aims 30% under the limit.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_global_route.tcl
 export GRT_SLEW_MARGIN ?= 30
+# The flow's constraints hold test_mode at 0, and that repair must still buffer its nets
+export REPAIR_CONSTANT_PORTS = test_mode
 
 # Final report and GDS. The fakeram and fakeregfile macros have no layout.
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/guard_slice/final_report.tcl

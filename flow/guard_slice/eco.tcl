@@ -139,6 +139,7 @@ foreach corner $::env(CORNERS) {
 }
 set before [corner_figures]
 report_corners before $before
+puts "eco: before, [sta::max_slew_violation_count] pins over the slew limit"
 report_wires "reading the parasitics"
 
 # Hold the clock nets and the cells that drive them
@@ -187,10 +188,22 @@ repair_timing_helper -hold
 report_wires "hold repair"
 puts "eco: repairing setup"
 
-# Keep every buffer. Removing one merges two routed nets, and the incremental
-# router lost track of one of them (GRT-0013).
+# Repair every failing endpoint, not the flow's first tenth, since nothing
+# repairs after this stage. Keep every buffer. Removing one merges two routed
+# nets, and the incremental router lost track of one of them (GRT-0013).
+set ::env(TNS_END_PERCENT) 100
 repair_timing_helper -setup -skip_buffer_removal
 report_wires "setup repair"
+
+# Repair slew and capacitance inside the incremental route, test_mode's nets
+# included. repair_design skips a net that case analysis holds constant, and
+# sign-off checks its slew in both modes.
+global_route -start_incremental
+puts "eco: repairing slew and capacitance"
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
+report_wires "slew repair"
 
 # Lock every cell that kept its footprint, so that only new and resized
 # cells move and their neighbours' wires stay valid
@@ -225,7 +238,6 @@ puts "eco: $added cells added, $resized resized, $swapped swapped to another thr
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 foreach inst $locked {
@@ -405,6 +417,7 @@ foreach corner $::env(CORNERS) {
 }
 set after [corner_figures]
 report_corners after $after
+puts "eco: after, [sta::max_slew_violation_count] pins over the slew limit"
 
 # Compare
 puts "eco: corner check   worst before   worst after   total before   total after   failing before   failing after (ps)"
