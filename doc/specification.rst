@@ -243,20 +243,36 @@ Instance    Macro                 Size (um)     Address and contents     Port us
                                                                          ``config_sink`` at a key load, which waits a cycle
                                                                          when the engine reads. Read data is forced to zero
                                                                          in test mode.
-``u_wbuf0`` fakeram7_64x256       33.25 x 46.80 slot, half 0 of the line Written at the first data beat. Read by the engine
+``u_wbuf0`` fakeram7_64x256       33.25 x 46.80 slot, half 0 of the line Written from the link write stage in the cycle
+                                                                         after the first data beat. Read by the engine
                                                                          when the line enters and by ``fabric_egress`` for
                                                                          the first beat out.
-``u_wbuf1`` fakeram7_64x256       33.25 x 46.80 slot, half 1 of the line Written at the second data beat. Read as
-                                                                         ``u_wbuf0`` for the second half.
-``u_macs``  fakeregfile_64x64     8.36 x 28.00  slot, received MAC       Write port at the second data beat. Read port by
-                                                                         the engine when the line's blocks leave the loop.
+``u_wbuf1`` fakeram7_64x256       33.25 x 46.80 slot, half 1 of the line Written from the link write stage in the cycle
+                                                                         after the second data beat. Read as ``u_wbuf0``
+                                                                         for the second half.
+``u_macs``  fakeregfile_64x64     8.36 x 28.00  slot, received MAC       Write port with ``u_wbuf1``. Read port by the
+                                                                         engine when the line's blocks leave the loop.
 =========== ===================== ============= ======================== ==================================================
 
-The write-buffer SRAMs have one port, and a data beat, an engine read and a
-write-out read can meet on it. The beat is written first, because the link
-channel has no room to wait. The engine reads next, and the write-out read waits,
-because a write-out only delays one line while an engine stall delays every line
-in the loop.
+Every data beat taken from ``link_wr`` is first captured in the link write
+stage of ``write_buffer``: its data, its MAC and the slot that its write
+was given. The stage loads in every cycle in which ``link_wr_ready`` is high,
+so its clock gate takes its enable from the ready flop and no link input
+reaches it. A flop for each half memory records whether a beat was taken and
+is to be stored (a dropped or retried write's beats are not), and only these
+flops start a write. In the next cycle the stage writes the half memory, and
+with the second beat also ``u_macs``. No port pin reaches a memory pin
+without a register, because the SRAMs need about 50 ps of hold and the port
+budget leaves no room for hold buffers.
+
+The write-buffer SRAMs have one port, and a staged write, an engine read and
+a write-out read can meet on it. The staged write goes first, because the
+next beat may enter the stage in the same cycle. The engine reads next, and the
+write-out read waits, because a write-out only delays one line while an engine
+stall delays every line in the loop. A slot becomes ready for the engine at
+the edge that writes its second half and its MAC, and the engine reads it two
+cycles later at the earliest, so it never reads a line before the line's last
+beat has landed.
 
 MAC
 ---
@@ -994,8 +1010,8 @@ written. The sign-off record of that slice says whether its netlist matches
 the frozen RTL.
 
 Every later RTL change needs a reason from a report, a review finding or a
-failing test, and a record in ``runs/`` that names it. Eight changes have been
-made since the freeze, four in the top and four in the slice. The top now
+failing test, and a record in ``runs/`` that names it. Nine changes have been
+made since the freeze, four in the top and five in the slice. The top now
 wires chains 0 to 15 through the slices and their lockup latches in its RTL,
 and holds every ``scan_out`` bit low outside test mode (commit 71548af, ``runs/rtl_change_scan_chains.rst``), because the
 top's sign-off run found 112 slice scan inputs that differed from the
@@ -1035,7 +1051,7 @@ the same box above the slice, and the relay, the registers, the bridge and
 the log take the ninth. Every copy loads the same first stage, so the guard
 side leaves reset on the same edge as before. The change adds eight flops.
 
-The slice RTL has four changes. The first is in ``rtl/response_merge.sv``
+The slice RTL has five changes. The first is in ``rtl/response_merge.sv``
 (``runs/rtl_change_fabric_staging.rst``). The sign-off run of the frozen slice
 ended its worst setup path at the fabric response gates (-155.7 ps at SS from
 ``fabric_rsp_valid``). Every beat from ``fabric_rsp`` is now captured on 272
@@ -1076,6 +1092,25 @@ inside the limit of four, and write done and retry notices also leave one
 cycle later. The rule for ``fabric_rsp_ready`` under Read response path now
 names the merge, since a local beat in the output register no longer holds it
 low. The change adds 279 flops and one clock gate.
+
+The fifth registers every link write beat before the write buffer memories
+(run record RTL change: link write stage). On the sign-off parasitics of
+the routed closure trial of commit 5d2c8bf, the worst ``link_wr_data`` path
+read -6.5 ps at SS into a write data pin of ``u_wbuf1``, and 183.8 ps of its
+367.8 ps inside the slice were two hold buffers, because the SRAMs need about
+50 ps of hold and 576 port bits reached memory pins without a register. At
+global route of the fourth top closure trial the port paths into the slices
+failed on 2,048 ``link_wr_data`` endpoints (worst -111.3 ps) and 290
+``link_wr_mac`` endpoints (worst -39.6 ps). The top's input delays count
+from its own registers, and with no common clock credit the derates take
+about 10% of the clock latency from every port path into a slice, which only
+a short path from the slice pin to a register can absorb. Each data and MAC
+bit now loads one flop of the link write stage described under Memories, and
+the stage writes the memories one cycle later. The handshake on ``link_wr``
+is unchanged. A slot still turns ready one cycle after its second beat, so a
+write's check starts in the same cycle as before and every bench figure is
+unchanged. The change adds 321 flops and one clock gate and has been
+synthesized (97,832 cells) but not placed.
 
 These candidates are known from the pass and are not made yet:
 

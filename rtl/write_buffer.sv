@@ -137,6 +137,14 @@ module write_buffer
   logic                  reserve0;
   logic                  reserve1;
 
+  // Link write stage
+  logic                  stage_clk;
+  logic [255:0]          stage_data;
+  logic [63:0]           stage_mac;
+  logic [SLOT_BITS-1:0]  stage_slot;
+  logic                  stage_write0;
+  logic                  stage_write1;
+
   // Memories
   logic                  wbuf0_read;
   logic                  wbuf1_read;
@@ -196,8 +204,6 @@ module write_buffer
   logic [7:0]            leave_drop_all;
   logic [7:0]            leave_drop_rest;
   logic [6:0]            free_gain;
-  logic                  filled;
-  logic [SLOT_BITS-1:0]  filled_slot;
 
   // Shared metadata read
   logic [SLOT_BITS-1:0]  meta_index;
@@ -366,12 +372,6 @@ module write_buffer
   assign order_count_next = order_count + 3'(order_push) - 3'(order_pop);
   assign order_free = 3'(WRITE_ORDER_DEPTH) - order_count;
 
-  // Reserve the half memory that the next beat may write. Beats are written
-  // straight from the port, so the reservation is made from registered state
-  // and holds whether or not the beat arrives in that cycle.
-  assign reserve0 = beat_ready & order_head.store & !beat;
-  assign reserve1 = beat_ready & order_head.store & beat;
-
   // Load the ready flop and its port copy together. The copy drives only
   // link_wr_ready, so that it can be placed at the south edge.
   always_ff @(posedge clk) begin
@@ -394,7 +394,48 @@ module write_buffer
     end
   end
 
+  // Stage the beat at the port
+  // The data flops load straight from the pins, because a port path into the
+  // SRAMs needs about 50 ps of hold delay. The gate opens in every cycle in
+  // which a beat may be taken, so its enable is the ready flop and no link
+  // input reaches it.
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (beat_ready),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data <= link_wr_data;
+    stage_mac <= link_wr_mac;
+    stage_slot <= order_head.slot;
+  end
+
+  // Flag a taken beat for its half memory
+  // These flops decide the write, since the stage also loads in cycles
+  // without a beat. The order entry pops with the second beat, so the slot
+  // travels with the stage.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_write0 <= 1'b0;
+      stage_write1 <= 1'b0;
+    end else begin
+      stage_write0 <= beat_take & order_head.store & !beat;
+      stage_write1 <= beat_take & order_head.store & beat;
+    end
+  end
+
+  // Reserve the half memory that the staged beat writes
+  // The staged write takes the single port one cycle after its beat, so the
+  // engine feed and the write-out read that half only in other cycles.
+  assign reserve0 = stage_write0;
+  assign reserve1 = stage_write1;
+
   // Log a beat whose last flag is out of place
+  // The check stays at the port, because the head word that names the write
+  // pops with the second beat. It needs nothing from the memories.
   assign framing_valid = beat_take & (link_wr_last != beat);
   always_comb begin
     framing_record = order_head.word;
@@ -402,8 +443,9 @@ module write_buffer
   end
 
   // Gather both halves and the MAC, then offer the line. Each half memory
-  // keeps its read data until its next read, so the halves may be read in
-  // different cycles while beats take the other memory.
+  // keeps its read data until its next read, and a write leaves it alone, so
+  // the halves may be read in different cycles and held while staged beats
+  // are written.
   assign feed_start = (feed_state == FEED_IDLE) & line_ready & feed_waiting;
   assign feed_read0 = (feed_state == FEED_GATHER) & feed_need0 & !reserve0;
   assign feed_read1 = (feed_state == FEED_GATHER) & feed_need1 & !reserve1;
@@ -603,30 +645,16 @@ module write_buffer
     end
   end
 
-  // Mark a slot ready the cycle after its second beat
-  // The beat comes from the port late in the cycle, so it is registered
-  // before it reaches the 64 slot states. The half is already written then.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      filled <= 1'b0;
-    end else begin
-      filled <= order_pop & order_head.store;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (order_pop) begin
-      filled_slot <= order_head.slot;
-    end
-  end
-
   // Slot state
-  // A filling slot is never the target of any other action.
+  // A filling slot is never the target of any other action. It turns ready at
+  // the edge that writes its staged second half and MAC, and the feed picks
+  // it a cycle later at the earliest, so no half or MAC of a line is read
+  // before its last beat has landed or in the cycle of that write.
   for (genvar i = 0; i < SLOTS; i++) begin : g_state
     always_ff @(posedge clk) begin
       if (reset) begin
         state[i] <= SLOT_FREE;
-      end else if (filled && filled_slot == SLOT_BITS'(i)) begin
+      end else if (stage_write1 && stage_slot == SLOT_BITS'(i)) begin
         state[i] <= SLOT_READY;
       end else if (leaving[i]) begin
         state[i] <= SLOT_FREE;
@@ -680,37 +708,37 @@ module write_buffer
     end
   end
 
-  // Share each half memory: write data first, then the engine, then the write-out
+  // Share each half memory: staged write first, then the engine, then the write-out
   assign wbuf0_read = feed_read0 | out_read0;
   assign wbuf1_read = feed_read1 | out_read1;
-  assign wbuf0_address = reserve0 ? order_head.slot : (feed_read0 ? line_slot : out_slot);
-  assign wbuf1_address = reserve1 ? order_head.slot : (feed_read1 ? line_slot : out_slot);
+  assign wbuf0_address = reserve0 ? stage_slot : (feed_read0 ? line_slot : out_slot);
+  assign wbuf1_address = reserve1 ? stage_slot : (feed_read1 ? line_slot : out_slot);
 
   sram_64x256 u_wbuf0 (
     .clk        (clk),
-    .enable     ((reserve0 & link_wr_valid) | wbuf0_read),
-    .write      (reserve0 & link_wr_valid),
+    .enable     (reserve0 | wbuf0_read),
+    .write      (reserve0),
     .address    (wbuf0_address),
-    .write_data (link_wr_data),
+    .write_data (stage_data),
     .read_data  (wbuf0_data),
     .read_block (1'b0)
   );
 
   sram_64x256 u_wbuf1 (
     .clk        (clk),
-    .enable     ((reserve1 & link_wr_valid) | wbuf1_read),
-    .write      (reserve1 & link_wr_valid),
+    .enable     (reserve1 | wbuf1_read),
+    .write      (reserve1),
     .address    (wbuf1_address),
-    .write_data (link_wr_data),
+    .write_data (stage_data),
     .read_data  (wbuf1_data),
     .read_block (1'b0)
   );
 
   regfile_64x64 u_macs (
     .clk           (clk),
-    .write_enable  (reserve1 & link_wr_valid),
-    .write_address (order_head.slot),
-    .write_data    (link_wr_mac),
+    .write_enable  (stage_write1),
+    .write_address (stage_slot),
+    .write_data    (stage_mac),
     .read_enable   (feed_start),
     .read_address  (feed_pick),
     .read_data     (macs_data)
