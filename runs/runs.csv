@@ -38,7 +38,7 @@ top_closure_third_grt,guard_top,global route of the third closure trial with the
 slice_closure_trial1_grt,guard_slice,global route of the reset-copy trial at commit 7ff2171 (flow report after its repairs),-78.4,-2127,-26.2,0,,,110828,,,slice_closure_first.rst
 slice_closure_trial2_grt,guard_slice,global route of the reset-copy and error queue trial at commit 5d2c8bf (flow report after its repairs),-52.8,-265,-20.9,0,,,110267,,,slice_closure_first.rst
 slice_closure_trial2_route,guard_slice,routed trial at commit 5d2c8bf (sign-off slack and electrical only; setup at SS and hold at FF),-62.2,-3940,-20.6,0,0,,,,56,slice_closure_first.rst
-slice_closure_trialA_grt,guard_slice,global route of trial A at commit 0f66289 (outline 41,958 um2; chains reordered by leaf net; flow report after its repairs),-38.5,-81.1,-19.5,0,,21852,106270,,53,slice_closure_second.rst
+slice_closure_trialA_grt,guard_slice,"global route of trial A at commit 0f66289 (outline 41,958 um2; chains reordered by leaf net; flow report after its repairs)",-38.5,-81.1,-19.5,0,,21852,106270,,53,slice_closure_second.rst
 eco_slice_second,guard_slice,ECO repair on the routed 5d2c8bf trial (estimated; route stopped at 14.9 GB in its first pass),-48.6,-75,,,,,110663,,,eco_slice_second.rst
 top_closure_fourth_grt,guard_top,global route of the fourth closure trial with the error log region and repair at global route (one-corner probe at SS; views with driven inputs),-137.9,-141834,,0,,,41709,,,top_closure_fourth.rst
 slice_closure_trialB_grt,guard_slice,global route of trial B with the tracker picks and the write buffer's one-hot picks (before the repair; stopped),-339.4,-159935,,0,,,,,,slice_closure_second.rst
