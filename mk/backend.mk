@@ -8,6 +8,9 @@ VIEW_SDC ?= $(CURDIR)/constraints/guard_slice.func.sdc
 VIEW_STAGE ?= 6_final
 VIEW_LOGS = $(SLICE_LOGS)/views
 
+# Repair the last misses on the routed slice before fill (make eco-slice)
+SLICE_ECO ?= 1
+
 .PHONY: route-slice views-slice picture-slice
 
 # Route on eight threads, since this is the longest step of the flow
@@ -28,16 +31,29 @@ route-slice:
 	fi
 	@echo "route-slice: clock tree and its timing repair"
 	$(call orfs,guard_slice,$(SLICE_WORK),$(BACKEND_ORFS) cts)
-	@echo "route-slice: global route, detailed route and fill cells"
-	$(call orfs,guard_slice,$(SLICE_WORK),$(BACKEND_ORFS) route)
-	@echo "route-slice: final report, netlist and GDS"
+	@echo "route-slice: global route and detailed route"
+	$(call orfs,guard_slice,$(SLICE_WORK),$(BACKEND_ORFS) $(SLICE_RESULTS)/5_2_route.odb)
+	@if [ "$(SLICE_ECO)" = 1 ]; then \
+	  echo "route-slice: timing ECO on the routed slice, then fill, GDS and SPEF"; \
+	  $(MAKE) --no-print-directory eco-slice SLICE_WORK=$(SLICE_WORK); \
+	else \
+	  echo "route-slice: fill, GDS and SPEF without the ECO (SLICE_ECO=$(SLICE_ECO))"; \
+	  $(MAKE) --no-print-directory finish-slice SLICE_WORK=$(SLICE_WORK); \
+	fi
+
+# Fill, final report, netlist, GDS and the SPEF with names that the
+# parasitics readers take
+.PHONY: finish-slice
+finish-slice: FLOW_CORES = 8
+finish-slice:
+	@echo "finish-slice: fill cells, final report, netlist and GDS"
 	$(call orfs,guard_slice,$(SLICE_WORK),$(BACKEND_ORFS) finish)
-	@test -s $(SLICE_RESULTS)/6_final.gds || { echo "route-slice: FAIL no 6_final.gds"; exit 1; }
-	@echo "route-slice: object names that the parasitics readers refuse, and the SPEF again"
+	@test -s $(SLICE_RESULTS)/6_final.gds || { echo "finish-slice: FAIL no 6_final.gds"; exit 1; }
+	@echo "finish-slice: object names that the parasitics readers refuse, and the SPEF again"
 	$(call orfs,guard_slice,$(SLICE_WORK),run RUN_SCRIPT=$(CURDIR)/flow/common/rename_objects.tcl RUN_LOG_NAME_STEM=6_rename)
 	@grep -q "^rename_objects: wrote 6_final.spef" $(SLICE_LOGS)/6_rename.log || \
-	  { echo "route-slice: FAIL no renamed SPEF, see $(SLICE_LOGS)/6_rename.log"; exit 1; }
-	@echo "route-slice: $(SLICE_RESULTS)/6_final.odb and 6_final.gds"
+	  { echo "finish-slice: FAIL no renamed SPEF, see $(SLICE_LOGS)/6_rename.log"; exit 1; }
+	@echo "finish-slice: $(SLICE_RESULTS)/6_final.odb and 6_final.gds"
 
 # Write the LEF and one Liberty file a corner, each in its own session. With
 # VIEW_STAGE=5_1_grt the views come from the global routes, so the top can

@@ -30,7 +30,7 @@ SIGNOFF_TARGETS := place-slice route-slice views-slice place-top cts-top route-t
 # Build inputs of each level. A build step is reused under SIGNOFF_CLEAN=0
 # when the content of these files, the tool versions and the stamps of the
 # steps before it are unchanged, and its results are present.
-SIGNOFF_SLICE_INPUTS = Makefile mk/flow.mk mk/backend.mk rtl constraints designs flow/common flow/guard_slice
+SIGNOFF_SLICE_INPUTS = Makefile mk/flow.mk mk/backend.mk mk/eco.mk rtl constraints designs flow/common flow/guard_slice
 SIGNOFF_TOP_INPUTS = $(SIGNOFF_SLICE_INPUTS) mk/flow_top.mk flow/guard_top
 SIGNOFF_STAMP = $(PYTHON) flow/input_stamp.py --tool "openroad -version" --tool "yosys -V"
 SLICE_CHAIN_STAMPS = $(SLICE_WORK)/chain-stamps
