@@ -123,10 +123,21 @@ foreach node $nodes pin $slice_pins {
 }
 
 # Group the top's sinks: the west column on slice 0's leaf, the rest on the
-# nearest leaf
+# nearest leaf. The lockup latches after each slice's chains stay out of the
+# groups and hang on that slice's feed, ahead of the tap delay chains. On a
+# tap they opened about 900 ps after the falling edge at SS, and the half
+# cycle left to the next slice's scan_in then missed by 44.9 ps in the
+# functional mode.
 set first_slice_x [lindex $floorplan_slices 0 1]
 set groups [dict create]
+set latches {}
 foreach iterm $top_sinks {
+  set inst [$iterm getInst]
+  if {[string match DLL* [[$inst getMaster] getName]] && \
+      [regexp {^u_slice([0-9]+)_scan_lockup\.} [$inst getName] -> latch_slice]} {
+    lappend latches [list $iterm $latch_slice]
+    continue
+  }
   lassign [$iterm getAvgXY] found x y
   set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
@@ -167,6 +178,16 @@ dict for {group sinks} $groups {
   lappend tap_nets [$tap getName]
   puts [format "clock_tree: tap %s on leaf %d at (%.1f, %.1f) um, %d sinks" $group $leaf $x $y [llength $sinks]]
 }
+
+# Hang the lockup latches on their slice's feed
+foreach latch $latches {
+  lassign $latch iterm latch_slice
+  if {![dict exists $feeds $latch_slice]} {
+    utl::error FLW 954 "clock_tree: no feed on leaf $latch_slice for [[$iterm getInst] getName]"
+  }
+  $iterm connect [dict get $feeds $latch_slice]
+}
+puts "clock_tree: [llength $latches] lockup latches on their slices' feeds"
 
 # Route the trunk and the H-tree at five times the minimum width and three
 # times the minimum spacing on M6 and M7, and keep the clock's upper nets on
