@@ -24,7 +24,7 @@ sdc = ["constraints/guard_slice.shift.sdc"]
 [[timing.port]]
 name = "link_*"
 modes = ["func"]
-input_ns = [0.0, 0.410]
+input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.420]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2
@@ -32,7 +32,7 @@ load_ff = 2
 [[timing.port]]
 name = "fabric_*"
 modes = ["func"]
-input_ns = [0.0, 0.515]
+input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.515]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
@@ -43,6 +43,15 @@ name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 0.200]
 output_ns = [0.0, 0.515]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+# err_ready comes from the ready flop of the error channel stage placed
+# above the slice's pins, so it takes the configuration bus's budget
+[[timing.port]]
+name = "err_ready"
+modes = ["func"]
+input_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
