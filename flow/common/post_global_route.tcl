@@ -29,14 +29,53 @@ repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN)
 if {[llength $constant_ports]} {
   set_case_analysis 0 $constant_ports
 }
+
+# Repair setup and hold here when the stock step skips it
+# (SKIP_INCREMENTAL_REPAIR), so that the route of what the repairs changed
+# can end with congestion and be routed again in full. The stock step stops
+# at GRT-0116 instead: at global route of the 1127bb8 slice its incremental
+# route after 353 hold buffers left an overflow of one track in three
+# gcells, after 44 minutes.
+if {[info exists ::env(GRT_REPAIR_TIMING)] && $::env(GRT_REPAIR_TIMING)} {
+  estimate_parasitics -global_routing
+  repair_timing_helper
+}
 global_connect
 
-# Legalize the new buffers and route only the nets they changed
+# Legalize the new cells and route only the nets they changed
+set congestion_files [list $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_post_repair.rpt]
+file delete {*}$congestion_files
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file [lindex $congestion_files 1]
 check_placement -verbose
+
+# Route every net again where the incremental route left overflow. The
+# congestion report is written only when overflow remains.
+proc congestion_violations {files} {
+  set count 0
+  foreach file $files {
+    if {[file exists $file]} {
+      set channel [open $file]
+      incr count [regexp -all -line {^violation type} [read $channel]]
+      close $channel
+    }
+  }
+  return $count
+}
+set violations [congestion_violations $congestion_files]
+if {$violations} {
+  puts "post_global_route: $violations congested gcells after the incremental route, routing every net again"
+  file delete {*}$congestion_files
+  global_route -congestion_iterations 100 -allow_congestion \
+    -congestion_report_file [lindex $congestion_files 0]
+  set violations [congestion_violations $congestion_files]
+  if {$violations} {
+    utl::error FLW 960 "post_global_route: $violations congested gcells remain after the full route"
+  }
+}
+puts "post_global_route: no congestion after the repairs"
 
 estimate_parasitics -global_routing
 report_routed_state "after repair"

@@ -95,9 +95,11 @@ export SLEW_MARGIN = 20
 # Routing. global_route.tcl puts the macros' pins on the M4 tracks. The
 # flow repairs setup and hold again on the global routes, because the routed
 # slice of commit 1b2ff0b missed hold by 35 ps at FF after a repair on
-# placement estimates alone.
+# placement estimates alone. post_global_route.tcl does that repair in place
+# of the stock step, so that congestion left by it is routed again.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/guard_slice/global_route.tcl
-export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_REPAIR_TIMING = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # post_global_route.tcl repairs slew and capacitance on the global routes. On
