@@ -42,40 +42,24 @@ if {[info exists ::env(GRT_REPAIR_TIMING)] && $::env(GRT_REPAIR_TIMING)} {
 }
 global_connect
 
-# Legalize the new cells and route only the nets they changed
-set congestion_files [list $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_post_repair.rpt]
-file delete {*}$congestion_files
+# Legalize the new cells and route only the nets they changed. Where that
+# route ends with overflow (GRT-0116), route every net again, and stop if
+# overflow remains.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file [lindex $congestion_files 1]
+if {[catch {global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt} message]} {
+  if {![string match *GRT-0116* $message]} {
+    error $message
+  }
+  puts "post_global_route: the incremental route left overflow, routing every net again"
+  if {[catch {global_route -congestion_iterations 100 \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_full_route.rpt} message]} {
+    utl::error FLW 960 "post_global_route: the full route after the repairs failed: $message"
+  }
+}
 check_placement -verbose
-
-# Route every net again where the incremental route left overflow. The
-# congestion report is written only when overflow remains.
-proc congestion_violations {files} {
-  set count 0
-  foreach file $files {
-    if {[file exists $file]} {
-      set channel [open $file]
-      incr count [regexp -all -line {^violation type} [read $channel]]
-      close $channel
-    }
-  }
-  return $count
-}
-set violations [congestion_violations $congestion_files]
-if {$violations} {
-  puts "post_global_route: $violations congested gcells after the incremental route, routing every net again"
-  file delete {*}$congestion_files
-  global_route -congestion_iterations 100 -allow_congestion \
-    -congestion_report_file [lindex $congestion_files 0]
-  set violations [congestion_violations $congestion_files]
-  if {$violations} {
-    utl::error FLW 960 "post_global_route: $violations congested gcells remain after the full route"
-  }
-}
-puts "post_global_route: no congestion after the repairs"
+puts "post_global_route: no overflow after the repairs"
 
 estimate_parasitics -global_routing
 report_routed_state "after repair"
