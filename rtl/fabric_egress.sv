@@ -45,10 +45,10 @@ module fabric_egress
   request_t       queue_data [EGRESS_DEPTH];
   logic [2:0]     queue_read;
   logic [2:0]     queue_count;
-  logic           queue_pop;
+  logic [2:0]     count_kept;
+  logic [2:0]     count_loaded;
   logic           register_free;
-  logic           direct;
-  logic           decision_push;
+  logic           request_waiting;
   logic           side_push;
   request_t       side_word;
   logic           write_first;
@@ -61,11 +61,10 @@ module fabric_egress
     return (index >= 4'(EGRESS_DEPTH)) ? 3'(index - 4'(EGRESS_DEPTH)) : index[2:0];
   endfunction
 
-  // Send a decided read straight to the register when nothing waits
+  // Load the register whenever it is free and a request waits
   assign register_free = !fabric_req_valid | fabric_req_ready;
-  assign queue_pop = register_free & (queue_count != 0);
-  assign direct = decision_valid & register_free & (queue_count == 0);
-  assign decision_push = decision_valid & !direct;
+  assign request_waiting = (queue_count != 0) | decision_valid;
+  assign request_load = register_free & request_waiting;
 
   // Alternate between released reads and writes
   assign tracker_grant = side_room & tracker_valid & !(write_valid & write_first);
@@ -81,10 +80,10 @@ module fabric_egress
     end
   end
 
-  // Queue what cannot go straight out. The next two slots are written
-  // whether or not the read goes straight to the register, so that
-  // fabric_req_ready only selects their data and never reaches the queue's
-  // clock gates. A slot written but not counted is still free.
+  // Queue every decided read and side word. A decided read takes the first
+  // free slot even when it goes straight to the register, so that no slot's
+  // gate or data depends on fabric_req_ready. The read pointer then skips
+  // that slot. A slot written but not counted is still free.
   always_comb begin
     logic [2:0] first;
     logic [2:0] after;
@@ -95,7 +94,7 @@ module fabric_egress
       queue_data[e] = side_word;
       if (first == 3'(e)) begin
         queue_write[e] = decision_valid | side_push;
-        if (decision_push) begin
+        if (decision_valid) begin
           queue_data[e] = decision_word;
         end
       end
@@ -123,23 +122,27 @@ module fabric_egress
     assign queue[e] = stored;
   end
 
+  // Form both next counts ahead of fabric_req_ready
+  assign count_kept = queue_count + 3'(decision_valid) + 3'(side_push);
+  assign count_loaded = count_kept - 3'd1;
+
+  // Advance the read pointer with every load
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_read <= '0;
       queue_count <= '0;
     end else begin
-      if (queue_pop) begin
+      if (request_load) begin
         queue_read <= wrap(4'(queue_read) + 4'd1);
       end
-      queue_count <= queue_count + 3'(decision_push) + 3'(side_push) - 3'(queue_pop);
+      queue_count <= request_load ? count_loaded : count_kept;
     end
   end
 
   assign queue_free = 3'(EGRESS_DEPTH) - queue_count;
 
-  // Load the request register
-  assign request_load = queue_pop | direct;
-  assign request_next = queue_pop ? queue[queue_read] : decision_word;
+  // Select the register's word from the queue state alone
+  assign request_next = (queue_count != 0) ? queue[queue_read] : decision_word;
 
   clock_gate u_request_gate (
     .clk         (clk),
@@ -157,7 +160,7 @@ module fabric_egress
     if (reset) begin
       fabric_req_valid <= 1'b0;
     end else if (register_free) begin
-      fabric_req_valid <= request_load;
+      fabric_req_valid <= request_waiting;
     end
   end
 
