@@ -49,6 +49,11 @@ unit-fabric-stage:
 unit-error-input:
 	@$(PYTHON) tests/unit/change_equivalence.py --check error-input --work build/unit/error_input
 
+# Check the egress queue's slot data against the frozen queue at its ports
+.PHONY: unit-fabric-egress
+unit-fabric-egress:
+	@$(PYTHON) tests/unit/change_equivalence.py --check fabric-egress --work build/unit/fabric_egress
+
 # Check every reset synchronizer copy against the single second stage
 .PHONY: unit-reset-copies
 unit-reset-copies:

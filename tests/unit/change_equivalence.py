@@ -84,7 +84,42 @@ RESET_COPIES = {
     ],
 }
 
-CHECKS = {"error-input": ERROR_INPUT, "reset-copies": RESET_COPIES}
+# Both files take a request into the register on the same edges. The new one's
+# read pointer runs ahead of the old one's by the number of reads that went
+# straight to the register, so a pair of pointers with any offset needs up to
+# five such reads, five pops and three cycles to fill the six slots, and a
+# full queue takes six more cycles to drain. With the reset cycle that is
+# about 20 cycles, and 24 leave a few in hand.
+FABRIC_EGRESS = {
+    "module": "fabric_egress",
+    "miter": "fabric_egress_miter",
+    "harness": "fabric_egress_harness",
+    "sources": ["rtl/guard_pkg.sv", "rtl/clock_gate.sv"],
+    "frames": 48,
+    "runs": [
+        {
+            "name": "mutant_no_skip",
+            "what": "the read pointer moves on pops only",
+            "source": "      if (request_load) begin\n        queue_read <=",
+            "mutant": "      if (register_free && queue_count != 0) begin\n        queue_read <=",
+            "expect": "differ",
+        },
+        {
+            "name": "mutant_direct_counted",
+            "what": "a read sent straight to the register stays counted",
+            "source": "      queue_count <= request_load ? count_loaded : count_kept;\n",
+            "mutant": "      queue_count <= (register_free && queue_count != 0) ? count_loaded : count_kept;\n",
+            "expect": "differ",
+        },
+        {
+            "name": "slot_data",
+            "what": "the file in the worktree",
+            "expect": "equal",
+        },
+    ],
+}
+
+CHECKS = {"error-input": ERROR_INPUT, "fabric-egress": FABRIC_EGRESS, "reset-copies": RESET_COPIES}
 
 SCRIPT = """\
 read_slang {sources} --top {miter}{parameters}
