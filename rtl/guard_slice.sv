@@ -89,6 +89,8 @@ module guard_slice
   logic [1:0]                head_kind;
   logic                      head_last;
   logic                      head_return;
+  logic                      head_local;
+  logic                      local_held;
 
   // Lookup and compares
   logic [LINE_BITS-1:0]      query_line;
@@ -485,6 +487,8 @@ module guard_slice
     .link_rsp_tag      (head_tag),
     .link_rsp_kind     (head_kind),
     .link_rsp_last     (head_last),
+    .link_rsp_local    (head_local),
+    .local_held        (local_held),
     .read_return       (head_return)
   );
 
@@ -500,6 +504,8 @@ module guard_slice
     .head_kind       (head_kind),
     .head_last       (head_last),
     .head_return     (head_return),
+    .head_local      (head_local),
+    .local_held      (local_held),
     .link_rsp_valid  (link_rsp_valid),
     .link_rsp_ready  (link_rsp_ready),
     .link_rsp_data   (link_rsp_data),

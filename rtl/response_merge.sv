@@ -28,6 +28,8 @@ module response_merge
   output logic [13:0]   link_rsp_tag,
   output logic [1:0]    link_rsp_kind,
   output logic          link_rsp_last,
+  output logic          link_rsp_local,
+  input  logic          local_held,
 
   output logic          read_return
 );
@@ -175,6 +177,9 @@ module response_merge
     end
   end
 
+  // Mark a local head for the output stage
+  assign link_rsp_local = owner == OWNER_LOCAL;
+
   assign handshake = link_rsp_valid & link_rsp_ready;
   assign local_pop = handshake & (owner == OWNER_LOCAL) & link_rsp_last;
   assign fabric_pop = handshake & (owner == OWNER_FABRIC);
@@ -246,7 +251,7 @@ module response_merge
       fabric_read <= fabric_read_next;
       fabric_count <= fabric_count_next;
       fabric_open <= fabric_open_next;
-      fabric_rsp_ready <= (fabric_count_next < 2'd2) & (!local_waiting | fabric_open_next);
+      fabric_rsp_ready <= (fabric_count_next < 2'd2) & ((!local_waiting & !local_held) | fabric_open_next);
       offer_stage <= offer_stage_next;
       offer_entry <= offer_entry_next;
       stage_write <= fabric_write;

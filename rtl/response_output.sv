@@ -14,6 +14,8 @@ module response_output (
   input  logic [1:0]    head_kind,
   input  logic          head_last,
   input  logic          head_return,
+  input  logic          head_local,
+  output logic          local_held,
 
   // The port valid has a flop of its own, so that every link_rsp port leaves a
   // register that drives nothing else and can be placed at the south edge.
@@ -30,42 +32,117 @@ module response_output (
 
   (* keep *) logic full;
   logic            returning;
+  logic            load;
   logic            gated_clk;
 
-  // Take the head whenever the register is empty or its beat leaves
-  assign head_ready = !full | link_rsp_ready;
+  logic            skid_valid;
+  logic            skid_next;
+  (* keep *) logic room;
+  logic            skid_clk;
+  logic [255:0]    skid_data;
+  logic            skid_poison;
+  logic [13:0]     skid_tag;
+  logic [1:0]      skid_kind;
+  logic            skid_last;
+  logic            skid_return;
+  logic            skid_local;
 
-  // Clock the register from a gate, so that no flop feeds its own output
+  // Load when empty or leaving
+  assign load = !full | link_rsp_ready;
+
+  // Clock the port flops from a gate, so that no flop feeds its own output
   // back through an enable mux. link_rsp_ready reaches the gate enable through
   // one gate only, because the gate's clock arrives ahead of the registers.
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (head_ready),
+    .enable      (load),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
 
+  // Load the port flops, skid entry first
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      full <= 1'b0;
       link_rsp_valid <= 1'b0;
     end else begin
-      full <= head_valid;
-      link_rsp_valid <= head_valid;
+      link_rsp_valid <= skid_valid | head_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    link_rsp_data <= head_data;
-    link_rsp_poison <= head_poison;
-    link_rsp_tag <= head_tag;
-    link_rsp_kind <= head_kind;
-    link_rsp_last <= head_last;
-    returning <= head_return;
+    if (skid_valid) begin
+      link_rsp_data <= skid_data;
+      link_rsp_poison <= skid_poison;
+      link_rsp_tag <= skid_tag;
+      link_rsp_kind <= skid_kind;
+      link_rsp_last <= skid_last;
+    end else begin
+      link_rsp_data <= head_data;
+      link_rsp_poison <= head_poison;
+      link_rsp_tag <= head_tag;
+      link_rsp_kind <= head_kind;
+      link_rsp_last <= head_last;
+    end
   end
 
+  // Hold a beat the register cannot take
+  // The merge's ready is a flop, so the merge may hand over a beat in a cycle
+  // in which the register is full and its beat stays. That beat waits in the
+  // skid entry, and the ready is low until it has moved on.
+  assign skid_next = !link_rsp_ready & (skid_valid | (head_valid & full));
+
+  // Register the skid state
+  // room is always !skid_valid, but it has a flop of its own so that the
+  // merge's loads and the 275 select loads of skid_valid are placed apart.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      full <= 1'b0;
+      skid_valid <= 1'b0;
+      room <= 1'b1;
+    end else begin
+      if (load) begin
+        full <= skid_valid | head_valid;
+      end
+      skid_valid <= skid_next;
+      room <= !skid_next;
+    end
+  end
+
+  assign head_ready = room;
+
+  // Capture every beat handed over
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (room & head_valid),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= head_data;
+    skid_poison <= head_poison;
+    skid_tag <= head_tag;
+    skid_kind <= head_kind;
+    skid_last <= head_last;
+    skid_return <= head_return;
+    skid_local <= head_local;
+  end
+
+  // Flag a local beat left in the skid entry
+  // fabric_rsp_ready must be low while a local beat waits that has not been
+  // offered on link_rsp, as one in the skid entry has not. This is the only
+  // path from link_rsp_ready that leaves the south edge.
+  assign local_held = skid_next & (skid_valid ? skid_local : head_local);
+
   // Count a fabric read as returned when its last beat leaves the port
+  always_ff @(posedge clk) begin
+    if (load) begin
+      returning <= skid_valid ? skid_return : head_return;
+    end
+  end
+
   assign read_return = full & link_rsp_ready & returning;
 
 endmodule
