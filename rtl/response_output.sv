@@ -132,8 +132,8 @@ module response_output (
 
   // Flag a local beat left in the skid entry
   // fabric_rsp_ready must be low while a local beat waits that has not been
-  // offered on link_rsp, as one in the skid entry has not. This is the only
-  // path from link_rsp_ready that leaves the south edge.
+  // offered on link_rsp, as one in the skid entry has not. Beside read_return,
+  // this is the only path from link_rsp_ready that leaves the stage.
   assign local_held = skid_next & (skid_valid ? skid_local : head_local);
 
   // Count a fabric read as returned when its last beat leaves the port
