@@ -47,3 +47,4 @@ synth_link_outputs_attempt,guard_slice,synthesis of the per-bit link output regi
 slice_closure_trialC_grt,guard_slice,global route of trial C with the tracker release picks alone (flow report after its repairs; 120 slew misses left),-51.1,-448.7,0.8,0,,,105877,,,slice_closure_second.rst
 top_closure_fifth_grt,guard_top,global route of the fifth closure trial with guard_clk in the middle of the north edge (one-corner probe at SS),-77.7,-14852,,0,,,38246,,,top_closure_fifth.rst
 synth_link_write_stage,guard_slice,synthesis of the link write stage change (two threads),,,,,,18722,97832,20685,,rtl_change_link_write_stage.rst
+synth_link_response_ready,guard_slice,synthesis of the link response ready change (two threads),,,,,,18754,97614,20963,,rtl_change_link_response_ready.rst
