@@ -273,6 +273,14 @@ Checks
        applicable, SIGNOFF PARTIAL
    * - ``make synth-slice FLOW_CORES=2``
      - 97,614 cells, 20,963 flops
+   * - ``make unit-fabric-stage``
+     - PASS, no output differs from the frozen merge in 21 cycles from reset
+       with ``local_held`` low (1,942 s), mutant caught at cycle 3
+
+The miter of ``make unit-fabric-stage`` now ties the merge's new
+``local_held`` input low, since the frozen merge has no output stage, so the
+proof shows that the merge is unchanged apart from that input. It was run
+after the last edit.
 
 The synthesis, sign-off, timing and planted-fault runs were made before a
 last edit that changed only the wording of one comment in the stage, and
@@ -324,7 +332,5 @@ still crosses the slice once, now through three cells in place of nine, and
 its wire is not known. Where the gate copies and the skid entry land, and
 the hold repair on the new flops, are also not known. The
 ``u_fabric_egress.queue_count[2]`` miss above is unrepaired in the
-synthesized netlist. ``make unit-fabric-stage`` was not run. Its miter now
-ties the merge's new ``local_held`` input low, which the frozen merge does
-not have. Sign-off's gate-level, equivalence and ``rtl`` checks, the
+synthesized netlist. Sign-off's gate-level, equivalence and ``rtl`` checks, the
 four-state runs and ``make ci`` were not run.
