@@ -48,3 +48,4 @@ slice_closure_trialC_grt,guard_slice,global route of trial C with the tracker re
 top_closure_fifth_grt,guard_top,global route of the fifth closure trial with guard_clk in the middle of the north edge (one-corner probe at SS),-77.7,-14852,,0,,,38246,,,top_closure_fifth.rst
 synth_link_write_stage,guard_slice,synthesis of the link write stage change (two threads),,,,,,18722,97832,20685,,rtl_change_link_write_stage.rst
 synth_fabric_ready,guard_slice,synthesis of the fabric request ready change (two threads),,,,,,18603,96930,20685,,rtl_change_fabric_ready.rst
+synth_link_response_ready,guard_slice,synthesis of the link response ready change (two threads),,,,,,18754,97614,20963,,rtl_change_link_response_ready.rst
