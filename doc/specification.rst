@@ -103,17 +103,22 @@ link output register (``response_output``) in cycle 1, and it is offered on
 ``response_merge`` never starts a response while another is between its
 beats, and write done and retry notices pass through the same register.
 
-The output register holds one beat. It takes the merge's head whenever it is
-empty or ``link_rsp_ready`` is high, so beats still leave one a cycle, and it
-keeps their order. Every ``link_rsp`` port is driven by a flop of the register
-that feeds nothing else. A second flop (``full``) tells the merge when the
-register can take a beat. A fabric read counts as returned, for key loads and
-range commits, when its last beat leaves on ``link_rsp``.
+The output register holds one beat and has one skid entry in front of it.
+The merge takes its ready from a flop (``room``), so ``link_rsp_ready`` never
+reaches the merge's handshake. When the register is empty or its beat leaves,
+the head goes straight into it, as before. Otherwise a beat that the merge
+hands over waits in the skid entry and enters the register when its beat
+leaves. Beats still leave one a cycle, in order. Every ``link_rsp`` port is
+driven by a flop of the register that feeds nothing else, and the register's
+clock gate drives only those flops. A fabric read counts as returned, for key
+loads and range commits, when its last beat leaves on ``link_rsp``.
 
 ``fabric_rsp_ready`` is registered. It is high while the queue has room and
 either no local response waits in the merge or a fabric response is between
-its beats. A local beat that waits in the output register has already left the
-merge and does not hold it low.
+its beats. A local beat in the output register has been offered on
+``link_rsp`` and does not hold it low. A local beat in the skid entry has not
+been offered yet and holds it low, so ``link_rsp_ready`` reaches that flop
+through three cells.
 
 Slice units
 -----------
@@ -137,7 +142,8 @@ Unit                Job
                     for ``fabric_req`` and ``fabric_wr``. Released requests go first.
 ``response_merge``  Fabric read data, local poisoned data, write done and retry notices onto
                     ``link_rsp``, one whole response at a time.
-``response_output`` The one-beat register that drives every ``link_rsp`` port.
+``response_output`` The one-beat register that drives every ``link_rsp`` port, with its skid
+                    entry.
 ``config_sink``     Decodes the configuration bus, stages range entries and key loads, and
                     writes ``u_keys`` and ``u_attr``. Drives ``cfg_busy``.
 ``error_queue``     The four-entry queue of error records and the count of those dropped.
@@ -1010,8 +1016,8 @@ written. The sign-off record of that slice says whether its netlist matches
 the frozen RTL.
 
 Every later RTL change needs a reason from a report, a review finding or a
-failing test, and a record in ``runs/`` that names it. Nine changes have been
-made since the freeze, four in the top and five in the slice. The top now
+failing test, and a record in ``runs/`` that names it. Eleven changes have been
+made since the freeze, four in the top and seven in the slice. The top now
 wires chains 0 to 15 through the slices and their lockup latches in its RTL,
 and holds every ``scan_out`` bit low outside test mode (commit 71548af, ``runs/rtl_change_scan_chains.rst``), because the
 top's sign-off run found 112 slice scan inputs that differed from the
@@ -1051,7 +1057,7 @@ the same box above the slice, and the relay, the registers, the bridge and
 the log take the ninth. Every copy loads the same first stage, so the guard
 side leaves reset on the same edge as before. The change adds eight flops.
 
-The slice RTL has five changes. The first is in ``rtl/response_merge.sv``
+The slice RTL has seven changes. The first is in ``rtl/response_merge.sv``
 (``runs/rtl_change_fabric_staging.rst``). The sign-off run of the frozen slice
 ended its worst setup path at the fabric response gates (-155.7 ps at SS from
 ``fabric_rsp_valid``). Every beat from ``fabric_rsp`` is now captured on 272
@@ -1111,6 +1117,37 @@ is unchanged. A slot still turns ready one cycle after its second beat, so a
 write's check starts in the same cycle as before and every bench figure is
 unchanged. The change adds 321 flops and one clock gate and has been
 synthesized (97,832 cells) but not placed.
+
+The sixth writes every decided read into the egress queue (run record RTL
+change: fabric request ready path). In a probe at SS of the clock tree
+database of commit 1127bb8, the paths from ``fabric_req_ready`` missed setup
+into ``queue_count`` (-51.1 ps), into 369 queue slot flops (-50.0 ps), into
+``queue_read`` and into the request register and its gate. The input decided
+whether the first free slot took the decided read or the side word. A decided
+read now takes the first free slot whenever it arrives. When the read goes
+straight to the register, the read pointer skips its slot, so the pointer
+advances with every load. The register's word is selected by the count alone,
+and the next count is picked from two sums formed ahead of the input. The
+input then reaches only the count, the read pointer, the valid flop, the
+register's gate and ``write_left``. The order of the requests and every bench
+figure are unchanged, and no flop is added. The change has been synthesized
+(96,930 cells) but not placed. Its bounded port comparison
+(``make unit-fabric-egress``) found no difference in 18 cycles but did not
+reach its 24-cycle bound within its time limit, so that check fails.
+
+The seventh gives the link output register a skid entry (run record RTL
+change: link response ready). The same probe found 52 endpoints from
+``link_rsp_ready`` that missed setup, worst -108.9 ps at the copies of the
+output register's clock gate. The register's ready, ``!full |
+link_rsp_ready``, was one net that fed both the gate enable and the merge's
+handshake, so its ``OR`` was placed beside the merge, 205 um from the pin, and
+the input crossed the slice twice. The merge now takes its ready from a flop,
+as described under Read response path. ``link_rsp_ready`` reaches only the
+gate, the stage's control flops, ``read_return`` and ``fabric_rsp_ready``.
+``full`` and ``returning`` take plain enables, so the gate drives only port
+flops. With ``link_rsp_ready`` high the skid entry is unused, and every bench
+figure is unchanged. The change adds 278 flops and one clock gate and has
+been synthesized (97,614 cells) but not placed.
 
 These candidates are known from the pass and are not made yet:
 
