@@ -49,3 +49,7 @@ top_closure_fifth_grt,guard_top,global route of the fifth closure trial with gua
 synth_link_write_stage,guard_slice,synthesis of the link write stage change (two threads),,,,,,18722,97832,20685,,rtl_change_link_write_stage.rst
 synth_fabric_ready,guard_slice,synthesis of the fabric request ready change (two threads),,,,,,18603,96930,20685,,rtl_change_fabric_ready.rst
 synth_link_response_ready,guard_slice,synthesis of the link response ready change (two threads),,,,,,18754,97614,20963,,rtl_change_link_response_ready.rst
+slice_chain_1127bb8_cts,guard_slice,tree of the 1127bb8 chain (one-corner probe at SS on placement parasitics),-108.9,-16896,,,,,,,,slice_closure_third.rst
+slice_chain_1127bb8_grt,guard_slice,"global route of the 1127bb8 chain after the repairs (one-corner probe at SS; the incremental route left congestion, GRT-0115)",-86.2,-18562,,,,,107698,,,slice_closure_third.rst
+top_closure_sixth_cts,guard_top,tree of the sixth closure trial with the lockup latches on the slice feeds (flow report after repair; hold at FF),-26.1,-210.1,9.7,,,,,,,top_closure_sixth.rst
+slice_chain_1127bb8_drt,guard_slice,detailed route of the 1127bb8 chain (stopped after its second pass),,,,,5699,,,,,slice_closure_third.rst
