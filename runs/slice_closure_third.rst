@@ -132,8 +132,9 @@ Detailed route
 
 The detailed route ran on eight threads from 22:40, on the global routes
 with the overflow that the hook missed. It was stopped at 00:18, at the
-start of its third pass, so that the CI recipe could run alone on the
-machine before the session's end. It has no result database.
+start of its third pass, so that the CI checks could run alone on the
+machine, since beside the router they had been stopped for memory. It has
+no result database.
 
 =========== ============ ============ ===========
 Pass        Violations   Wall time    Peak memory
