@@ -53,3 +53,4 @@ slice_chain_1127bb8_cts,guard_slice,tree of the 1127bb8 chain (one-corner probe 
 slice_chain_1127bb8_grt,guard_slice,"global route of the 1127bb8 chain after the repairs (one-corner probe at SS; the incremental route left congestion, GRT-0115)",-86.2,-18562,,,,,107698,,,slice_closure_third.rst
 top_closure_sixth_cts,guard_top,tree of the sixth closure trial with the lockup latches on the slice feeds (flow report after repair; hold at FF),-26.1,-210.1,9.7,,,,,,,top_closure_sixth.rst
 slice_chain_1127bb8_drt,guard_slice,detailed route of the 1127bb8 chain (stopped after its second pass),,,,,5699,,,,,slice_closure_third.rst
+slice_place_dd46c32,guard_slice,placement of the RTL with the sixth and seventh slice changes (flow report at the end of the placement repair; ideal clocks),0.1,,,,,,,,,slice_closure_third.rst

@@ -148,6 +148,32 @@ After the first pass the wire was 958,312 um and most markers sat on M2
 21,551 violations after its first pass. Whether the missed overflow or the
 4,818 hold buffers of the tree cause the higher count was not found.
 
+Placement of the changed RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make place-slice FLOW_CORES=4`` at commit dd46c32, with the sixth and
+seventh slice RTL changes, was compared with the chain's placement at the end
+of the placement repair. The per-input rows come from a scratch OpenROAD
+session on each ``3_6_place_repair_timing.odb`` at SS with placement
+parasitics and no clock tree, so the clock gates' early clocks are not in
+them.
+
+=========================================== ========================= =========================
+Item                                        Chain (1127bb8)           dd46c32
+=========================================== ========================= =========================
+placement repair, start                     -152.9 ps, 509 endpoints  -140.9 ps, 77 endpoints
+placement repair, end                       +0.2 ps                   +0.1 ps
+``link_rsp_ready``, endpoints and worst     20, +1.2 ps               7, +30.3 ps
+``fabric_req_ready``, endpoints and worst   445, +6.5 ps              9, -0.7 ps
+``link_req_valid``, endpoints and worst     5, +5.6 ps                5, +33.4 ps
+``link_wr_valid``, endpoints and worst      12, -1.6 ps               12, -1.4 ps
+=========================================== ========================= =========================
+
+The placement repair starts with a sixth of the failing endpoints, and both
+inputs reach the endpoints that the synthesized netlists showed. The worst
+``fabric_req_ready`` path now ends at ``queue_count[1]``, as the change's
+record expected. The tree and routing of this placement were not run.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
