@@ -228,11 +228,11 @@ Checks
    * - ``make synth-slice FLOW_CORES=2``
      - 96,930 cells, 20,685 flops
 
-Sign-off's function checks on this change:
+Sign-off's function checks on this change (its ``lock`` check reported
+not applicable in that work area, which held no locked limits):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 3 s
    PASS  bench        15 of 15 items passed, 513 s
    PASS  coverage     3 of 3 items passed, 522 s
