@@ -31,6 +31,7 @@ module response_output (
 );
 
   (* keep *) logic full;
+  (* keep *) logic full_near;
   logic            returning;
   logic            load;
   logic            gated_clk;
@@ -48,7 +49,11 @@ module response_output (
   logic            skid_local;
 
   // Load when empty or leaving
-  assign load = !full | link_rsp_ready;
+  // full_near is always equal to full, but it has a flop of its own that
+  // drives only this enable. full also feeds the skid entry's state beside
+  // the merge, which pulled it and the enable's gates to the north edge, so
+  // that link_rsp_ready crossed the slice twice on its way to the gate.
+  assign load = !full_near | link_rsp_ready;
 
   // Clock the port flops from a gate, so that no flop feeds its own output
   // back through an enable mux. link_rsp_ready reaches the gate enable through
@@ -98,11 +103,13 @@ module response_output (
   always_ff @(posedge clk) begin
     if (reset) begin
       full <= 1'b0;
+      full_near <= 1'b0;
       skid_valid <= 1'b0;
       room <= 1'b1;
     end else begin
       if (load) begin
         full <= skid_valid | head_valid;
+        full_near <= skid_valid | head_valid;
       end
       skid_valid <= skid_next;
       room <= !skid_next;
