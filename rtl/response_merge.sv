@@ -82,6 +82,8 @@ module response_merge
   logic           fabric_pop;
   logic           boundary;
   logic           local_waiting;
+  logic           ready_idle;
+  logic           ready_taken;
 
   // Queue local responses, the decision ahead of the slots
   always_comb begin
@@ -217,6 +219,15 @@ module response_merge
     end
   end
 
+  // Form the next ready for both values of fabric_take, so that the port
+  // valid only selects. Formed as one expression from the next count and
+  // open flag, the valid passed six cells placed 50 um from its pin and
+  // from the ready flop.
+  assign ready_idle = ((fabric_count - 2'(fabric_pop)) < 2'd2)
+                    & ((!local_waiting & !local_held) | fabric_open);
+  assign ready_taken = ((fabric_count + 2'd1 - 2'(fabric_pop)) < 2'd2)
+                     & ((!local_waiting & !local_held) | !fabric_rsp_last);
+
   // Take no new fabric response while a local one waits
   always_comb begin
     fabric_open_next = fabric_open;
@@ -251,7 +262,7 @@ module response_merge
       fabric_read <= fabric_read_next;
       fabric_count <= fabric_count_next;
       fabric_open <= fabric_open_next;
-      fabric_rsp_ready <= (fabric_count_next < 2'd2) & ((!local_waiting & !local_held) | fabric_open_next);
+      fabric_rsp_ready <= fabric_take ? ready_taken : ready_idle;
       offer_stage <= offer_stage_next;
       offer_entry <= offer_entry_next;
       stage_write <= fabric_write;
