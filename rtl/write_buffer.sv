@@ -549,9 +549,15 @@ module write_buffer
   assign out_done = (out_state == OUT_DONE) & notice_room;
   assign done_leave = out_done & beat_free;
 
+  // Leave OUT_WAIT on write_left alone, and let write_left select last.
+  // It comes from fabric_req_ready at the north edge late in the cycle, and
+  // folded into the whole next-state logic it passed six cells after a
+  // 170 um wire. OUT_WAIT and OUT_READ0 differ only in bit 0.
   always_ff @(posedge clk) begin
     if (reset) begin
       out_state <= OUT_IDLE;
+    end else if (out_state == OUT_WAIT) begin
+      out_state <= write_left ? OUT_READ0 : OUT_WAIT;
     end else begin
       case (out_state)
         OUT_IDLE: begin
@@ -562,11 +568,6 @@ module write_buffer
         OUT_WORD: begin
           if (write_valid && write_grant) begin
             out_state <= OUT_WAIT;
-          end
-        end
-        OUT_WAIT: begin
-          if (write_left) begin
-            out_state <= OUT_READ0;
           end
         end
         OUT_READ0: begin
