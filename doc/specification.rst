@@ -1016,8 +1016,8 @@ written. The sign-off record of that slice says whether its netlist matches
 the frozen RTL.
 
 Every later RTL change needs a reason from a report, a review finding or a
-failing test, and a record in ``runs/`` that names it. Eleven changes have been
-made since the freeze, four in the top and seven in the slice. The top now
+failing test, and a record in ``runs/`` that names it. Fourteen changes have been
+made since the freeze, four in the top and ten in the slice. The top now
 wires chains 0 to 15 through the slices and their lockup latches in its RTL,
 and holds every ``scan_out`` bit low outside test mode (commit 71548af, ``runs/rtl_change_scan_chains.rst``), because the
 top's sign-off run found 112 slice scan inputs that differed from the
@@ -1057,7 +1057,7 @@ the same box above the slice, and the relay, the registers, the bridge and
 the log take the ninth. Every copy loads the same first stage, so the guard
 side leaves reset on the same edge as before. The change adds eight flops.
 
-The slice RTL has seven changes. The first is in ``rtl/response_merge.sv``
+The slice RTL has ten changes. The first is in ``rtl/response_merge.sv``
 (``runs/rtl_change_fabric_staging.rst``). The sign-off run of the frozen slice
 ended its worst setup path at the fabric response gates (-155.7 ps at SS from
 ``fabric_rsp_valid``). Every beat from ``fabric_rsp`` is now captured on 272
@@ -1148,6 +1148,28 @@ gate, the stage's control flops, ``read_return`` and ``fabric_rsp_ready``.
 flops. With ``link_rsp_ready`` high the skid entry is unused, and every bench
 figure is unchanged. The change adds 278 flops and one clock gate and has
 been synthesized (97,614 cells) but not placed.
+
+The eighth gives the output register's gate enable a copy of ``full`` of its
+own (run record RTL change: link response gate enable). At global route of
+the slice with the sixth and seventh changes (commit dd46c32), a probe at SS
+found ``link_rsp_ready`` still missing setup into the 32 copies of the gate,
+worst -53.8 ps. ``full`` also feeds the skid entry's state beside the merge,
+so it and the enable's two gates were placed 250 um north of the pin, and the
+input crossed the slice twice on its way to the copies at the south edge.
+``full_near`` loads in the same cycles as ``full`` and drives only the
+enable, so the handshake and every bench figure are unchanged. The change
+adds one flop.
+
+The ninth and tenth come from the same probe (run record RTL change: fabric
+handshake inputs). ``fabric_rsp_valid`` missed setup into the merge's ready
+flop by 29.1 ps, through six cells placed 50 um from its pin and from the
+flop, and ``fabric_req_ready`` missed by 28.0 ps into the write-out state of
+the write buffer, through six cells and a 170 um wire. The merge now forms
+its next ready for both values of the port handshake from registers and
+``fabric_rsp_last``, and ``fabric_rsp_valid`` only selects between them. The
+write-out state leaves ``OUT_WAIT`` on ``write_left`` alone, and
+``write_left`` selects its next value last. Both are the same functions as
+before, cycle for cycle, and add no flop.
 
 These candidates are known from the pass and are not made yet:
 
