@@ -1,0 +1,138 @@
+Slice closure, fourth pass
+==========================
+
+This pass takes the placement of commit dd46c32, the first with the sixth
+and seventh slice RTL changes (``runs/rtl_change_fabric_ready.rst`` and
+``runs/rtl_change_link_response_ready.rst``), through the clock tree and
+global route, and then through detailed route and the timing ECO. The
+placement ran at FLOW_CORES=4 in the previous pass (record: Slice closure,
+third pass, section on the placement of the changed RTL). The back end ran as
+``make route-slice FLOW_CORES=8`` in a work area of that commit. Commit
+af3e520, where it started, differs from dd46c32 only in records.
+
+The figures are the flow's own, on two corners at once, except the probe
+rows. A probe is a one-corner OpenROAD session at SS (or FF, where named)
+with ``constraints/guard_slice.sdc`` on the stage's database, run from a
+scratch script in the build folder that is not committed.
+
+Clock tree and global route
+---------------------------
+
+=========================================== ===================== =====================
+Stage                                       Chain of 1127bb8      This pass
+=========================================== ===================== =====================
+scan hops on one clock net                  17,119 of 20,668      17,446 of 20,946
+register clock arrival at SS                337.7 to 406.7 ps     336.3 to 399.2 ps
+                                                                  (mean 369.5)
+hold endpoints and buffers after the tree   4,818 buffers         2,956 endpoints, 4,439 buffers
+tree and repair, setup WNS, TNS             -112.5 ps             -111.4 ps, -3,463 ps
+probe on the tree, setup                    -108.9 ps, 694        -109.6 ps, 127 endpoints
+                                            endpoints
+global route usage, overflow                38.86%, 0             39.00%, 0
+global route wire length                    1,153,675 um          1,160,682 um
+before the repairs on the global routes                           -79.2 ps, TNS -22,255 ps,
+                                                                  114 slew pins
+after the repairs on the global routes      -82.3 ps              -75.7 ps, TNS -2,280 ps,
+                                                                  hold +6.6 ps
+hold buffers on the global routes           349                   386 on 353 endpoints
+slew misses after the repairs               0                     0 (worst 224.9 ps)
+cells after global route                    107,698               107,981
+design area after global route                                    22,076 um2, 54%
+probe at global route, setup                -86.2 ps, 585         -53.8 ps, TNS -1,455 ps,
+                                            endpoints             63 endpoints
+wall time: tree, global route               35 min, 52 min        28.5 min, 50.6 min
+=========================================== ===================== =====================
+
+The flow's setup repair on the global routes took 1,788 s of the 50.6
+minutes. The incremental route after it ended without overflow, so the full
+route of ``flow/common/post_global_route.tcl`` was not needed.
+
+The probe's 63 endpoints at global route:
+
+======================================================================= ========= ==========
+Start to end                                                            Endpoints Worst (ps)
+======================================================================= ========= ==========
+``link_rsp_ready`` to ``u_response_output.u_gate.u_icg_copy*/ENA``      31        -53.8
+``link_rsp_ready`` to ``u_response_output.u_gate.u_icg/ENA``            1         -35.2
+``fabric_rsp_valid`` to ``u_response_merge.fabric_rsp_ready_reg/D``     1         -29.1
+``fabric_req_ready`` to ``u_write_buffer.out_state[*]_reg/D``           1         -28.0
+``u_error_queue.read_pointer[*]_reg`` to ``err_data[*]``                15        -17.4
+``fabric_req_ready`` to ``u_fabric_egress.queue_count[*]_reg/D``        2         -13.7
+``u_line_tracker.ready[*]_reg`` to ``u_fabric_egress.g_queue[*].stored`` 6        -6.9
+``u_write_buffer.leave_pick[*]_reg`` to ``u_line_tracker.ready[*]_reg``  1         -5.4
+``u_config_sink.load_key[*]_reg`` to ``u_config_sink.key_clear_reg``    1         -3.3
+``fabric_req_ready`` to ``u_fabric_egress.u_request_gate.u_icg_copy*``  3         -0.1
+``u_reset_sync.second[*]_reg`` to ``u_fabric_egress.g_queue[*].stored`` 1         -0.0
+======================================================================= ========= ==========
+
+The two RTL changes removed the paths that led the 1127bb8 chain: 370 queue
+slot flops from ``fabric_req_ready`` and the merge's handshake from
+``link_rsp_ready`` are gone. The ``link_rsp_ready`` path to the output gate
+is left, because the enable's two gates sit beside ``full`` at the north
+edge (record RTL change: link response gate enable). That record and RTL
+change: fabric handshake inputs give the paths and the three RTL changes
+made for the next placement. The ``err_data`` outputs leave a four-entry
+read mux after ``read_pointer``; they are not changed yet.
+
+Where the hold buffers after the tree go
+----------------------------------------
+
+The tree's repair inserted 4,439 hold buffers on 2,956 endpoints, against
+3,851 in trial A. A scratch script read ``4_cts.odb`` and followed each cell
+named ``hold*`` back to the first cell that is not one, and forward to the
+pin that its chain ends on. It counts 4,824 such cells: the tree's 4,439 and 385 that
+the placement database already had (counted on ``3_6_place_repair_timing.odb``
+by the same kind of script):
+
+=================================================== =========
+Source and sink of the chain                        Buffers
+=================================================== =========
+internal register to a scan input (``SI``)          1,196
+internal register to a data input (``D``)           987
+internal net to a logic or buffer input             899
+``link_wr_data`` port                               744
+``fabric_rsp_data`` port                            470
+``link_wr_mac`` port                                181
+``link_req_data`` port                              111
+``cfg_data`` port                                   38
+``scan_in`` port                                    29
+``fabric_rsp_tag`` port                             27
+other ports and pins                                142
+=================================================== =========
+
+About 1,600 buffers, a third, sit behind input ports. A probe at FF on
+``4_cts.odb`` (placement parasitics, the platform's clock wire figure, so
+its clock arrivals read some 50 ps later than the flow's) shows why. The
+input delays count from the register nearest the mean clock arrival
+(``u_mac_engine.staged_address[30]_reg``, 249.4 ps in that probe), and their
+minimum is 0. The path from the pin to a port register is a pin and an input
+buffer, about 12 ps at FF. The register needs its hold time (about 5 ps), the
+8 ps hold uncertainty and the flow's 10 ps hold margin after its own clock.
+``u_write_buffer.stage_data[100]_reg``, behind a gated leaf, is clocked
+59 ps after the reference and took five buffers; ``u_response_merge.stage_beat[116]_reg``,
+on the register tree, 17.5 ps after it, took three. So every port register
+clocked at or after the mean needs two to five buffers at FF. Clocking the
+port registers earlier than the mean would remove most of them, but sign-off
+keeps every port register within 44.5 ps of the mean at SS, where the tree's
+arrivals already spread over 62.9 ps, and the registers behind them would
+then launch earlier into their own hold paths. This was not tried.
+
+The scan input hops take the next third. The chains were reordered by leaf
+net (17,446 of 20,946 hops on one clock net), so most of these hops connect
+registers on the same leaf, where a flop's output to the next scan input
+still needs the same hold time, uncertainty and margin.
+
+Detailed route
+--------------
+
+The detailed route started at 03:03 from ``5_1_grt.odb`` on eight threads,
+with DETAILED_ROUTE_END_ITERATION = 20, while the three RTL changes were
+written. Its timing at global route is not met, so the route serves to test
+the router on global routes that the hook left free of overflow, and the
+ECO stage on a routed database (closure item 16), not to close the slice.
+
+=============== ============== ============== ============== ==============
+Pass            Chain 1127bb8  This pass      Wall time      Peak memory
+=============== ============== ============== ============== ==============
+0               35,423         32,947         33.8 min       37.9 GB
+=============== ============== ============== ============== ==============
