@@ -117,6 +117,17 @@ the hour, which is short of the 20 cycles that its comment derives for a
 full queue at every pointer offset. For longer runs the evidence is the
 handshake traces above, which match cycle for cycle.
 
+Two unbounded attempts on the same miter (``miter.aig`` of the run above,
+3,417 inputs, 3,112 latches, 21,834 AND nodes) were made afterwards by hand
+in the build folder, each in ``yosys-abc`` on one thread with a 7,200 s
+limit: ``strash; scorr; pdr`` (register correspondence took the latches to
+3,071, then property-directed reachability) and ``strash; dprove``. Both
+ended undecided: ``pdr`` reached its frame 12 at the limit, and ``dprove``
+was stopped by hand after about 95 minutes, its last line in frame 11 at
+5,667 s. The check stays a listed miss. A smaller miter, with the slot data narrowed to
+a few bits, would need an argument that the queue treats every data bit
+alike; it was not built.
+
 Bench
 -----
 
