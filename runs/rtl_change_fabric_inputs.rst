@@ -83,6 +83,12 @@ Checks
        after both changes
      - lock, design, bench, coverage and mutants pass, SIGNOFF PARTIAL (the
        other checks were not run)
+   * - ``make unit-fabric-stage``, after both changes
+     - PASS, no output of the merge differs from the frozen one in 21 cycles
+       from reset with ``local_held`` low (2,016 s), mutant caught at cycle 3
+   * - ``make place-slice FLOW_CORES=4``, synthesis step, commit 376c2ea
+     - 98,986 cells, 20,964 flops, 226 clock gates, 19,002.1 um2 (98,491
+       cells and 19,001.6 um2 with the twelfth change alone)
    * - ``make ci-function-top ci-unit`` in a fresh clone of commit 376c2ea
      - top design, bench and coverage pass (lock not applicable there, since
        the clone has no locked limits beside it); model, key block, MAC
