@@ -131,8 +131,21 @@ written. Its timing at global route is not met, so the route serves to test
 the router on global routes that the hook left free of overflow, and the
 ECO stage on a routed database (closure item 16), not to close the slice.
 
-=============== ============== ============== ============== ==============
-Pass            Chain 1127bb8  This pass      Wall time      Peak memory
-=============== ============== ============== ============== ==============
-0               35,423         32,947         33.8 min       37.9 GB
-=============== ============== ============== ============== ==============
+=============== ================ ================
+Pass            Chain 1127bb8    This pass
+=============== ================ ================
+0               35,423           32,947
+1               5,699            4,862
+2               (stopped)        3,561
+3                                126
+4                                1
+5 (guide tiles)                  0
+=============== ================ ================
+
+The route ended clean after its sixth pass, in 2 h 11 min of wall time
+(14 h 27 min of processor time in the passes), with a peak of 40.8 GB. Pass
+0 took 33.8 minutes at 37.9 GB. The routed wire is 955,124 um (M2 145,836,
+M3 329,598, M4 206,709, M5 236,497, M6 36,483 um), and the router's antenna
+check found no violation. The chain of 1127bb8, whose global routes had
+overflow that the first version of the hook missed, had 5,699 violations
+after its second pass; this one, on routes without overflow, 4,862.
