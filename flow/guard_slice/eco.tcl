@@ -142,8 +142,13 @@ report_corners before $before
 puts "eco: before, [sta::max_slew_violation_count] pins over the slew limit"
 report_wires "reading the parasitics"
 
-# Hold the clock nets and the cells that drive them
+# Hold the clock nets and the buffers that drive them. The clock gates are
+# left free: their enables are data, and the setup repair must be able to
+# buffer an enable net. With the gates held, it stopped the stage on the
+# routed dd46c32 slice with ODB-0370 (disconnect ENA of a dont_touch
+# instance) at u_response_output.u_gate.u_icg_copy19.
 set held {}
+set free_gates 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
     continue
@@ -151,14 +156,19 @@ foreach net [$block getNets] {
   lappend held $net
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
+    if {![$iterm isOutputSignal] || [$inst isDoNotTouch]} {
+      continue
     }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      incr free_gates
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend held $inst
   }
   $net setDoNotTouch 1
 }
-puts "eco: [llength $held] clock nets and cells held"
+puts "eco: [llength $held] clock nets and cells held, $free_gates clock gates left free"
 
 # Record the netlist before repair
 set masters [dict create]
