@@ -76,3 +76,47 @@ margin at the top as well as at the slice. Why the count grew from the
 sixth trial (4,625) was not settled: the views differ, and this trial's
 slice has 276 more flops at the link response outputs. No change was made
 for it in this session.
+
+Global route
+------------
+
+``make route-top FLOW_CORES=4`` ran from the tree's database and was stopped
+once ``5_1_grt.odb`` was written, before detailed routing. The top uses the
+stock step's incremental repair and then ``flow/common/post_global_route.tcl``.
+
+.. code-block:: text
+
+   post_global_route: before repair: 0 pins over the slew limit, worst 286.4 ps, 46512 cells
+   worst slack max -46.7
+   worst slack min 9.4
+   post_global_route: no overflow after the repairs
+   post_global_route: after repair: 0 pins over the slew limit, worst 246.0 ps, 46736 cells
+   worst slack max -64.7
+   tns max -1208.6
+   worst slack min -7.5
+
+The hook's repairs left setup 18 ps worse and hold 7.5 ps short on the
+global routes, which was not looked into. A one-corner probe at SS on
+``5_1_grt.odb`` (global-route parasitics, scratch script in the build folder)
+reads -65.4 ps, TNS -1,243.6 ps, on 174 endpoints:
+
+======================================================================= ========= ==========
+Start to end                                                            Endpoints Worst (ps)
+======================================================================= ========= ==========
+``u_slice0_err_stage.log_valid_reg`` to its two gates' copies (``ENA``) 8         -65.4
+``u_slice0_err_stage.log_valid_reg`` to its own ``D``                   1         -48.4
+``u_slice0_err_stage.log_valid_reg`` to ``u_error_log.err_ready[*]``    8         -46.7
+``u_slice0_err_stage.log_valid_reg`` to ``slice_ready``, ``skid_valid``  2         -45.3
+``u_slice0_err_stage.log_valid_reg`` to ``u_error_log.position[*]``     2         -41.4
+``link_rsp_ready[*]`` ports to the slices' ``link_rsp_ready`` pins      8         -20.7
+``u_slice7_err_stage.log_data`` to ``u_error_log.record_data``          1         -20.1
+``u_slice0_err_stage.log_data`` to ``u_error_log.record_data``          7         -15.4
+``fabric_rsp_valid[*]`` ports to the slices' pins                       7         -7.3
+the slices' ``scan_out`` pins to their lockup latches                   128       -0.0
+======================================================================= ========= ==========
+
+Slice 0's error channel stage leads: its valid flop reaches the log's ready
+flops and its own gate enables, and the stage beside the keep-out is the
+farthest from the log. The 128 paths from ``scan_out`` into the lockup
+latches miss by under 0.05 ps. Those paths were not read further in this
+session.
