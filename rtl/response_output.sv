@@ -34,6 +34,7 @@ module response_output (
   (* keep *) logic full_near;
   logic            returning;
   logic            load;
+  logic            gate_load;
   logic            gated_clk;
 
   logic            skid_valid;
@@ -50,17 +51,20 @@ module response_output (
 
   // Load when empty or leaving
   // full_near is always equal to full, but it has a flop of its own that
-  // drives only this enable. full also feeds the skid entry's state beside
+  // drives only the gate's enable, gate_load, whose only loads are the gate
+  // copies at the south edge. full also feeds the skid entry's state beside
   // the merge, which pulled it and the enable's gates to the north edge, so
-  // that link_rsp_ready crossed the slice twice on its way to the gate.
-  assign load = !full_near | link_rsp_ready;
+  // that link_rsp_ready crossed the slice twice on its way to the gate. The
+  // state flops take their enable from load, formed beside them.
+  assign load = !full | link_rsp_ready;
+  assign gate_load = !full_near | link_rsp_ready;
 
   // Clock the port flops from a gate, so that no flop feeds its own output
   // back through an enable mux. link_rsp_ready reaches the gate enable through
   // one gate only, because the gate's clock arrives ahead of the registers.
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (gate_load),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
