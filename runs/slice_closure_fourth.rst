@@ -149,3 +149,55 @@ M3 329,598, M4 206,709, M5 236,497, M6 36,483 um), and the router's antenna
 check found no violation. The chain of 1127bb8, whose global routes had
 overflow that the first version of the hook missed, had 5,699 violations
 after its second pass; this one, on routes without overflow, 4,862.
+
+RTL changes 12 to 14, placed and routed globally
+------------------------------------------------
+
+Commit 376c2ea (RTL changes 12 to 14) was synthesized, placed
+(``make place-slice FLOW_CORES=4``), given its tree and routed globally on
+four threads in a work area of its own, beside the detailed route above.
+
+=========================================== ===================== =====================
+Stage                                       dd46c32               376c2ea
+=========================================== ===================== =====================
+cells after synthesis                       98,487                98,986
+held output cells                           1,192                 1,194
+register clock arrival at SS                336.3 to 399.2 ps     336.4 to 408.7 ps
+hold endpoints and buffers after the tree   2,956, 4,439          3,041, 4,536
+tree and repair, setup WNS, TNS             -111.4 ps, -3,463 ps  -116.3 ps, -3,900 ps
+global route usage, overflow                39.00%, 0             39.02%, 0
+after the repairs on the global routes      -75.7 ps, -2,280 ps   -70.0 ps, -2,353 ps
+slew misses after the repairs               0                     17 (worst 399.4 ps)
+hold buffers on the global routes           386                   457
+cells after global route                    107,981               108,712
+probe at global route, setup                -53.8 ps, 63          -74.6 ps, TNS -2,565 ps,
+                                            endpoints             61 endpoints
+wall time: tree, global route               28.5 min, 50.6 min    34.0 min, 45.7 min
+=========================================== ===================== =====================
+
+The probe's named paths on the two databases (worst slack of each, ps):
+
+=============================================================== =========== ===========
+Path                                                            dd46c32     376c2ea
+=============================================================== =========== ===========
+``fabric_rsp_valid`` to ``u_response_merge.fabric_rsp_ready``   -29.1       +27.4
+``fabric_req_ready`` to ``u_write_buffer.out_state``            -28.0       -1.7
+``fabric_req_ready`` to ``u_fabric_egress.queue_count``         -13.7       -15.6
+``u_error_queue.read_pointer`` to ``err_data``                  -17.4       +11.0
+``link_rsp_ready`` to the output register's gate copies         -53.8       -74.6
+``link_rsp_ready`` to ``u_response_merge.fabric_rsp_ready``     (passing)   -69.1
+``link_req_valid`` to the first stage's gate copies             +21.9       -48.9
+=============================================================== =========== ===================
+
+Changes 13 and 14 did what they were made for. Change 12 did not: the
+enable's ``NOR2`` and ``NAND2`` stand at (78.8, 244) um again, because the
+one enable net still fed ``full``, ``full_near`` and ``returning`` beside the
+merge as well as the 32 gate copies. Commit f48181d gives the gate its own
+enable (``gate_load``, from ``full_near``) and keeps ``load`` from ``full``
+for the state flops. The path from ``link_rsp_ready`` to the merge's ready
+flop at the north edge, through ``local_held``, now reads -69.1 ps. The path
+from ``link_req_valid`` to the first stage's gate copies, which passed on
+the dd46c32 placement, reads -48.9 ps: its ``NAND2`` stands at (79.5,
+161.5) um, 170 um from the pin at (8.9, 0) um, the pattern of the output
+register's gate. Neither was changed in this session, and f48181d has not
+been placed.
