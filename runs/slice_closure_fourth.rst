@@ -187,7 +187,7 @@ Path                                                            dd46c32     376c
 ``link_rsp_ready`` to the output register's gate copies         -53.8       -74.6
 ``link_rsp_ready`` to ``u_response_merge.fabric_rsp_ready``     (passing)   -69.1
 ``link_req_valid`` to the first stage's gate copies             +21.9       -48.9
-=============================================================== =========== ===================
+=============================================================== =========== ===========
 
 Changes 13 and 14 did what they were made for. Change 12 did not: the
 enable's ``NOR2`` and ``NAND2`` stand at (78.8, 244) um again, because the
