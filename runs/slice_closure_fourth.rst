@@ -49,21 +49,21 @@ route of ``flow/common/post_global_route.tcl`` was not needed.
 
 The probe's 63 endpoints at global route:
 
-======================================================================= ========= ==========
-Start to end                                                            Endpoints Worst (ps)
-======================================================================= ========= ==========
-``link_rsp_ready`` to ``u_response_output.u_gate.u_icg_copy*/ENA``      31        -53.8
-``link_rsp_ready`` to ``u_response_output.u_gate.u_icg/ENA``            1         -35.2
-``fabric_rsp_valid`` to ``u_response_merge.fabric_rsp_ready_reg/D``     1         -29.1
-``fabric_req_ready`` to ``u_write_buffer.out_state[*]_reg/D``           1         -28.0
-``u_error_queue.read_pointer[*]_reg`` to ``err_data[*]``                15        -17.4
-``fabric_req_ready`` to ``u_fabric_egress.queue_count[*]_reg/D``        2         -13.7
-``u_line_tracker.ready[*]_reg`` to ``u_fabric_egress.g_queue[*].stored`` 6        -6.9
-``u_write_buffer.leave_pick[*]_reg`` to ``u_line_tracker.ready[*]_reg``  1         -5.4
-``u_config_sink.load_key[*]_reg`` to ``u_config_sink.key_clear_reg``    1         -3.3
-``fabric_req_ready`` to ``u_fabric_egress.u_request_gate.u_icg_copy*``  3         -0.1
-``u_reset_sync.second[*]_reg`` to ``u_fabric_egress.g_queue[*].stored`` 1         -0.0
-======================================================================= ========= ==========
+========================================================================== ========= ==========
+Start to end                                                               Endpoints Worst (ps)
+========================================================================== ========= ==========
+``link_rsp_ready`` to ``u_response_output.u_gate.u_icg_copy*/ENA``         31        -53.8
+``link_rsp_ready`` to ``u_response_output.u_gate.u_icg/ENA``               1         -35.2
+``fabric_rsp_valid`` to ``u_response_merge.fabric_rsp_ready_reg/D``        1         -29.1
+``fabric_req_ready`` to ``u_write_buffer.out_state[*]_reg/D``              1         -28.0
+``u_error_queue.read_pointer[*]_reg`` to ``err_data[*]``                   15        -17.4
+``fabric_req_ready`` to ``u_fabric_egress.queue_count[*]_reg/D``           2         -13.7
+``u_line_tracker.ready[*]_reg`` to ``u_fabric_egress.g_queue[*].stored``   6         -6.9
+``u_write_buffer.leave_pick[*]_reg`` to ``u_line_tracker.ready[*]_reg``    1         -5.4
+``u_config_sink.load_key[*]_reg`` to ``u_config_sink.key_clear_reg``       1         -3.3
+``fabric_req_ready`` to ``u_fabric_egress.u_request_gate.u_icg_copy*``     3         -0.1
+``u_reset_sync.second[*]_reg`` to ``u_fabric_egress.g_queue[*].stored``    1         -0.0
+========================================================================== ========= ==========
 
 The two RTL changes removed the paths that led the 1127bb8 chain: 370 queue
 slot flops from ``fabric_req_ready`` and the merge's handshake from
@@ -177,17 +177,17 @@ wall time: tree, global route               28.5 min, 50.6 min    34.0 min, 45.7
 
 The probe's named paths on the two databases (worst slack of each, ps):
 
-=============================================================== =========== ===========
-Path                                                            dd46c32     376c2ea
-=============================================================== =========== ===========
-``fabric_rsp_valid`` to ``u_response_merge.fabric_rsp_ready``   -29.1       +27.4
-``fabric_req_ready`` to ``u_write_buffer.out_state``            -28.0       -1.7
-``fabric_req_ready`` to ``u_fabric_egress.queue_count``         -13.7       -15.6
-``u_error_queue.read_pointer`` to ``err_data``                  -17.4       +11.0
-``link_rsp_ready`` to the output register's gate copies         -53.8       -74.6
-``link_rsp_ready`` to ``u_response_merge.fabric_rsp_ready``     (passing)   -69.1
-``link_req_valid`` to the first stage's gate copies             +21.9       -48.9
-=============================================================== =========== ===========
+================================================================ =========== ===========
+Path                                                             dd46c32     376c2ea
+================================================================ =========== ===========
+``fabric_rsp_valid`` to ``u_response_merge.fabric_rsp_ready``    -29.1       +27.4
+``fabric_req_ready`` to ``u_write_buffer.out_state``             -28.0       -1.7
+``fabric_req_ready`` to ``u_fabric_egress.queue_count``          -13.7       -15.6
+``u_error_queue.read_pointer`` to ``err_data``                   -17.4       +11.0
+``link_rsp_ready`` to the output register's gate copies          -53.8       -74.6
+``link_rsp_ready`` to ``u_response_merge.fabric_rsp_ready``      passing     -69.1
+``link_req_valid`` to the first stage's gate copies              +21.9       -48.9
+================================================================ =========== ===========
 
 Changes 13 and 14 did what they were made for. Change 12 did not: the
 enable's ``NOR2`` and ``NAND2`` stand at (78.8, 244) um again, because the
