@@ -201,3 +201,57 @@ the dd46c32 placement, reads -48.9 ps: its ``NAND2`` stands at (79.5,
 161.5) um, 170 um from the pin at (8.9, 0) um, the pattern of the output
 register's gate. Neither was changed in this session, and f48181d has not
 been placed.
+
+Timing ECO on the routed slice
+------------------------------
+
+``make route-slice`` went on into ``make eco-slice`` once the route was
+clean. Extraction in its own session wrote ``5_2_eco_before.spef``, and the
+stage read it at both corners:
+
+.. code-block:: text
+
+   eco: before slow setup worst -69.5 ps, total -3450.9 ps, 236 failing endpoints
+   eco: before slow hold worst -13.3 ps, total -31.5 ps, 3 failing endpoints
+   eco: before fast setup worst 66.2 ps, total 0.0 ps, 0 failing endpoints
+   eco: before fast hold worst -16.6 ps, total -194.3 ps, 77 failing endpoints
+   eco: before, 0 pins over the slew limit
+
+The first run stopped two minutes into the setup repair:
+
+.. code-block:: text
+
+   [ERROR ODB-0370] Attempt to disconnect term ENA of dont_touch instance u_response_output.u_gate.u_icg_copy19
+   Error: eco.tcl, 195 ODB-0370
+
+The stage held every cell that drives a clock net, the clock gates among
+them, and the repair tried to move the gate copies' enable pins onto a new
+buffer. Commit 2f8f7e6 leaves the gates free (2,003 of them) and holds the
+clock nets and the 3,848 nets and buffers of the tree. The mended stage ran
+from the same routed database (``make eco-slice ECO_SCRIPT=<the committed
+script> ECO_CORES=8``):
+
+.. code-block:: text
+
+   eco: 3848 clock nets and cells held, 2003 clock gates left free
+   [INFO RSZ-0046] Found 493 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 485 hold buffers.
+       final |       0 |      34 |       12 |      0 |     3 |    +0.0% |  -54.887 |     -973.6 |    -1558.1 |     36 | u_response_output.u_gate.u_icg_copy1/ENA
+   [INFO RSZ-0038] Inserted 109 buffers in 85 nets.
+   eco: 606 cells added, 9 resized, 22 swapped to another threshold voltage, 0 removed
+   eco: wires removed from 0 changed nets (0 clock nets), 1212 changed nets had none
+   eco: 1296 nets to route (0 clock nets, 84 with unchanged pins), 0 of them without guides
+   eco: 1154733 guides of 104118 routed nets held back from the router
+
+The repair's own estimate ends at -54.9 ps on 36 endpoints, led by the
+output register's gate copies, which only the RTL can mend. Its detailed
+route of the 1,296 nets took the whole die's memory: 41 to 43 GB from its
+first pass, 43.4 GB at peak, against 40.8 GB for the full route. Its first
+pass took 26.1 minutes and ended with 4,920 violations, 2,397 of them shorts
+(M2 607, M3 934, M4 360, M5 360) and 1,268 end-of-line keep-out markers.
+The run was stopped at the start of its second pass, at 06:28, so that CI
+could run alone before the session ended. No routed or extracted result of
+the ECO exists, and closure item 16 stays open. Why a route of about 1% of
+the nets makes that many shorts was not found in this session; the held-back
+guides and the 606 new cells placed among routed wires are the first things
+to read.
