@@ -248,7 +248,7 @@ output register's gate copies, which only the RTL can mend. Its detailed
 route of the 1,296 nets took the whole die's memory: 41 to 43 GB from its
 first pass, 43.4 GB at peak, against 40.8 GB for the full route. Its first
 pass took 26.1 minutes and ended with 4,920 violations, 2,397 of them shorts
-(M2 607, M3 934, M4 360, M5 360) and 1,268 end-of-line keep-out markers.
+(M2 607, M3 934, M4 360, M5 360, the rest on vias and M6) and 1,268 end-of-line keep-out markers.
 The run was stopped at the start of its second pass, at 06:28, so that CI
 could run alone before the session ended. No routed or extracted result of
 the ECO exists, and closure item 16 stays open. Why a route of about 1% of
