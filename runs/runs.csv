@@ -54,3 +54,11 @@ slice_chain_1127bb8_grt,guard_slice,"global route of the 1127bb8 chain after the
 top_closure_sixth_cts,guard_top,tree of the sixth closure trial with the lockup latches on the slice feeds (flow report after repair; hold at FF),-26.1,-210.1,9.7,,,,,,,top_closure_sixth.rst
 slice_chain_1127bb8_drt,guard_slice,detailed route of the 1127bb8 chain (stopped after its second pass),,,,,5699,,,,,slice_closure_third.rst
 slice_place_dd46c32,guard_slice,placement of the RTL with the sixth and seventh slice changes (flow report at the end of the placement repair; ideal clocks),0.1,,,,,,,,,slice_closure_third.rst
+slice_dd46c32_cts,guard_slice,tree of the dd46c32 slice (one-corner probe at SS on placement parasitics),-109.6,-3315.1,,,,,,,,slice_closure_fourth.rst
+slice_dd46c32_grt,guard_slice,global route of the dd46c32 slice after the repairs (one-corner probe at SS),-53.8,-1455.1,,0,,22076,107981,,54,slice_closure_fourth.rst
+slice_dd46c32_drt,guard_slice,detailed route of the dd46c32 slice (six passes; eight threads),,,,,0,,,,,slice_closure_fourth.rst
+slice_dd46c32_eco,guard_slice,"timing ECO of the routed dd46c32 slice (extracted figures before repair; the route of its changes stopped after its first pass with 4,920 violations)",-69.5,-3450.9,-16.6,,4920,,,,,slice_closure_fourth.rst
+synth_link_response_gate,guard_slice,synthesis of RTL change 12 as first made (four threads),,,,,,19002,98491,20964,,rtl_change_link_response_gate.rst
+slice_376c2ea_grt,guard_slice,global route of the slice with RTL changes 12 to 14 after the repairs (one-corner probe at SS),-74.6,-2565.0,,0,,,108712,20964,,slice_closure_fourth.rst
+top_closure_seventh_cts,guard_top,tree of the seventh closure trial on the dd46c32 slice's views (flow report after repair; hold at FF),-13.8,-105.9,9.9,,,,,,,top_closure_seventh.rst
+top_closure_seventh_grt,guard_top,global route of the seventh closure trial after the repairs (one-corner probe at SS),-65.4,-1243.6,2.1,0,,,46736,,,top_closure_seventh.rst
