@@ -108,3 +108,35 @@ flops          20,963          20,964
 clock gates    226             226
 cell area      18,979.3 um2    19,001.6 um2
 ============== =============== ===============
+
+Placement, and the amendment
+----------------------------
+
+Commit 376c2ea, with this change and the two of the record RTL change:
+fabric handshake inputs, was placed, given its tree and routed globally
+(record: Slice closure, fourth pass). The same probe read the path at
+-74.6 ps, worse than before:
+
+.. code-block:: text
+
+   paths: slack -74.6 from link_rsp_ready to u_response_output.u_gate.u_icg_copy27/ENA
+   paths:      834.0  link_rsp_ready
+   paths:      861.5  wire8229/Y (82.4,1.1) BUFx16f_ASAP7_75t_SL
+   paths:      923.1  place20804/Y (81.9,141.2) BUFx12f_ASAP7_75t_SL
+   paths:      973.7  _163839_/Y (78.8,244.3) NOR2x2_ASAP7_75t_SL
+   paths:     1022.7  _163840_/Y (78.8,244.6) NAND2x2_ASAP7_75t_SL
+   paths:     1073.5  wire22337/Y (80.2,191.4) BUFx16f_ASAP7_75t_SL
+   paths:     1165.4  rebuffer22418/Y (83.6,2.7) BUFx12f_ASAP7_75t_SL
+   paths:     1193.9  wire22333/Y (105.7,3.5) BUFx12f_ASAP7_75t_SL
+   paths:     1198.8  u_response_output.u_gate.u_icg_copy27/ENA (129.0,3.2) ICGx4_ASAP7_75t_L
+
+The enable's gates stand beside the merge again. The change had given the
+enable its own register input, but the one enable net ``load`` still fed
+the enables of ``full``, ``full_near`` and ``returning``, whose other
+inputs come from the merge's head, so the placer kept the net's driver in
+the north. Commit f48181d splits the net: ``gate_load = !full_near |
+link_rsp_ready`` feeds only the gate, and ``load = !full | link_rsp_ready``
+the three state flops. ``make bench`` passed on it (12 of 12, figures
+unchanged). CI's recipe ran on a fresh clone of a later commit with the same
+RTL, which runs sign-off's function checks of the slice (see the README).
+The amended change has not been placed.
