@@ -1156,9 +1156,14 @@ found ``link_rsp_ready`` still missing setup into the 32 copies of the gate,
 worst -53.8 ps. ``full`` also feeds the skid entry's state beside the merge,
 so it and the enable's two gates were placed 250 um north of the pin, and the
 input crossed the slice twice on its way to the copies at the south edge.
-``full_near`` loads in the same cycles as ``full`` and drives only the
-enable, so the handshake and every bench figure are unchanged. The change
-adds one flop.
+``full_near`` loads in the same cycles as ``full``, so the handshake and
+every bench figure are unchanged. The change adds one flop. As first made,
+it still fed one enable net to the gate and to the enables of ``full``,
+``full_near`` and ``returning``, and at global route of commit 376c2ea the
+enable's gates stood beside the merge again (-74.6 ps). Amended at commit
+f48181d, the gate takes ``gate_load = !full_near | link_rsp_ready``, which
+has no other load, and the three state flops take ``load = !full |
+link_rsp_ready``.
 
 The ninth and tenth come from the same probe (run record RTL change: fabric
 handshake inputs). ``fabric_rsp_valid`` missed setup into the merge's ready
