@@ -129,7 +129,7 @@ The detailed route started at 03:03 from ``5_1_grt.odb`` on eight threads,
 with DETAILED_ROUTE_END_ITERATION = 20, while the three RTL changes were
 written. Its timing at global route is not met, so the route serves to test
 the router on global routes that the hook left free of overflow, and the
-ECO stage on a routed database (closure item 16), not to close the slice.
+ECO stage on a routed database, not to close the slice.
 
 =============== ================ ================
 Pass            Chain 1127bb8    This pass
@@ -251,7 +251,7 @@ pass took 26.1 minutes and ended with 4,920 violations, 2,397 of them shorts
 (M2 607, M3 934, M4 360, M5 360, the rest on vias and M6) and 1,268 end-of-line keep-out markers.
 The run was stopped at the start of its second pass, at 06:28, so that CI
 could run alone before the session ended. No routed or extracted result of
-the ECO exists, and closure item 16 stays open. Why a route of about 1% of
+the ECO exists, and the stage is still not shown to route clean. Why a route of about 1% of
 the nets makes that many shorts was not found in this session; the held-back
 guides and the 606 new cells placed among routed wires are the first things
 to read.
