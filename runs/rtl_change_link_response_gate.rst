@@ -137,6 +137,9 @@ inputs come from the merge's head, so the placer kept the net's driver in
 the north. Commit f48181d splits the net: ``gate_load = !full_near |
 link_rsp_ready`` feeds only the gate, and ``load = !full | link_rsp_ready``
 the three state flops. ``make bench`` passed on it (12 of 12, figures
-unchanged). CI's recipe ran on a fresh clone of a later commit with the same
-RTL, which runs sign-off's function checks of the slice (see the README).
-The amended change has not been placed.
+unchanged). CI's recipe (``.ci/run`` with an empty HOME) passed on a fresh
+clone of commit bd35a3e, which has the same RTL, in 24 min 12 s. Its
+function checks of the slice passed there with the same figures as above:
+mutants 29 of 30 and 18 of 20, with the same three survivors, and coverage
+of 1,123 of 1,125 lines and 353 of 356 branches. The amended change has
+not yet been taken through the tree or global route.
