@@ -143,3 +143,30 @@ function checks of the slice passed there with the same figures as above:
 mutants 29 of 30 and 18 of 20, with the same three survivors, and coverage
 of 1,123 of 1,125 lines and 353 of 356 branches. The amended change has
 not yet been taken through the tree or global route.
+
+Global placement of the amended change
+--------------------------------------
+
+The amended RTL (a clone of commit 1a5f339, the same RTL as f48181d) was
+synthesized and placed on three threads beside CI, and stopped during the
+placement's repair so that the session could end. A scratch script read its
+global placement (``3_3_place_gp.odb``):
+
+.. code-block:: text
+
+   where_gate: u_response_output.u_gate.u_icg ENA chain 0: _162639_ OR3x1_ASAP7_75t_R at (82.5, 250.5)
+   where_gate: u_response_output.full_near_reg at (81.6, 250.9)
+   where_gate: u_response_output.full_reg at (81.7, 251.3)
+   where_icg: u_response_output.u_gate.u_icg at (82.8, 247.9)
+
+Splitting the net did not move the enable. Before the tree the gate is one
+cell, whose clock output to the 275 port flops is a single net, and the
+placer puts it with its enable's ``OR3`` (``gate_load``, ``reset`` and
+``test_enable``) beside ``full_near``, which follows its own inputs from the
+merge's head. ``flow/common/clone_gates.tcl`` later moves the gate and its
+copies to their registers at the south edge, but leaves the enable's driver
+where it was. So the cause is in the flow's order, not in the RTL: an
+enable that a port reaches through one cell should move with the gate
+copies, beside the port. The same reading fits ``link_req_valid`` to the
+first stage's gate copies (its ``NAND2`` at (79.5, 161.5) um in the 376c2ea
+slice). That step has not been written.
