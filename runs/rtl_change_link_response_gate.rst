@@ -170,3 +170,23 @@ enable that a port reaches through one cell should move with the gate
 copies, beside the port. The same reading fits ``link_req_valid`` to the
 first stage's gate copies (its ``NAND2`` at (79.5, 161.5) um in the 376c2ea
 slice). That step has not been written.
+
+``flow/common/clone_gates.tcl``, which runs before the tree, now moves the
+cells of such an enable to the centre of its gate copies: the enable's
+driver and the cells behind it that feed nothing else, at most four deep,
+when the enable net feeds only gate enables and a port reaches the cone
+directly or through buffers. On the global placement above, with the
+flow's clone settings (16 registers, 30 um), the step moved one cell:
+
+.. code-block:: text
+
+   clone_gates: 1749 copies of 226 clock gates, at most 16 registers a gate within 30 um, each a ICGx4_ASAP7_75t_L
+   clone_gates: moved _162639_ of the enable of 32 gate copies from (82.5, 250.5) to (109.4, 1.2) um
+   clone_gates: 1 cells of port-fed enables moved to their gate copies
+
+That was a scratch OpenROAD session on ``3_3_place_gp.odb`` that sourced
+the committed script and then legalized. The first version moved the cell
+once for each of the 32 copies, and the committed one visits each enable
+net once. The first stage's gate enable from ``link_req_valid`` was not
+moved, since its cone does not meet the rule, and that was not looked into.
+The step has not been run through the tree or global route.

@@ -87,4 +87,130 @@ foreach gate [$block getInsts] {
   }
 }
 puts "clone_gates: $copies copies of $gates clock gates, at most $limit registers a gate within $::env(GATE_CLONE_SPAN) um, each a [$master getName]"
+
+# Move an enable's cells that a port reaches to the enable's gate copies.
+# Before the tree a gate is one cell with one clock net, so the placer puts
+# it and its enable's cells beside the enable's register inputs; the copies
+# above go to their registers, and the enable's cells stayed behind. At
+# global route of the 376c2ea slice, link_rsp_ready ran 250 um north to the
+# enable's NOR2 and NAND2 and back to the gate copies at the south edge
+# (-74.6 ps at SS).
+
+# Return the net's driving instance, or "" for a port or an open net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Whether a port drives the net, directly or through buffers
+proc port_fed {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Return the combinational cells of the enable's cone that feed nothing else,
+# at most four deep, and whether a port reaches any of them
+proc enable_cone {inst depth} {
+  set cells [list $inst]
+  set fed 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[port_fed $net]} {
+      set fed 1
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || $depth >= 3 || [$driver isFixed]} {
+      continue
+    }
+    set master [$driver getMaster]
+    if {[$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} {
+      continue
+    }
+    if {[llength [$net getITerms]] != 2} {
+      continue
+    }
+    lassign [enable_cone $driver [expr {$depth + 1}]] more more_fed
+    lappend cells {*}$more
+    set fed [expr {$fed || $more_fed}]
+  }
+  return [list $cells $fed]
+}
+
+set moved 0
+set seen [dict create]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set enable [[$gate findITerm ENA] getNet]
+  if {$enable eq "NULL" || [dict exists $seen [$enable getName]]} {
+    continue
+  }
+  dict set seen [$enable getName] 1
+  set driver [net_driver $enable]
+  set loads {}
+  set gates_only 1
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    if {[[$iterm getMTerm] getName] ne "ENA"} {
+      set gates_only 0
+    }
+  }
+  if {$driver eq "" || !$gates_only || [llength $loads] < 2 || [$driver isFixed]} {
+    continue
+  }
+  set master [$driver getMaster]
+  if {[$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  lassign [enable_cone $driver 0] cells fed
+  if {!$fed} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] gate_x gate_y
+    incr x $gate_x
+    incr y $gate_y
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  foreach cell $cells {
+    lassign [$cell getLocation] old_x old_y
+    $cell setLocation $x $y
+    puts [format "clone_gates: moved %s of the enable of %d gate copies from (%.1f, %.1f) to (%.1f, %.1f) um" \
+      [$cell getName] [llength $loads] [expr {$old_x / $dbu}] [expr {$old_y / $dbu}] \
+      [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    incr moved
+  }
+}
+puts "clone_gates: $moved cells of port-fed enables moved to their gate copies"
 detailed_placement
