@@ -189,4 +189,8 @@ the committed script and then legalized. The first version moved the cell
 once for each of the 32 copies, and the committed one visits each enable
 net once. The first stage's gate enable from ``link_req_valid`` was not
 moved, since its cone does not meet the rule, and that was not looked into.
-The step has not been run through the tree or global route.
+The step runs only where the level's configuration sets
+``GATE_CLONE_PORT_ENABLES`` (the slice does), so the top's tree, which
+sources the same script, is unchanged; the same scratch session without the
+variable moved no cell. The step has not been run through the tree or
+global route.

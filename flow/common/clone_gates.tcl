@@ -159,9 +159,11 @@ proc enable_cone {inst depth} {
   return [list $cells $fed]
 }
 
+# Only where the level asks for it (GATE_CLONE_PORT_ENABLES): the slice
 set moved 0
 set seen [dict create]
-foreach gate [$block getInsts] {
+set move_enables [expr {[info exists ::env(GATE_CLONE_PORT_ENABLES)] && $::env(GATE_CLONE_PORT_ENABLES)}]
+foreach gate [expr {$move_enables ? [$block getInsts] : {}}] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }

@@ -81,6 +81,8 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/guard_slice/pre_cts.tcl
 export GATE_CLONE_SINKS = 16
 export GATE_CLONE_SPAN = 30
 export GATE_CLONE_MASTER = ICGx4_ASAP7_75t_L
+# Move the cells of a port-fed gate enable to the gate copies (clone_gates.tcl)
+export GATE_CLONE_PORT_ENABLES = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/guard_slice/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
