@@ -5,11 +5,12 @@ CI_OUT := build/ci
 SLICE_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 TOP_FUNCTION_CHECKS ?= lock,design,bench,coverage
 
-.PHONY: ci ci-function ci-function-slice ci-function-top ci-early ci-unit
+.PHONY: ci ci-function ci-function-slice ci-function-top ci-early ci-early-slice ci-early-top ci-unit
+# Every step side by side. Each early check starts as soon as its own input is
+# built (the slice's placement, the top's synthesis), not after all the rest.
 ci:
-	@echo "ci: function checks, slice placement and top synthesis side by side"
-	$(MAKE) --no-print-directory -j 5 ci-function-slice ci-function-top ci-place synth-top ci-unit
-	$(MAKE) --no-print-directory ci-early
+	@echo "ci: function checks, slice placement and top synthesis side by side, each early check after its input"
+	$(MAKE) --no-print-directory -j 6 ci-function-slice ci-function-top ci-early-slice ci-early-top ci-unit
 	@echo "ci: every step passed"
 
 # Function checks and coverage on both levels. The top's mutants are in signoff/pending.
@@ -26,9 +27,15 @@ ci-function-top:
 	$(SIGNOFF) run signoff/guard_top.toml --only $(TOP_FUNCTION_CHECKS) -j 4 --out $(CI_OUT)/guard_top.function
 
 # Constraints and taps before routing, on what ci-place and synth-top built
-ci-early:
+ci-early: ci-early-slice ci-early-top
+
+ci-early-slice: ci-place
+	@mkdir -p $(CI_OUT)
 	@echo "ci: early checks of guard_slice on its placed database"
 	$(SIGNOFF) run signoff/guard_slice.toml --early $(SLICE_PLACED_ODB) -j 4 --out $(CI_OUT)/guard_slice.early
+
+ci-early-top: synth-top
+	@mkdir -p $(CI_OUT)
 	@echo "ci: early checks of guard_top on its synthesized netlist"
 	$(SIGNOFF) run signoff/guard_top.toml --early $(TOP_SYNTH_NETLIST) -j 4 --out $(CI_OUT)/guard_top.early
 
