@@ -13,6 +13,9 @@ ROOT = HERE.parent.parent
 REFERENCE_COMMIT = "b3ac0e5"
 BUILD_LIMIT = 600
 PROOF_LIMIT = 3600
+BASE_LIMIT = 900
+STEP_LIMIT = 1200
+MEMORY_LIMIT_KB = 2_500_000
 
 # A record reaches an entry two cycles after its valid, a lost record needs two
 # more to become the count record, and any entry reaches the head within three
@@ -112,7 +115,9 @@ RESET_COPIES = {
 # straight to the register, so a pair of pointers with any offset needs up to
 # five such reads, five pops and three cycles to fill the six slots, and a
 # full queue takes six more cycles to drain. With the reset cycle that is
-# about 20 cycles, and 24 leave a few in hand.
+# about 20 cycles, and 24 leave a few in hand. That search did not end within
+# the hour, so the file in the worktree is proved instead by induction on the
+# two copies' registers, matched as in fabric_egress_miter.sv.
 FABRIC_EGRESS = {
     "modules": ["fabric_egress"],
     "miter": "fabric_egress_miter",
@@ -135,11 +140,21 @@ FABRIC_EGRESS = {
             "expect": "differ",
         },
         {
+            "name": "mutant_straight_unwritten",
+            "what": "a decided read that goes straight to the register is not written to its slot",
+            "source": "        queue_write[e] = decision_valid | side_push;\n",
+            "mutant": "        queue_write[e] = (decision_valid & !register_free) | side_push;\n",
+            "method": "proof",
+            "expect": "differ",
+        },
+        {
             "name": "slot_data",
             "what": "the file in the worktree",
+            "method": "proof",
             "expect": "equal",
         },
     ],
+    "proof": {"base": 12, "depth": 6},
 }
 
 # The ready term reads local_stays only while the port ready is low. Out of the
@@ -262,7 +277,9 @@ MERGE_READY = {
 # the next and its two beats pop it two cycles later. Twelve cycles cover both
 # with a few in hand. Every flop and memory word starts at zero in both copies,
 # because slot_held and slot_resends have no reset and the free inputs can
-# pass or drop a slot that was never allocated.
+# pass or drop a slot that was never allocated. The file in the worktree is
+# proved by induction on the two copies' registers, which match one for one,
+# with the memory models cut out as described in write_selects_miter.sv.
 WRITE_SELECTS = {
     "modules": ["write_buffer"],
     "commit": "734cb9d",
@@ -288,11 +305,28 @@ WRITE_SELECTS = {
             "expect": "differ",
         },
         {
+            "name": "mutant_push_ignored",
+            "what": "the port ready without a beat ignores an order pushed in the same cycle",
+            "source": "  assign ready_waiting = !reset & ((order_count + 3'(order_push)) != 0);\n",
+            "mutant": "  assign ready_waiting = !reset & (order_count != 0);\n",
+            "method": "proof",
+            "expect": "differ",
+        },
+        {
             "name": "late_selects",
             "what": "the file in the worktree",
+            "method": "proof",
             "expect": "equal",
         },
     ],
+    "proof": {
+        "base": 12,
+        "depth": 6,
+        "sources": ["rtl/guard_pkg.sv", "rtl/clock_gate.sv", "rtl/sram_64x256.sv", "rtl/regfile_64x64.sv",
+                    "tests/unit/memory_ports.sv"],
+        "cells": ["t:fakeram7_64x256", "t:fakeregfile_64x64"],
+        "shared": ["u_wbuf0.ram_data", "u_wbuf1.ram_data", "u_macs.read_data"],
+    },
 }
 
 # The egress pair as in FABRIC_EGRESS, against the parent commit, for the split
@@ -343,6 +377,33 @@ setundef -anyseq
 aigmap
 opt_clean
 stat
+delete -port w:unmatched w:failed
+opt_clean
+write_aiger -zinit {aiger}
+"""
+
+# Keep one output, the port difference or the broken register match
+PROOF_SCRIPT = """\
+read_slang --empty-blackboxes {sources} --top {miter}
+hierarchy -top {miter}
+proc
+flatten
+opt_clean
+{cut}{memory}clk2fflogic -nopeepopt
+read_verilog -formal -sv {harness}
+hierarchy -top {harness_top}
+proc
+flatten
+setundef -undriven -anyseq
+opt -fast
+techmap
+opt -fast
+setundef -anyseq
+aigmap
+opt_clean
+stat
+delete -port w:differ w:unmatched
+opt_clean
 write_aiger -zinit {aiger}
 """
 
@@ -361,14 +422,34 @@ class Check:
 
     def run(self, command, log, limit):
         try:
-            result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                    timeout=limit, cwd=ROOT)
-        except subprocess.TimeoutExpired:
-            self.fail(f"{command[0]} ran out of its {limit} s")
+            with open(log, "w") as output:
+                process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, text=True, cwd=ROOT)
         except FileNotFoundError:
             self.fail(f"{command[0]} not found")
-        log.write_text(result.stdout)
-        return result
+        start = time.time()
+
+        # Stop a tool that outgrows its memory limit, so that it cannot
+        # starve a route running beside it
+        while process.poll() is None:
+            if time.time() - start > limit:
+                process.kill()
+                process.wait()
+                self.fail(f"{command[0]} ran out of its {limit} s")
+            if resident_kb(process.pid) > MEMORY_LIMIT_KB:
+                process.kill()
+                process.wait()
+                self.fail(f"{command[0]} grew past {MEMORY_LIMIT_KB // 1000} MB and was stopped")
+            time.sleep(1)
+        return subprocess.CompletedProcess(command, process.returncode, log.read_text())
+
+
+def resident_kb(pid):
+    try:
+        status = Path(f"/proc/{pid}/status").read_text()
+    except OSError:
+        return 0
+    found = re.search(r"^VmRSS:\s+(\d+) kB", status, flags=re.MULTILINE)
+    return int(found.group(1)) if found else 0
 
 
 def reference_copy(check, module, commit, work):
@@ -451,6 +532,66 @@ def search(check, setup, case, designs, references, work):
     return "undecided"
 
 
+def prove(check, setup, case, designs, references, work):
+    name = case["name"]
+    proof = setup["proof"]
+    folder = work / name
+    folder.mkdir(parents=True, exist_ok=True)
+    aiger = folder / "proof.aig"
+    if aiger.exists():
+        aiger.unlink()
+
+    # Build the miter with the register match as a second property
+    sources = [ROOT / source for source in proof.get("sources", setup["sources"])]
+    sources += designs + references + [HERE / f"{setup['miter']}.sv"]
+    cut = ""
+    if "cells" in proof:
+        cut = f"delete {' '.join(proof['cells'])}\n"
+        cut += "".join(f"connect -set u_old.{wire} u_new.{wire}\n" for wire in proof["shared"])
+    memory = f"memory\nsetundef -zero -init {setup['tables']}\n" if "tables" in setup else ""
+    script = folder / "proof.ys"
+    script.write_text(PROOF_SCRIPT.format(sources=" ".join(str(source) for source in sources), miter=setup["miter"],
+                                          cut=cut, memory=memory, harness=HERE / f"{setup['harness']}.sv",
+                                          harness_top=setup["harness"], aiger=aiger))
+    check.say(f"{name}: building the matched miter ({case['what']})")
+    result = check.run(["yosys", "-q", "-l", str(folder / "proof_yosys.log"), str(script)],
+                       folder / "proof_yosys.out", BUILD_LIMIT)
+    if result.returncode or not aiger.exists() or aiger.stat().st_size == 0:
+        check.fail(f"{name}: yosys failed, see {folder / 'proof_yosys.log'}")
+
+    # Check the first steps from reset, which also covers the induction's depth
+    base = proof["base"]
+    check.say(f"{name}: base case, {base} solver steps from reset")
+    start = time.time()
+    commands = f"read_aiger {aiger}; strash; print_stats; bmc3 -F {base} -T {BASE_LIMIT - 60}"
+    result = check.run(["yosys-abc", "-c", commands], folder / "base.log", BASE_LIMIT)
+    seconds = time.time() - start
+    asserted = re.search(r"Output (\d+) of miter .* was asserted in frame (\d+)", result.stdout)
+    clean = re.search(r"No output asserted in (\d+) frames", result.stdout)
+    if asserted:
+        frame = int(asserted.group(2))
+        check.say(f"{name}: ports or register match differ at step {frame} (cycle {frame // 2}), {seconds:.0f} s")
+        return "differ"
+    if not clean or int(clean.group(1)) < base or result.returncode:
+        check.say(f"{name}: base case undecided after {seconds:.0f} s, see {folder / 'base.log'}")
+        return "undecided"
+    check.say(f"{name}: base case holds for {clean.group(1)} steps, {seconds:.0f} s")
+
+    # Show that the match and the ports hold after any run of steps that keeps them
+    depth = proof["depth"]
+    check.say(f"{name}: induction step, up to {depth} solver steps")
+    start = time.time()
+    commands = f"read_aiger {aiger}; strash; ind -F {depth} -T {STEP_LIMIT - 60} -v"
+    result = check.run(["yosys-abc", "-c", commands], folder / "step.log", STEP_LIMIT)
+    seconds = time.time() - start
+    iterations = re.search(r"Completed (\d+) iterations", result.stdout)
+    if "Networks are equivalent" in result.stdout and iterations and int(iterations.group(1)) <= depth:
+        check.say(f"{name}: induction step holds at depth {iterations.group(1)}, {seconds:.0f} s")
+        return "equal"
+    check.say(f"{name}: induction step undecided after {seconds:.0f} s, see {folder / 'step.log'}")
+    return "undecided"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", choices=sorted(CHECKS), required=True)
@@ -470,13 +611,19 @@ def main():
     caught = 0
     for case in setup["runs"]:
         designs = design_copies(check, setup, case, work)
-        outcome = search(check, setup, case, designs, references, work)
+        if case.get("method") == "proof":
+            outcome = prove(check, setup, case, designs, references, work)
+        else:
+            outcome = search(check, setup, case, designs, references, work)
         if outcome != case["expect"]:
             check.fail(f"{case['name']} gave '{outcome}', expected '{case['expect']}'")
         if outcome == "differ":
             caught += 1
 
-    print(f"PASS {check.target} ({setup['frames'] // 2} cycles, {caught} mutants caught)")
+    if "proof" in setup:
+        print(f"PASS {check.target} (proved by induction, {caught} mutants caught)")
+    else:
+        print(f"PASS {check.target} ({setup['frames'] // 2} cycles, {caught} mutants caught)")
 
 
 if __name__ == "__main__":

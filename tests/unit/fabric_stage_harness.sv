@@ -12,7 +12,9 @@ module fabric_stage_harness (
   input  wire [13:0]   fabric_rsp_tag,
   input  wire          fabric_rsp_last,
   input  wire          link_rsp_ready,
-  output wire          differ
+  output wire          differ,
+  output wire          unmatched,
+  output wire          failed
 );
 
   reg          clk = 1'b0;
@@ -29,6 +31,7 @@ module fabric_stage_harness (
   reg          held_fabric_rsp_last;
   reg          held_link_rsp_ready;
   wire [8:0]   mismatch;
+  wire         state_differs;
 
   // Toggle the clock every solver step, so a cycle is a low step then a high step
   always @($global_clock) begin
@@ -66,10 +69,18 @@ module fabric_stage_harness (
     .fabric_rsp_tag    (held_fabric_rsp_tag),
     .fabric_rsp_last   (held_fabric_rsp_last),
     .link_rsp_ready    (held_link_rsp_ready),
-    .mismatch          (mismatch)
+    .mismatch          (mismatch),
+    .state_differs     (state_differs)
   );
 
   // Compare from the first rising edge on, since the reset cycle starts from arbitrary state
   assign differ = (clk | started) & (mismatch != 9'd0);
+
+  // Flag a break in the register match that the unbounded proof carries
+  // The match is left out while reset is asserted, because the first reset
+  // edge writes local entries picked by each copy's arbitrary start pointers.
+  // The second reset edge writes them all again from equal pointers.
+  assign unmatched = (clk | started) & !held_reset & state_differs;
+  assign failed = differ | unmatched;
 
 endmodule

@@ -15,7 +15,8 @@ module fabric_stage_miter
   input  logic [13:0]   fabric_rsp_tag,
   input  logic          fabric_rsp_last,
   input  logic          link_rsp_ready,
-  output logic [8:0]    mismatch
+  output logic [8:0]    mismatch,
+  output logic          state_differs
 );
 
   logic [3:0]    new_local_free;
@@ -104,5 +105,42 @@ module fabric_stage_miter
   assign mismatch[6] = new_link_rsp_kind != old_link_rsp_kind;
   assign mismatch[7] = new_link_rsp_last != old_link_rsp_last;
   assign mismatch[8] = new_read_return != old_read_return;
+
+  // Match the two copies' registers for the unbounded proof
+  // The control registers and local entries are the same in both. A fabric
+  // entry whose stage_write bit is set has not yet been written from the
+  // stage, so the frozen entry matches the staged beat, and the head selects
+  // follow from the owner, the read pointer and stage_write.
+  logic [8:0] control_differs;
+  logic [7:0] local_differs;
+  logic [1:0] entry_differs;
+  logic [2:0] offer_expected;
+
+  assign control_differs = {u_new.owner != u_old.owner, u_new.local_read != u_old.local_read,
+                            u_new.local_count != u_old.local_count, u_new.local_beat != u_old.local_beat,
+                            u_new.fabric_read != u_old.fabric_read, u_new.fabric_count != u_old.fabric_count,
+                            u_new.fabric_open != u_old.fabric_open,
+                            u_new.fabric_rsp_ready != u_old.fabric_rsp_ready,
+                            u_new.owner == 2'd3};
+
+  for (genvar e = 0; e < RESPONSE_DEPTH; e++) begin : g_local
+    assign local_differs[e] = u_new.g_local[e].stored != u_old.g_local[e].stored;
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_fabric
+    assign entry_differs[e] = u_new.stage_write[e] ? (u_old.g_fabric[e].stored != u_new.stage_beat)
+                                                   : (u_old.g_fabric[e].stored != u_new.g_fabric[e].stored);
+  end
+
+  always_comb begin
+    offer_expected = '0;
+    if (u_new.owner == 2'd2) begin
+      offer_expected[2] = u_new.stage_write[u_new.fabric_read];
+      offer_expected[u_new.fabric_read] = !u_new.stage_write[u_new.fabric_read];
+    end
+  end
+
+  assign state_differs = (control_differs != '0) | (local_differs != '0) | (entry_differs != '0)
+                       | ({u_new.offer_stage, u_new.offer_entry} != offer_expected);
 
 endmodule

@@ -8,6 +8,8 @@ import sys
 import time
 from pathlib import Path
 
+import change_equivalence
+
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 FROZEN_COMMIT = "91a6660"
@@ -24,6 +26,20 @@ HEAD_MUTANT = (
     "      offer_stage_next = 1'b0;\n"
     "      offer_entry_next[fabric_read_next] = 1'b1;\n"
 )
+
+# Leave the entries unwritten in the first cycle out of reset
+RESET_SOURCE = "      stage_write <= '1;\n"
+RESET_MUTANT = "      stage_write <= '0;\n"
+
+# The bounded search did not end within its limit after RTL change 15, so the
+# staged merge is proved by induction on the register match in
+# fabric_stage_miter.sv instead.
+PROOF = {
+    "miter": "fabric_stage_miter",
+    "harness": "fabric_stage_harness",
+    "sources": ["rtl/guard_pkg.sv", "rtl/clock_gate.sv"],
+    "proof": {"base": 12, "depth": 6},
+}
 
 SCRIPT = """\
 read_slang {package} {gate} {merge} {frozen} {miter} --top fabric_stage_miter
@@ -44,6 +60,8 @@ setundef -anyseq
 aigmap
 opt_clean
 stat
+delete -port w:unmatched w:failed
+opt_clean
 write_aiger -zinit {aiger}
 """
 
@@ -79,12 +97,13 @@ def frozen_copy(work):
     return path
 
 
-def mutant_copy(work):
+def mutant_copy(work, name, source, mutant):
     text = (ROOT / "rtl/response_merge.sv").read_text()
-    if text.count(HEAD_SOURCE) != 1:
-        fail("the head select to mutate is not in rtl/response_merge.sv")
-    path = work / "response_merge_mutant.sv"
-    path.write_text(text.replace(HEAD_SOURCE, HEAD_MUTANT))
+    if text.count(source) != 1:
+        fail(f"{name}: the line to mutate is not once in rtl/response_merge.sv")
+    path = work / name / "response_merge.sv"
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(text.replace(source, mutant))
     return path
 
 
@@ -135,15 +154,24 @@ def main():
     print(f"unit-fabric-stage: reference is rtl/response_merge.sv at commit {FROZEN_COMMIT}")
 
     # Show the miter catching a head that ignores the staged beat
-    outcome = prove("mutant", mutant_copy(work), frozen, work)
+    outcome = prove("mutant", mutant_copy(work, "mutant", HEAD_SOURCE, HEAD_MUTANT), frozen, work)
     if outcome != "differ":
         fail(f"the mutant gave '{outcome}', expected a differing output")
 
-    outcome = prove("staged", ROOT / "rtl/response_merge.sv", frozen, work)
-    if outcome != "equal":
-        fail(f"the staged merge gave '{outcome}', expected no differing output")
+    # Show the induction failing on entries left unwritten after reset
+    check = change_equivalence.Check("unit-fabric-stage")
+    case = {"name": "mutant_reset_unwritten", "what": "stage_write resets to zero"}
+    merge = mutant_copy(work, case["name"], RESET_SOURCE, RESET_MUTANT)
+    outcome = change_equivalence.prove(check, PROOF, case, [merge], [frozen], work)
+    if outcome != "differ":
+        fail(f"{case['name']} gave '{outcome}', expected 'differ'")
 
-    print(f"PASS unit-fabric-stage ({FRAMES // 2} cycles from reset, mutant caught)")
+    case = {"name": "staged", "what": "the file in the worktree"}
+    outcome = change_equivalence.prove(check, PROOF, case, [ROOT / "rtl/response_merge.sv"], [frozen], work)
+    if outcome != "equal":
+        fail(f"the staged merge gave '{outcome}', expected a proof")
+
+    print("PASS unit-fabric-stage (proved by induction, 2 mutants caught)")
 
 
 if __name__ == "__main__":
