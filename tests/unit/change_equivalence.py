@@ -277,9 +277,11 @@ MERGE_READY = {
 # the next and its two beats pop it two cycles later. Twelve cycles cover both
 # with a few in hand. Every flop and memory word starts at zero in both copies,
 # because slot_held and slot_resends have no reset and the free inputs can
-# pass or drop a slot that was never allocated. The file in the worktree is
-# proved by induction on the two copies' registers, which match one for one,
-# with the memory models cut out as described in write_selects_miter.sv.
+# pass or drop a slot that was never allocated. The memory models are cut out
+# of both copies as described in write_selects_miter.sv, because mapped to
+# flops they took the build past its memory limit, and the file in the
+# worktree is proved by induction on the two copies' registers, which match
+# one for one.
 WRITE_SELECTS = {
     "modules": ["write_buffer"],
     "commit": "734cb9d",
@@ -359,12 +361,12 @@ CHECKS = {"egress-offer": EGRESS_OFFER, "error-input": ERROR_INPUT, "fabric-egre
           "reset-copies": RESET_COPIES, "write-selects": WRITE_SELECTS}
 
 SCRIPT = """\
-read_slang {sources} --top {miter}{parameters}
+read_slang {blackboxes}{sources} --top {miter}{parameters}
 hierarchy -top {miter}
 proc
 flatten
 opt_clean
-{memory}clk2fflogic -nopeepopt
+{cut}{memory}clk2fflogic -nopeepopt
 read_verilog -formal -sv {harness}
 hierarchy -top {harness_top}
 proc
@@ -500,13 +502,17 @@ def search(check, setup, case, designs, references, work):
         aiger.unlink()
 
     # Build the miter as an AIGER model
-    sources = [ROOT / source for source in setup["sources"]] + designs + references + [HERE / f"{setup['miter']}.sv"]
+    sources = [ROOT / source for source in model_sources(setup)] + designs + references
+    sources += [HERE / f"{setup['miter']}.sv"]
     parameters = f" -G COPIES={case['copies']}" if "copies" in case else ""
     memory = f"memory\nsetundef -zero -init {setup['tables']}\n" if "tables" in setup else ""
+    cut = memory_cut(setup)
     script = folder / "miter.ys"
-    script.write_text(SCRIPT.format(sources=" ".join(str(source) for source in sources), miter=setup["miter"],
-                                    parameters=parameters, memory=memory, harness=HERE / f"{setup['harness']}.sv",
-                                    harness_top=setup["harness"], aiger=aiger))
+    script.write_text(SCRIPT.format(blackboxes="--empty-blackboxes " if cut else "",
+                                    sources=" ".join(str(source) for source in sources), miter=setup["miter"],
+                                    parameters=parameters, cut=cut, memory=memory,
+                                    harness=HERE / f"{setup['harness']}.sv", harness_top=setup["harness"],
+                                    aiger=aiger))
     check.say(f"{name}: building the miter ({case['what']})")
     result = check.run(["yosys", "-q", "-l", str(folder / "yosys.log"), str(script)], folder / "yosys.out",
                        BUILD_LIMIT)
@@ -532,6 +538,19 @@ def search(check, setup, case, designs, references, work):
     return "undecided"
 
 
+def model_sources(setup):
+    return setup.get("proof", {}).get("sources", setup["sources"])
+
+
+# Cut both copies' memory models and give the old copy the new one's read data
+def memory_cut(setup):
+    proof = setup.get("proof", {})
+    if "cells" not in proof:
+        return ""
+    cut = f"delete {' '.join(proof['cells'])}\n"
+    return cut + "".join(f"connect -set u_old.{wire} u_new.{wire}\n" for wire in proof["shared"])
+
+
 def prove(check, setup, case, designs, references, work):
     name = case["name"]
     proof = setup["proof"]
@@ -542,12 +561,9 @@ def prove(check, setup, case, designs, references, work):
         aiger.unlink()
 
     # Build the miter with the register match as a second property
-    sources = [ROOT / source for source in proof.get("sources", setup["sources"])]
-    sources += designs + references + [HERE / f"{setup['miter']}.sv"]
-    cut = ""
-    if "cells" in proof:
-        cut = f"delete {' '.join(proof['cells'])}\n"
-        cut += "".join(f"connect -set u_old.{wire} u_new.{wire}\n" for wire in proof["shared"])
+    sources = [ROOT / source for source in model_sources(setup)] + designs + references
+    sources += [HERE / f"{setup['miter']}.sv"]
+    cut = memory_cut(setup)
     memory = f"memory\nsetundef -zero -init {setup['tables']}\n" if "tables" in setup else ""
     script = folder / "proof.ys"
     script.write_text(PROOF_SCRIPT.format(sources=" ".join(str(source) for source in sources), miter=setup["miter"],

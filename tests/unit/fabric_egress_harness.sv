@@ -15,7 +15,9 @@ module fabric_egress_harness (
   input  wire          beat_last,
   input  wire          fabric_req_ready,
   input  wire          fabric_wr_ready,
-  output wire          differ
+  output wire          differ,
+  output wire          unmatched,
+  output wire          failed
 );
 
   reg          clk = 1'b0;
@@ -37,6 +39,7 @@ module fabric_egress_harness (
   wire [2:0]   queue_free;
   wire         control_differs;
   wire         data_differs;
+  wire         state_differs;
 
   // Toggle the clock every solver step, so a cycle is a low step then a high step
   always @($global_clock) begin
@@ -84,10 +87,15 @@ module fabric_egress_harness (
     .fabric_wr_ready  (held_fabric_wr_ready),
     .queue_free       (queue_free),
     .control_differs  (control_differs),
-    .data_differs     (data_differs)
+    .data_differs     (data_differs),
+    .state_differs    (state_differs)
   );
 
   // Compare every output from the first rising edge
   assign differ = (clk | started) & (control_differs | data_differs);
+
+  // Flag a break in the register match that the unbounded proof carries
+  assign unmatched = (clk | started) & state_differs;
+  assign failed = differ | unmatched;
 
 endmodule

@@ -20,7 +20,8 @@ module fabric_egress_miter
   input  logic          fabric_wr_ready,
   output logic [2:0]    queue_free,
   output logic          control_differs,
-  output logic          data_differs
+  output logic          data_differs,
+  output logic          state_differs
 );
 
   logic          new_tracker_grant;
@@ -118,5 +119,39 @@ module fabric_egress_miter
                          | (new_wr_valid != old_wr_valid);
   assign data_differs = (old_req_valid & (new_req_data != old_req_data)) | (new_wr_data != old_wr_data)
                       | (new_wr_poison != old_wr_poison) | (new_wr_last != old_wr_last);
+
+  // Gather both queues' slots
+  request_t new_slot [EGRESS_DEPTH];
+  request_t old_slot [EGRESS_DEPTH];
+
+  for (genvar e = 0; e < EGRESS_DEPTH; e++) begin : g_slot
+    assign new_slot[e] = u_new.g_queue[e].stored;
+    assign old_slot[e] = u_old.g_queue[e].stored;
+  end
+
+  // Match the two copies' registers for the unbounded proof
+  // The read pointers may differ, since the new file skips the slot of every
+  // read that goes straight to the register, so the queues are matched entry
+  // by entry from each pointer up to the count.
+  always_comb begin
+    logic [3:0] new_index;
+    logic [3:0] old_index;
+    state_differs = (u_new.queue_count != u_old.queue_count) | (u_old.queue_count > 3'(EGRESS_DEPTH))
+                  | (u_new.queue_read >= 3'(EGRESS_DEPTH)) | (u_old.queue_read >= 3'(EGRESS_DEPTH))
+                  | (u_new.write_first != u_old.write_first);
+    for (int i = 0; i < EGRESS_DEPTH; i++) begin
+      new_index = 4'(u_new.queue_read) + 4'(i);
+      old_index = 4'(u_old.queue_read) + 4'(i);
+      if (new_index >= 4'(EGRESS_DEPTH)) begin
+        new_index = new_index - 4'(EGRESS_DEPTH);
+      end
+      if (old_index >= 4'(EGRESS_DEPTH)) begin
+        old_index = old_index - 4'(EGRESS_DEPTH);
+      end
+      if (3'(i) < u_old.queue_count && new_slot[new_index[2:0]] != old_slot[old_index[2:0]]) begin
+        state_differs = 1'b1;
+      end
+    end
+  end
 
 endmodule
