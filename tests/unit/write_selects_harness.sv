@@ -30,7 +30,9 @@ module write_selects_harness (
   input  wire          write_left,
   input  wire          beat_free,
   input  wire          notice_room,
-  output wire          differ
+  output wire          differ,
+  output wire          unmatched,
+  output wire          failed
 );
 
   reg          clk = 1'b0;
@@ -65,6 +67,7 @@ module write_selects_harness (
   reg          held_beat_free;
   reg          held_notice_room;
   wire [29:0]  mismatch;
+  wire         state_differs;
 
   // Toggle the clock every solver step, so a cycle is a low step then a high step
   always @($global_clock) begin
@@ -138,7 +141,8 @@ module write_selects_harness (
     .write_left         (held_write_left),
     .beat_free          (held_beat_free),
     .notice_room        (held_notice_room),
-    .mismatch           (mismatch)
+    .mismatch           (mismatch),
+    .state_differs      (state_differs)
   );
 
   // Compare the handshakes and states from the first rising edge and the words whenever reset is low
@@ -148,5 +152,11 @@ module write_selects_harness (
 
   assign differ = ((clk | started) & ((mismatch & CONTROL) != 30'd0))
                 | (!held_reset & (mismatch != 30'd0));
+
+  // Flag a break in the register match that the unbounded proof carries
+  // Both copies start with every flop at zero, so the match holds from the
+  // first step, and the memories' first samples are compared too.
+  assign unmatched = state_differs;
+  assign failed = differ | unmatched;
 
 endmodule

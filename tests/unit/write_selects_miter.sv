@@ -33,7 +33,8 @@ module write_selects_miter
   input  logic          write_left,
   input  logic          beat_free,
   input  logic          notice_room,
-  output logic [29:0]    mismatch
+  output logic [29:0]    mismatch,
+  output logic          state_differs
 );
 
   logic [63:0]   new_line_match;
@@ -262,5 +263,72 @@ module write_selects_miter
   assign mismatch[27] = new_notice != old_notice;
   assign mismatch[28] = new_key_in_slots != old_key_in_slots;
   assign mismatch[29] = new_old_in_slots != old_old_in_slots;
+
+  // Match every register of the two copies for the unbounded proof
+  // No register was added or removed, so each one is compared with its
+  // namesake. The memory models are cut out of both copies and their read
+  // data shared, so their input pins are matched here instead. The order
+  // read pointer is held to the six entries, because a read past them is
+  // undefined and each copy would get a value of its own.
+  logic [63:0] slot_differs;
+
+  for (genvar i = 0; i < 64; i++) begin : g_slot
+    assign slot_differs[i] = (u_new.state[i] != u_old.state[i])
+                           | (u_new.slot_resends[i] != u_old.slot_resends[i])
+                           | (u_new.g_meta[i].stored_line != u_old.g_meta[i].stored_line)
+                           | (u_new.g_meta[i].stored_key != u_old.g_meta[i].stored_key)
+                           | (u_new.g_meta[i].stored_tag != u_old.g_meta[i].stored_tag)
+                           | (u_new.g_meta[i].stored_epoch != u_old.g_meta[i].stored_epoch);
+  end
+
+  logic [WRITE_ORDER_DEPTH-1:0] order_differs;
+
+  for (genvar e = 0; e < WRITE_ORDER_DEPTH; e++) begin : g_order
+    assign order_differs[e] = u_new.g_order[e].stored != u_old.g_order[e].stored;
+  end
+
+  logic register_differs;
+  logic memory_differs;
+
+  assign register_differs = (slot_differs != '0) | (order_differs != '0)
+                          | (u_new.slot_held != u_old.slot_held)
+                          | (u_new.free_index != u_old.free_index) | (u_new.free_count != u_old.free_count)
+                          | (u_new.feed_waiting != u_old.feed_waiting) | (u_new.feed_pick != u_old.feed_pick)
+                          | (u_new.notice_waiting != u_old.notice_waiting) | (u_new.notice_pick != u_old.notice_pick)
+                          | (u_new.order_read != u_old.order_read) | (u_new.order_count != u_old.order_count)
+                          | (u_new.order_read >= 3'(WRITE_ORDER_DEPTH))
+                          | (u_new.beat != u_old.beat) | (u_new.beat_ready != u_old.beat_ready)
+                          | (u_new.link_wr_ready != u_old.link_wr_ready)
+                          | (u_new.stage_data != u_old.stage_data) | (u_new.stage_mac != u_old.stage_mac)
+                          | (u_new.stage_slot != u_old.stage_slot)
+                          | (u_new.stage_write0 != u_old.stage_write0) | (u_new.stage_write1 != u_old.stage_write1)
+                          | (u_new.line_slot != u_old.line_slot) | (u_new.line_key != u_old.line_key)
+                          | (u_new.line_address != u_old.line_address)
+                          | (u_new.feed_state != u_old.feed_state)
+                          | (u_new.feed_need0 != u_old.feed_need0) | (u_new.feed_need1 != u_old.feed_need1)
+                          | (u_new.leave_valid != u_old.leave_valid) | (u_new.leave_pick != u_old.leave_pick)
+                          | (u_new.leave_drop != u_old.leave_drop) | (u_new.leave_poison != u_old.leave_poison)
+                          | (u_new.out_state != u_old.out_state) | (u_new.out_slot != u_old.out_slot)
+                          | (u_new.out_poison != u_old.out_poison) | (u_new.out_tag != u_old.out_tag)
+                          | (u_new.done_left != u_old.done_left);
+
+  // Compare what each memory samples: enables always, the address and data where they are used
+  assign memory_differs = (u_new.u_wbuf0.enable != u_old.u_wbuf0.enable)
+                        | (u_new.u_wbuf0.enable & ((u_new.u_wbuf0.write != u_old.u_wbuf0.write)
+                                                 | (u_new.u_wbuf0.address != u_old.u_wbuf0.address)))
+                        | (u_new.u_wbuf0.enable & u_new.u_wbuf0.write
+                           & (u_new.u_wbuf0.write_data != u_old.u_wbuf0.write_data))
+                        | (u_new.u_wbuf1.enable != u_old.u_wbuf1.enable)
+                        | (u_new.u_wbuf1.enable & ((u_new.u_wbuf1.write != u_old.u_wbuf1.write)
+                                                 | (u_new.u_wbuf1.address != u_old.u_wbuf1.address)))
+                        | (u_new.u_wbuf1.enable & u_new.u_wbuf1.write
+                           & (u_new.u_wbuf1.write_data != u_old.u_wbuf1.write_data))
+                        | (u_new.u_macs.write_enable != u_old.u_macs.write_enable)
+                        | (u_new.u_macs.write_enable & ((u_new.u_macs.write_address != u_old.u_macs.write_address)
+                                                      | (u_new.u_macs.write_data != u_old.u_macs.write_data)))
+                        | (u_new.u_macs.read_enable != u_old.u_macs.read_enable)
+                        | (u_new.u_macs.read_enable & (u_new.u_macs.read_address != u_old.u_macs.read_address));
+
+  assign state_differs = register_differs | memory_differs;
 
 endmodule
