@@ -151,7 +151,9 @@ it. The write buffer figures come from trial runs by hand on the same miter.
      - port ready pops at the first beat, ``wait_select`` without reset, and
        the port ready without a beat ignoring a push (proof)
      - search and proof, memory models cut
-     - not recorded, the target was not run to its end
+     - the first differs at cycle 3 on the cut model (6 s), as it did on
+       the mapped one; the run was stopped after it, so the other two have
+       no result
 
 Not run or not decided
 ----------------------
@@ -176,8 +178,8 @@ counterexample to induction was not read out, because ``ind -x`` stopped on
 an internal assertion, so the part of the state that the match leaves free is
 not known. The check fails as before. Its first build with the memories
 mapped grew past the script's 2.5 GB stop, so its searches now use the cut
-model too, and the target was not run to its end in that form, so the two
-existing faults and the new one have no recorded result with it.
+model too, and the target was stopped after its first fault, so the second existing
+fault and the new one have no result with it.
 
 The proofs hold ``test_enable`` low, as the searches did. ABC's ``pdr`` on the
 egress miter with its match was tried by hand and was undecided at 840 s
