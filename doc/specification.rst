@@ -997,11 +997,12 @@ Project checks
 Check                            Command                     Run on, result
 ================================ =========================== =========================================
 MAC engine against the reference ``make unit-mac``           32 line MACs at R = 2, 4 and 8, pass
-staged response merge against    ``make unit-fabric-stage``  bounded proof of equal ports over 21
-the frozen one                                               cycles, passed before the fifteenth
-                                                             change and undecided within its 2,400 s
-                                                             limit since, so it fails; fails on a copy
-                                                             whose head skips the staging register
+staged response merge against    ``make unit-fabric-stage``  proof by induction on a match of the
+the frozen one                                               two copies' registers that every port is
+                                                             equal, pass in about one minute
+                                                             (``runs/unit_proofs.rst``); fails on a
+                                                             copy whose head skips the staging
+                                                             register
 four-state reset check           ``make xcheck``             RTL of both levels, pass (40 cycles, no
                                                              unknown output, run of the reset copy
                                                              bench record); the routed slice's netlist
@@ -1090,8 +1091,9 @@ ended its worst setup path at the fabric response gates (-155.7 ps at SS from
 ``fabric_rsp_valid``). Every beat from ``fabric_rsp`` is now captured on 272
 ungated flops and written into its queue entry one cycle later, so the entry
 gates take their enables from registers. The selects of the head are
-registered as well. A bounded proof against the frozen file finds no cycle in
-which any port differs (``make unit-fabric-stage``). The change adds 277 flops
+registered as well. A proof by induction on a match of the two copies'
+registers shows that no port differs from the frozen file's
+(``make unit-fabric-stage``). The change adds 277 flops
 to the slice.
 
 The second gives the reset synchronizer's second stage a copy for each unit
@@ -1158,9 +1160,9 @@ and the next count is picked from two sums formed ahead of the input. The
 input then reaches only the count, the read pointer, the valid flop, the
 register's gate and ``write_left``. The order of the requests and every bench
 figure are unchanged, and no flop is added. The change has been synthesized
-(96,930 cells) but not placed. Its bounded port comparison
-(``make unit-fabric-egress``) found no difference in 18 cycles but did not
-reach its 24-cycle bound within its time limit, so that check fails.
+(96,930 cells) but not placed. ``make unit-fabric-egress`` proves the queue
+equal to its file before this change at its ports by induction, with the
+queued entries matched from each copy's read pointer, in about eight minutes.
 
 The seventh gives the link output register a skid entry (run record RTL
 change: link response ready). The same probe found 52 endpoints from
@@ -1252,8 +1254,10 @@ are unchanged, and no flop is added. In the synthesized netlist
 nets are left without loads, because ABC does not treat a kept net as a cut,
 so three cells drive nothing. Bounded port comparisons with commit 734cb9d
 pass for the merge and the egress queue (``make unit-merge-ready``,
-``make unit-egress-offer``), and the write buffer's
-(``make unit-write-selects``) has not been completed.
+``make unit-egress-offer``). ``make unit-write-selects`` compares the write
+buffer with commit 734cb9d with the memory models cut and every register
+matched. Its induction step is undecided, so the write buffer of this change
+has no completed proof, and the check is a listed miss.
 
 These candidates are known from the pass and are not made yet:
 
