@@ -281,7 +281,9 @@ MERGE_READY = {
 # of both copies as described in write_selects_miter.sv, because mapped to
 # flops they took the build past its memory limit, and the file in the
 # worktree is proved by induction on the two copies' registers, which match
-# one for one.
+# one for one. The miter pushes a decided write only while the order queue has
+# room, as the request check does, since the two files differ after a push into
+# the full queue.
 WRITE_SELECTS = {
     "modules": ["write_buffer"],
     "commit": "734cb9d",
@@ -324,6 +326,7 @@ WRITE_SELECTS = {
     "proof": {
         "base": 12,
         "depth": 6,
+        "scorr": True,
         "sources": ["rtl/guard_pkg.sv", "rtl/clock_gate.sv", "rtl/sram_64x256.sv", "rtl/regfile_64x64.sv",
                     "tests/unit/memory_ports.sv"],
         "cells": ["t:fakeram7_64x256", "t:fakeregfile_64x64"],
@@ -597,7 +600,12 @@ def prove(check, setup, case, designs, references, work):
     depth = proof["depth"]
     check.say(f"{name}: induction step, up to {depth} solver steps")
     start = time.time()
-    commands = f"read_aiger {aiger}; strash; ind -F {depth} -T {STEP_LIMIT - 60} -v"
+    # Merge the registers that match by induction first, where the check asks
+    # &scorr proves each merge from the initial state, so ind runs on an
+    # equivalent model of about half the size. The write buffer's full model
+    # also held at depth 2, but only after 1,253 s, past the step's limit.
+    merge = "&get; &scorr; &put; print_stats; " if proof.get("scorr") else ""
+    commands = f"read_aiger {aiger}; strash; {merge}ind -F {depth} -T {STEP_LIMIT - 60} -v"
     result = check.run(["yosys-abc", "-c", commands], folder / "step.log", STEP_LIMIT)
     seconds = time.time() - start
     iterations = re.search(r"Completed (\d+) iterations", result.stdout)

@@ -98,6 +98,15 @@ module write_selects_miter
   logic [16:0]   old_notice;
   logic          old_key_in_slots;
   logic          old_old_in_slots;
+  logic          order_taken;
+
+  // Push a decided write only while the order queue has room
+  // The request check admits a request only with room in the queue for every
+  // request in flight, so order_push never meets a zero order_free. The new
+  // port ready sums the count at 32 bits and the old one wraps it at three, so
+  // after a push into the full queue, a push at a count of seven sets the
+  // ready in the new file and clears it in the old one.
+  assign order_taken = order_push & (old_order_free != 3'd0);
 
   // Wire the new module
   // Tie test_enable low, because test mode forces every gate open and leaves the function undefined
@@ -124,7 +133,7 @@ module write_selects_miter
     .resends            (resends),
     .word               (word),
     .word_epoch         (word_epoch),
-    .order_push         (order_push),
+    .order_push         (order_taken),
     .order_store        (order_store),
     .order_free         (new_order_free),
     .release_valid      (release_valid),
@@ -189,7 +198,7 @@ module write_selects_miter
     .resends            (resends),
     .word               (word),
     .word_epoch         (word_epoch),
-    .order_push         (order_push),
+    .order_push         (order_taken),
     .order_store        (order_store),
     .order_free         (old_order_free),
     .release_valid      (release_valid),
@@ -269,7 +278,9 @@ module write_selects_miter
   // namesake. The memory models are cut out of both copies and their read
   // data shared, so their input pins are matched here instead. The order
   // read pointer is held to the six entries, because a read past them is
-  // undefined and each copy would get a value of its own.
+  // undefined and each copy would get a value of its own. The order count is
+  // held to six and the beat ready to a nonzero count, as from reset, since
+  // the two files form the port ready differently at a count of seven.
   logic [63:0] slot_differs;
 
   for (genvar i = 0; i < 64; i++) begin : g_slot
@@ -297,6 +308,8 @@ module write_selects_miter
                           | (u_new.notice_waiting != u_old.notice_waiting) | (u_new.notice_pick != u_old.notice_pick)
                           | (u_new.order_read != u_old.order_read) | (u_new.order_count != u_old.order_count)
                           | (u_new.order_read >= 3'(WRITE_ORDER_DEPTH))
+                          | (u_new.order_count > 3'(WRITE_ORDER_DEPTH))
+                          | (u_new.beat_ready != (u_new.order_count != 3'd0))
                           | (u_new.beat != u_old.beat) | (u_new.beat_ready != u_old.beat_ready)
                           | (u_new.link_wr_ready != u_old.link_wr_ready)
                           | (u_new.stage_data != u_old.stage_data) | (u_new.stage_mac != u_old.stage_mac)
