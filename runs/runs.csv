@@ -80,4 +80,4 @@ slice_closure_sixth_grt_734cb9d,guard_slice,"global route of the 734cb9d slice, 
 slice_closure_sixth_quick_a40f2ad,guard_slice,"quick global route of the a40f2ad placement, ten iterations (734cb9d: 1,744)",,,,98,,,,20966,50.5,slice_closure_sixth.rst
 slice_closure_sixth_cts_a40f2ad,guard_slice,tree of the a40f2ad slice (flow report after repair),-16.0,-18.2,7.3,,,,,20966,,slice_closure_sixth.rst
 slice_closure_sixth_grt_a40f2ad,guard_slice,global route of the a40f2ad slice (one-corner probe at SS),-3.3,-25.6,22.9,0,,,109258,20966,,slice_closure_sixth.rst
-unit_proofs,guard_slice,"proofs by induction of three RTL changes: unit-fabric-stage PASS in 63 s, unit-fabric-egress PASS in 8 min 20 s, unit-write-selects undecided at the induction step in a trial by hand (FAIL)",,,,,,,,,,unit_proofs.rst
+unit_proofs,guard_slice,"proofs by induction of three RTL changes: unit-fabric-stage PASS in 63 s, unit-fabric-egress PASS in 8 min 20 s, unit-write-selects PASS in 31 min 33 s (step at depth 2 after &scorr, 3 mutants caught) with no push into a full order queue, where the two files differ",,,,,,,,,,unit_proofs.rst

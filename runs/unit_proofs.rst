@@ -184,3 +184,123 @@ fault and the new one have no result with it.
 The proofs hold ``test_enable`` low, as the searches did. ABC's ``pdr`` on the
 egress miter with its match was tried by hand and was undecided at 840 s
 (frame 5), so ``ind`` is used. None of the checks is in CI.
+
+Write buffer proof
+------------------
+
+The counterexample to the write buffer's induction step was read with
+``yosys-smtbmc`` (Yices) on the same miter, built at word level from a
+scratch copy of the harness that asserts that no output fails, with the step
+set to two solver steps. It
+starts from a state in which every matched register of the two copies is
+equal, the order count is seven, and a decided write is pushed while no beat
+pops. No state was left out of the match. The two files differ there.
+
+.. code-block:: text
+
+   ##   0:03:03  Trying induction in step 0..
+   ##   0:03:04  Temporal induction failed!
+   ##   0:03:04  Assert failed in write_selects_harness: harness_assert.sv:162.13-162.29
+
+The old file loads ``link_wr_ready`` from the three-bit ``order_count_next``,
+which wraps from eight to zero. The new file compares ``order_count +
+3'(order_push) - 3'(beat_ready & beat)`` with the integer ``0``, so the sum is
+formed at 32 bits and stays eight, and ``ready_waiting`` has the same form.
+After a push at a count of seven the new port ready is high and the old one is
+low. In the miter the decision inputs are free, so the state is reached from
+reset. Six pushes fill the queue, a seventh made while ``order_free`` is zero
+gives the count of seven, and the eighth sets the ports apart. A simulation of
+both files in Verilator, with a push in each cycle after reset and no beat,
+shows it:
+
+.. code-block:: text
+
+   push 6: order_free 0/0 link_wr_ready new 1 old 1
+   push 7: order_free 7/7 link_wr_ready new 1 old 1
+   push 8: order_free 6/6 link_wr_ready new 1 old 0
+
+The 12-step base case and the 24-step searches end before the eighth push,
+so neither saw it. In the slice the state is not reached, because the request
+check raises its ready only with room in the order queue for every request in
+flight (``order_free >= needed`` in ``ready_next``), so no write is pushed
+while ``order_free`` is zero. RTL change 18 therefore keeps the function of
+``link_wr_ready`` only under that rule, which this check assumes and does not
+prove.
+
+The miter now passes ``order_push`` to both copies only while the old copy's
+``order_free`` is nonzero. The register match also breaks when the order
+count is above six or when ``beat_ready`` differs from a nonzero count. Both
+hold from reset under the rule, and without them the step could start from a
+count of seven. With these changes the step of ``ind`` held at depth 2 on the
+full model, but only after 1,253 s, past the step's 1,200 s limit. The step
+of this check now runs ABC's ``&scorr`` before ``ind``. It merges the
+registers and nodes that it proves equal by induction from the initial
+state, so the model that ``ind`` sees is sequentially equivalent to the miter.
+It took the model from 12,926 to 6,586 latches and from 153,284 to 77,339
+AND nodes, and ``ind`` then held at depth 2 in 44 s by hand and in 59 s in
+the target.
+
+``make unit-write-selects`` was then run to its end on this branch, with one
+solver thread and with the slice's detailed route running beside it:
+
+.. code-block:: text
+
+   unit-write-selects: mutant_first_beat_pop: outputs differ at step 7 (cycle 3), 3 s
+   unit-write-selects: mutant_wait_reset: outputs differ at step 13 (cycle 6), 1212 s
+   unit-write-selects: mutant_push_ignored: ports or register match differ at step 5 (cycle 2), 2 s
+   unit-write-selects: late_selects: base case holds for 12 steps, 421 s
+   unit-write-selects: late_selects: induction step holds at depth 2, 59 s
+   PASS unit-write-selects (proved by induction, 3 mutants caught)
+
+.. code-block:: text
+
+   Frame    1 : PI = 7817. PO = 6071. AIG =75575. Var =  61273. Clau = 201997. Conf = 223029. Time =    49.64 sec
+   Completed 2 iterations.
+   Networks are equivalent.  Time =    49.88 sec
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - order push into the miter
+     - free
+     - only while ``order_free`` is nonzero
+   * - register match
+     - every register, the memory pins, the order read pointer below six
+     - the same, with the order count at most six and ``beat_ready`` equal
+       to a nonzero count
+   * - induction step
+     - ``ind -F 6``, a counterexample at every depth, undecided in 479 s
+     - ``&scorr``, then ``ind -F 6``, holds at depth 2 in 59 s
+   * - ``make unit-write-selects``
+     - stopped after its first fault, FAIL
+     - PASS, 3 mutants caught, 31 min 33 s in all, largest process 850 MB
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Method
+     - Result
+   * - ``ready_taking`` pops at the first beat
+     - search, 24 steps
+     - differ at cycle 3, 3 s
+   * - ``wait_select`` without reset
+     - search, 24 steps
+     - differ at cycle 6, 1,212 s
+   * - ``ready_waiting`` ignores a push in the same cycle
+     - proof
+     - base case breaks at step 5 (cycle 2), 2 s
+
+Most of the time is the search for the ``wait_select`` fault. With every flop
+at zero a slot must be passed, picked, sent and granted before a reset can
+meet ``OUT_WAIT``, so the fault shows only at cycle 6, and the frames before
+it took the solver 1,212 s.
+
+The rule that no write is pushed into a full order queue is taken from the
+request check and is not proved here, and no slice-level check of it was run.
+Without the rule the two files differ, as shown above. The proof still holds
+``test_enable`` low. The other two proofs in this record were not run again,
+and none of the checks is in CI.
