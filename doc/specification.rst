@@ -1254,10 +1254,16 @@ are unchanged, and no flop is added. In the synthesized netlist
 nets are left without loads, because ABC does not treat a kept net as a cut,
 so three cells drive nothing. Bounded port comparisons with commit 734cb9d
 pass for the merge and the egress queue (``make unit-merge-ready``,
-``make unit-egress-offer``). ``make unit-write-selects`` compares the write
-buffer with commit 734cb9d with the memory models cut and every register
-matched. Its induction step is undecided, so the write buffer of this change
-has no completed proof, and the check is a listed miss.
+``make unit-egress-offer``). ``make unit-write-selects`` proves by induction
+that the write buffer of this change equals commit 734cb9d at its ports, with
+the memory models cut and every register matched, while no write is pushed
+into a full order queue (31 min 33 s, three planted faults caught). After a
+push into a full queue the two files differ. The new port ready sums the
+order count at 32 bits, where the old one wraps it at three bits, so a push
+at a count of seven sets ``link_wr_ready`` in the new file and clears it in
+the old. The request check pushes a write only with room in the queue for
+every request in flight, so the slice should not reach that state, but that
+rule is assumed by the proof and is not proved or asserted in the bench.
 
 These candidates are known from the pass and are not made yet:
 
