@@ -81,3 +81,6 @@ slice_closure_sixth_quick_a40f2ad,guard_slice,"quick global route of the a40f2ad
 slice_closure_sixth_cts_a40f2ad,guard_slice,tree of the a40f2ad slice (flow report after repair),-16.0,-18.2,7.3,,,,,20966,,slice_closure_sixth.rst
 slice_closure_sixth_grt_a40f2ad,guard_slice,global route of the a40f2ad slice (one-corner probe at SS),-3.3,-25.6,22.9,0,,,109258,20966,,slice_closure_sixth.rst
 unit_proofs,guard_slice,"proofs by induction of three RTL changes: unit-fabric-stage PASS in 63 s, unit-fabric-egress PASS in 8 min 20 s, unit-write-selects PASS in 31 min 33 s (step at depth 2 after &scorr, 3 mutants caught) with no push into a full order queue, where the two files differ",,,,,,,,,,unit_proofs.rst
+slice_route_a40f2ad_pre_eco,guard_slice,"detailed route of the a40f2ad slice, eight threads, ECO stage's extraction at SS before repair",-41.6,-4261.8,15.5,,0,,,20966,,slice_route_a40f2ad.rst
+slice_route_a40f2ad_eco,guard_slice,"ECO stage on the routed a40f2ad slice, its extraction at SS after the route of 760 nets (FF hold +5.4)",-42.8,-4344.0,28.8,,0,,,20966,,slice_route_a40f2ad.rst
+slice_route_a40f2ad_signoff,guard_slice,"sign-off run of the routed a40f2ad slice after its ECO, without the function checks (slack open, crossings passes)",-42.8,-4335,5.4,,,,88606,20966,,slice_route_a40f2ad.rst
