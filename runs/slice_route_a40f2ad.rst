@@ -147,7 +147,12 @@ slower than its estimate. The select runs from one state flop to every word
 of two queues, and the next pass has to shorten it in the netlist, with a
 copy of the state or of its decoded select for each queue, placed beside it.
 
-RUN_TAIL
+The clocks, routing, gatesim, power, goals, faults and record checks of the
+first run, and both checks of the second (drc and ir), had not ended after
+about 30 minutes, when the runs were stopped, so they have no result here.
+The dd46c32 slice's run had needed 72 minutes for clocks, 69 for ir and 92
+for drc. The slice is therefore not signed off, and no verdict line exists
+for this run.
 
 What was not run
 ----------------
