@@ -74,9 +74,15 @@ views-slice:
 	grep -q "^write_views: wrote .*guard_slice.lef" $(VIEW_LOGS)/views_WC.log || { echo "views-slice: FAIL no LEF"; exit 1; }
 	ls -l $(SLICE_VIEWS)
 
-# Draw the routed slice for the README, with the Python that has klayout
+# Draw the slice's floorplan and cell density for the README, with the
+# Python that has klayout
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+PICTURE_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
+PICTURE_SLICE ?= build/pictures/guard_slice.png
+PICTURE_SLICE_TITLE ?= guard_slice
 
 picture-slice:
-	@test -f $(SLICE_RESULTS)/6_final.gds || { echo "picture-slice: FAIL no 6_final.gds, run make route-slice"; exit 1; }
-	$(KLAYOUT_PYTHON) flow/common/gds_picture.py $(SLICE_RESULTS)/6_final.gds doc/images/guard_slice_layout.png --height 600
+	@test -f $(PICTURE_SLICE_DEF) || { echo "picture-slice: FAIL no $(PICTURE_SLICE_DEF), run make route-slice"; exit 1; }
+	@mkdir -p $(dir $(PICTURE_SLICE))
+	$(KLAYOUT_PYTHON) flow/common/floorplan_picture.py $(PICTURE_SLICE_DEF) $(PICTURE_SLICE) \
+	  --height 480 --bins 72 --title "$(PICTURE_SLICE_TITLE)"

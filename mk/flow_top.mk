@@ -126,7 +126,14 @@ abstract-slice:
 	done
 	ls -l $(SLICE_VIEWS)
 
-# Draw the routed top for the documents
+# Draw the top's floorplan, slices, keep-out and channels for the documents
+PICTURE_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+PICTURE_TOP ?= build/pictures/guard_top.png
+PICTURE_TOP_TITLE ?= guard_top
+
 picture-top:
-	@test -f $(TOP_RESULTS)/6_final.gds || { echo "picture-top: FAIL no 6_final.gds, run make route-top"; exit 1; }
-	$(PYTHON_EXE) flow/common/gds_picture.py $(TOP_RESULTS)/6_final.gds doc/images/guard_top_layout.png --height 400
+	@test -f $(PICTURE_TOP_DEF) || { echo "picture-top: FAIL no $(PICTURE_TOP_DEF), run make route-top"; exit 1; }
+	@test -f $(SLICE_VIEWS)/guard_slice.lef || { echo "picture-top: FAIL no $(SLICE_VIEWS)/guard_slice.lef"; exit 1; }
+	@mkdir -p $(dir $(PICTURE_TOP))
+	$(PYTHON_EXE) flow/common/floorplan_picture.py $(PICTURE_TOP_DEF) $(PICTURE_TOP) --height 300 \
+	  --partition guard_slice --lef $(SLICE_VIEWS)/guard_slice.lef --title "$(PICTURE_TOP_TITLE)"
