@@ -9,8 +9,12 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-PORT = "link_rsp_data[0]"
-GROUP = "link outputs"
+# Alter an input's setup arc. The output groups carry the views' known late
+# clock-to-output error and can fail on the written view, while every input
+# group has read 0.0 ps since the views keep the data inputs' driving cells.
+PORT = "link_req_data[0]"
+GROUP = "link inputs"
+ARC = "setup"
 SHIFT_PS = 10.0
 
 
@@ -18,13 +22,14 @@ def log(message):
     print(f"altered_arc: {message}", flush=True)
 
 
-def shift_cell_rise(text):
-    """Add SHIFT_PS to the clock-to-output rise table of PORT"""
+def shift_setup_rise(text):
+    """Add SHIFT_PS to the setup rise constraint of PORT"""
     start = text.index(f'pin("{PORT}")')
-    table = re.compile(r'(cell_rise\([^)]*\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)(")')
+    table = re.compile(r'(timing_type : setup_rising;\s*rise_constraint\([^)]*\) \{\s*(?:index_1\("[^"]*"\);\s*)?values\(")'
+                       r'([^"]*)(")')
     match = table.search(text, start)
     if not match or text.find("pin(", start + 1) < match.start():
-        raise SystemExit(f"altered_arc: FAIL no cell_rise table under {PORT}")
+        raise SystemExit(f"altered_arc: FAIL no setup rise constraint under {PORT}")
     values = ",".join(f"{float(value) + SHIFT_PS:.5f}" for value in match.group(2).split(","))
     return text[:match.start(2)] + values + text[match.end(2):]
 
@@ -36,9 +41,9 @@ def compare(views, work):
                              "--odb", "-", "--spef-dir", "-", "--sdc", "-", "--work", str(work),
                              "--corners", "ss", "--reuse-layout"], capture_output=True, text=True)
     (work / "compare.log").write_text(result.stdout + result.stderr)
-    rows = [line for line in result.stdout.splitlines() if line.startswith(f"{GROUP} ")]
+    rows = [line for line in result.stdout.splitlines() if line.startswith(f"{GROUP:<22} {ARC:<16}")]
     if len(rows) != 1:
-        raise SystemExit(f"altered_arc: FAIL no {GROUP} row in {work / 'compare.log'}")
+        raise SystemExit(f"altered_arc: FAIL no {GROUP} {ARC} row in {work / 'compare.log'}")
     return result.returncode, rows[0]
 
 
@@ -54,13 +59,13 @@ for case in ("written", "altered"):
     (args.work / case / "views").mkdir(parents=True)
 view = (args.views / "guard_slice_ss.lib").read_text()
 (args.work / "written/views/guard_slice_ss.lib").write_text(view)
-(args.work / "altered/views/guard_slice_ss.lib").write_text(shift_cell_rise(view))
-log(f"{PORT} clock-to-output rise moved by {SHIFT_PS:+.1f} ps in {args.work / 'altered/views'}")
+(args.work / "altered/views/guard_slice_ss.lib").write_text(shift_setup_rise(view))
+log(f"{PORT} setup rise constraint moved by {SHIFT_PS:+.1f} ps in {args.work / 'altered/views'}")
 
 status, row = compare(args.work / "written/views", args.work / "written")
 log(f"written view:  {row}")
 if row.endswith("FAIL"):
-    raise SystemExit(f"altered_arc: FAIL the {GROUP} group fails on the written view, so it cannot show the fault")
+    raise SystemExit(f"altered_arc: FAIL the {GROUP} {ARC} group fails on the written view, so it cannot show the fault")
 
 status, row = compare(args.work / "altered/views", args.work / "altered")
 log(f"altered view:  {row}")
