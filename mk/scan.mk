@@ -25,7 +25,8 @@ else
 endif
 
 # Plant a broken hop and a missing key read gate in copies of a slice netlist,
-# and pass only if the check fails on each for that reason
+# and pass only if the check fails on each for that reason. The missing gate
+# must show both in the unload after test mode entry and in the capture rounds.
 SCAN_FAULT_BASE ?= $(SCAN_SLICE_NETLIST)
 SCAN_FAULTS = $(SCAN_OUT)/faults
 
@@ -41,8 +42,12 @@ scan-sim-faults:
 	    > $(SCAN_FAULTS)/$$fault.log 2>&1; \
 	  status=$$?; \
 	  grep -E "broken|LEAK|^(PASS|FAIL) " $(SCAN_FAULTS)/$$fault.log | head -8; \
-	  case $$fault in broken-hop) reason="chain [0-9]+ broken";; *) reason="LEAK";; esac; \
-	  if [ $$status -eq 0 ] || ! grep -Eq "$$reason" $(SCAN_FAULTS)/$$fault.log; then \
+	  case $$fault in \
+	    broken-hop) grep -Eq "chain [0-9]+ broken" $(SCAN_FAULTS)/$$fault.log; caught=$$?;; \
+	    *) grep -Eq "LEAK [0-9]+ flops unload differently" $(SCAN_FAULTS)/$$fault.log && \
+	       grep -q "LEAK in capture" $(SCAN_FAULTS)/$$fault.log; caught=$$?;; \
+	  esac; \
+	  if [ $$status -eq 0 ] || [ $$caught -ne 0 ]; then \
 	    echo "scan-sim-faults: FAIL $$fault was not caught for its own reason, see $(SCAN_FAULTS)/$$fault.log"; \
 	    exit 1; \
 	  fi; \

@@ -75,16 +75,90 @@ module guard_slice_scan_tb;
   always #(half_period) guard_clk = !guard_clk;
 
   logic [255:0]      key;
+  logic [255:0]      id_key;
   logic [CHAINS-1:0] stimulus [`SCAN_SHIFT_CYCLES];
   string             stimulus_file;
   string             dump_file;
+  string             capture_file;
   int                dump;
+  int                capture_dump;
   int                engine_cycles;
   bit                late_scan_in;
 
   task automatic cycles(input int count);
     repeat (count) @(negedge guard_clk);
   endtask
+
+  // Capture targets: feed_state[0], feed_state[1] and staged_valid, which
+  // decide whether the engine reads the key SRAM, load_pending, which decides
+  // whether a key load writes it, then line_key[0] to [5]
+  localparam int CONTROLS = 4;
+  localparam int TARGETS = 10;
+  localparam int TARGET_CHAIN [TARGETS] = `CAPTURE_CHAINS;
+  localparam int TARGET_ROW [TARGETS] = `CAPTURE_ROWS;
+
+  // Watch the key SRAM's pins and rows, never drive them
+  wire       key_ram_enable = dut.\u_mac_engine.u_keys.u_ram .ce_in;
+  wire       key_ram_write = dut.\u_mac_engine.u_keys.u_ram .we_in;
+  wire [5:0] key_ram_address = dut.\u_mac_engine.u_keys.u_ram .addr_in;
+
+  logic [CONTROLS-1:0] control_state;
+  logic [5:0]          key_mask;
+  bit                  found;
+  bit                  blocked;
+
+  // Shift one load into every chain from 0.1 ns after a rising edge, and
+  // record the unload of the last capture. Row r enters at edge r + 1, so flop
+  // p of a chain, counted from scan_in, ends with row LOAD - 1 - p.
+  task automatic load_chains(input logic [CONTROLS-1:0] control, input logic [5:0] line_key, input bit record);
+    logic [CHAINS-1:0] row;
+    for (int r = 0; r < `CAPTURE_LOAD; r++) begin
+      row = '0;
+      for (int t = 0; t < TARGETS; t++) begin
+        if (TARGET_ROW[t] == r) begin
+          row[TARGET_CHAIN[t]] = t < CONTROLS ? control[t] : line_key[t - CONTROLS];
+        end
+      end
+      scan_in = row;
+      @(negedge guard_clk);
+      #(half_period / 2);
+      if (record) begin
+        $fdisplay(capture_dump, "%b", scan_out);
+      end
+      @(posedge guard_clk);
+      #0.1;
+    end
+  endtask
+
+  // Release the reset with scan_en low, which starts the read that the loaded
+  // state asks for, and give the capture edges. A key SRAM write due at a
+  // later edge is blocked by the reset and reported.
+  task automatic release_reset();
+    scan_en = 1'b0;
+    guard_rst_n = 1'b1;
+  endtask
+
+  task automatic capture(input int count, output bit write_blocked);
+    write_blocked = 0;
+    for (int edge_count = 0; edge_count < count; edge_count++) begin
+      if (edge_count > 0 && key_ram_enable === 1'b1 && key_ram_write === 1'b1) begin
+        write_blocked = 1;
+        guard_rst_n = 1'b0;
+      end
+      @(posedge guard_clk);
+      #0.1;
+    end
+    scan_en = 1'b1;
+    guard_rst_n = 1'b0;
+  endtask
+
+  // Give each key ID its own key, the test key rotated by four bits a step
+  // from ID 5, so that every SRAM row holds a different word
+  function automatic logic [255:0] key_of(input logic [255:0] base, input int id);
+    int amount;
+    amount = 4 * ((id + 59) % 64);
+    return amount == 0 ? base : (base << amount) | (base >> (256 - amount));
+  endfunction
 
   task automatic cfg_write(input logic [7:0] address, input logic [63:0] data);
     @(negedge guard_clk);
@@ -121,8 +195,9 @@ module guard_slice_scan_tb;
     if ($test$plusargs("invert_key")) begin
       key = ~key;
     end
-    if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("dump=%s", dump_file)) begin
-      $display("scan_tb: FAIL +stimulus and +dump are required");
+    if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("dump=%s", dump_file)
+        || !$value$plusargs("capture=%s", capture_file)) begin
+      $display("scan_tb: FAIL +stimulus, +dump and +capture are required");
       $finish;
     end
     if (!$value$plusargs("engine_cycles=%d", engine_cycles)) begin
@@ -139,13 +214,21 @@ module guard_slice_scan_tb;
     cycles(4);
     $display("scan_tb: %0.3f ns reset done", $realtime);
 
-    // Load the key and give it a range
-    cfg_write(8'h30, key[63:0]);
-    cfg_write(8'h31, key[127:64]);
-    cfg_write(8'h32, key[191:128]);
-    cfg_write(8'h33, key[255:192]);
-    cfg_write(8'h34, 64'h7);
-    cfg_write(8'h35, 64'(KEY_ID));
+    // Load a key into every row of the key SRAM, then give key 5 a range
+    for (int id = 0; id < 64; id++) begin
+      id_key = key_of(key, id);
+      cfg_write(8'h30, id_key[63:0]);
+      cfg_write(8'h31, id_key[127:64]);
+      cfg_write(8'h32, id_key[191:128]);
+      cfg_write(8'h33, id_key[255:192]);
+      cfg_write(8'h34, 64'h7);
+      cfg_write(8'h35, 64'(id));
+      fork
+        wait (cfg_busy === 1'b0);
+        cycles(200);
+      join_any
+      disable fork;
+    end
     cfg_write(8'h00, 64'h0);
     cfg_write(8'h10, {1'b1, 17'd0, KEY_ID, 40'h00_000F_FFFF});
     cfg_write(8'h20, 64'h0);
@@ -158,7 +241,7 @@ module guard_slice_scan_tb;
       $display("scan_tb: FAIL cfg_busy = %b after the key load", cfg_busy);
       $finish;
     end
-    $display("scan_tb: %0.3f ns key %0d loaded through cfg", $realtime, KEY_ID);
+    $display("scan_tb: %0.3f ns 64 keys loaded through cfg, key %0d owns a range", $realtime, KEY_ID);
 
     // Start a protected write so that the engine holds the key
     send_request({14'd1, 4'h2, KEY_ID, LINE});
@@ -177,6 +260,11 @@ module guard_slice_scan_tb;
     repeat (2) @(posedge guard_clk);
     #0.1;
     scan_en = 1'b1;
+
+    // Hold the reset through every shift. In test mode it reaches the logic
+    // from the port, and it keeps the scanned states from reading or writing
+    // the key SRAM, whose rows the capture rounds below need.
+    guard_rst_n = 1'b0;
     $display("scan_tb: %0.3f ns test mode entered, shifting %0d cycles", $realtime, `SCAN_SHIFT_CYCLES);
 
     // Drive each bit after the rising edge and sample scan_out late in the low
@@ -201,6 +289,55 @@ module guard_slice_scan_tb;
       end
     end
     $fclose(dump);
+
+    // Find the control state that makes the engine read the key SRAM and
+    // leaves no key load to write it. The polarity of each target flop's cell
+    // state is not known, so all sixteen states are tried, and the row that
+    // line key zero reads gives the mask.
+    capture_dump = $fopen(capture_file, "w");
+    @(posedge guard_clk);
+    #0.1;
+    found = 0;
+    for (int control = 0; control < 2 ** CONTROLS && !found; control++) begin
+      load_chains(CONTROLS'(control), 6'd0, 1'b0);
+      release_reset();
+      #0.1;
+      if (key_ram_enable === 1'b1 && key_ram_write === 1'b0) begin
+        key_mask = key_ram_address;
+        capture(`CAPTURE_CLOCKS, blocked);
+        found = !blocked;
+        control_state = CONTROLS'(control);
+      end else begin
+        @(posedge guard_clk);
+        #0.1;
+        scan_en = 1'b1;
+        guard_rst_n = 1'b0;
+      end
+    end
+    if (!found) begin
+      $display("scan_tb: FAIL no loaded state makes the engine read the key SRAM without a write after it");
+      $finish;
+    end
+    $display("scan_tb: %0.3f ns control state %b reads the key SRAM, line key zero reads row %0d",
+             $realtime, control_state, key_mask);
+
+    // Read every row in a capture and unload it while the next round loads
+    for (int address = 0; address < 64; address++) begin
+      load_chains(control_state, 6'(address) ^ key_mask, address > 0);
+      release_reset();
+      #0.1;
+      $display("scan_tb: capture round %0d reads row %0d %0s, %0s", address, key_ram_address,
+               key_ram_enable === 1'b1 && key_ram_write === 1'b0 ? "in a read" : "not in a read",
+               dut.\u_mac_engine.u_keys.u_ram .memory[address] === key_of(key, address)
+                 ? "row holds its key" : "row overwritten");
+      capture(`CAPTURE_CLOCKS, blocked);
+      if (blocked) begin
+        $display("scan_tb: capture round %0d blocked a key SRAM write", address);
+      end
+    end
+    load_chains(CONTROLS'(0), 6'd0, 1'b1);
+    $fclose(capture_dump);
+    $display("scan_tb: %0.3f ns 64 capture rounds unloaded", $realtime);
     $display("scan_tb: done");
     $finish;
   end

@@ -24,6 +24,14 @@ TIME_LIMIT = 3600
 # Key words 0 to 3, each with balanced bits and no run longer than six
 KEY_WORDS = (0x3C5A96E10F7BD248, 0x9E3779B97F4A7C15, 0xC2B2AE3D27D4EB4F, 0x165667B19E3779F9)
 
+# Slice flops that a capture round loads to make the engine read one key row,
+# in the order of the bench's target list
+CAPTURE_TARGETS = ["u_write_buffer.feed_state[0]_reg", "u_write_buffer.feed_state[1]_reg",
+                   "u_mac_engine.staged_valid_reg", "u_config_sink.load_pending_reg"] + \
+                  [f"u_write_buffer.line_key[{bit}]_reg" for bit in range(6)]
+CAPTURE_CLOCKS = 2
+KEY_ROWS = 64
+
 
 def fail(message):
     print(f"scan_sim: {message}")
@@ -34,6 +42,20 @@ def fail(message):
 def key_value(invert):
     value = sum(word << (64 * index) for index, word in enumerate(KEY_WORDS))
     return value ^ ((1 << 256) - 1) if invert else value
+
+
+# The bench rotates the test key left by four bits a step from key ID 5
+def row_key(value, row):
+    amount = 4 * ((row + 59) % 64)
+    return ((value << amount) | (value >> (256 - amount))) & ((1 << 256) - 1) if amount else value
+
+
+def capture_targets(chains):
+    where = {flop["name"]: (chain["chain"], position) for chain in chains for position, flop in enumerate(chain["flops"])}
+    missing = [name for name in CAPTURE_TARGETS if name not in where]
+    if missing:
+        fail(f"capture target {missing[0]} is on no chain")
+    return [where[name] for name in CAPTURE_TARGETS]
 
 
 def bits(value, width):
@@ -101,6 +123,73 @@ def run(command, log, limit):
     return process
 
 
+def check_captures(work, chains, count, longest):
+    failures = 0
+    unloads = {}
+    for name in ("key", "inverse"):
+        log = (work / f"{name}.log").read_text()
+        rounds = re.findall(r"^scan_tb: capture round (\d+) reads row (\d+)\s+(in a read|not in a read),\s+(.*)$",
+                            log, re.M)
+        blocked = re.findall(r"^scan_tb: capture round (\d+) blocked a key SRAM write", log, re.M)
+        if blocked:
+            failures += 1
+            print(f"scan_sim: capture ({name} run) blocked a key SRAM write in rounds {blocked[:8]}")
+        covered = [int(number) for number, row, kind, state in rounds
+                   if number == row and kind == "in a read" and state.strip() == "row holds its key"]
+        if sorted(covered) != list(range(KEY_ROWS)):
+            failures += 1
+            missed = sorted(set(range(KEY_ROWS)) - set(covered))
+            print(f"scan_sim: capture ({name} run) read {len(covered)} of {KEY_ROWS} rows with their keys, "
+                  f"rows {missed[:8]} not")
+        lines = (work / f"{name}.capture.dump").read_text().split()
+        if len(lines) != KEY_ROWS * longest or any(len(line) != count for line in lines):
+            fail(f"{name}.capture.dump holds {len(lines)} samples, {KEY_ROWS * longest} expected")
+        unloads[name] = [["".join(line[count - 1 - chain] for line in lines[row * longest:(row + 1) * longest])
+                          for chain in range(count)] for row in range(KEY_ROWS)]
+    print(f"scan_sim: capture read every one of the {KEY_ROWS} key rows with its key in place"
+          if not failures else "scan_sim: capture did not read every key row")
+
+    # Search each round's unload for its row's key, then compare the two runs
+    leaks = []
+    differing = []
+    for row in range(KEY_ROWS):
+        for name, invert in (("key", False), ("inverse", True)):
+            patterns = key_patterns(row_key(key_value(invert), row))
+            for chain in chains:
+                index = chain["chain"]
+                length = chain["length"]
+                raw = unloads[name][row][index][:length]
+                states = "".join(str(int(raw[length - 1 - position]) ^ (flop["inversions_after"] % 2))
+                                 if raw[length - 1 - position] in "01" else raw[length - 1 - position]
+                                 for position, flop in enumerate(chain["flops"]))
+                for label, sequence in (("shifted-out stream", raw), ("flop states", states)):
+                    for pattern_name, pattern in patterns.items():
+                        for start, direction in find_all(sequence, pattern):
+                            leaks.append(f"row {row} {pattern_name} ({name} run) in chain {index} {label} {direction}")
+        for chain in chains:
+            index = chain["chain"]
+            length = chain["length"]
+            for position, flop in enumerate(chain["flops"]):
+                first = unloads["key"][row][index][length - 1 - position]
+                second = unloads["inverse"][row][index][length - 1 - position]
+                if first != second:
+                    differing.append(f"row {row}: {flop['name']} ({first}/{second})")
+    print(f"scan_sim: capture unloads: {KEY_ROWS} rounds of {CAPTURE_CLOCKS} capture edges, "
+          f"{len(leaks)} key patterns, {len(differing)} flop values differ with the inverse key")
+    if leaks:
+        failures += 1
+        print(f"scan_sim: LEAK in capture, {len(leaks)} key patterns found in the unloads")
+        for leak in leaks[:10]:
+            print(f"scan_sim:   {leak}")
+    if differing:
+        failures += 1
+        rows = len({entry.split(":")[0] for entry in differing})
+        print(f"scan_sim: LEAK in capture, {len(differing)} flop values in {rows} rounds differ with the inverse key")
+        for entry in differing[:10]:
+            print(f"scan_sim:   {entry}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=LEVELS)
@@ -145,10 +234,18 @@ def main():
     # Write the bench parameters and the scan_in stimulus
     patterns = key_patterns(key_value(False))
     check_patterns(patterns)
-    (work / "scan_params.svh").write_text(
-        "// Generated by tests/scan/run_scan.py\n"
-        f"`define SCAN_SHIFT_CYCLES {cycles}\n"
-        f"`define SCAN_KEY 256'h{key_value(False):064x}\n")
+    params = ("// Generated by tests/scan/run_scan.py\n"
+              f"`define SCAN_SHIFT_CYCLES {cycles}\n"
+              f"`define SCAN_KEY 256'h{key_value(False):064x}\n")
+    if args.level == "guard_slice":
+        targets = capture_targets(chains)
+        for name, (chain, position) in zip(CAPTURE_TARGETS, targets):
+            print(f"scan_sim: capture target {name} is flop {position} of chain {chain}")
+        params += (f"`define CAPTURE_LOAD {longest}\n"
+                   f"`define CAPTURE_CLOCKS {CAPTURE_CLOCKS}\n"
+                   f"`define CAPTURE_CHAINS '{{{', '.join(str(chain) for chain, _ in targets)}}}\n"
+                   f"`define CAPTURE_ROWS '{{{', '.join(str(longest - 1 - position) for _, position in targets)}}}\n")
+    (work / "scan_params.svh").write_text(params)
     rows = stimulus(count, cycles)
     (work / "stimulus.mem").write_text("".join("".join(str(row[chain]) for chain in reversed(range(count))) + "\n"
                                                for row in rows))
@@ -224,8 +321,9 @@ def main():
     jobs = []
     for name, extra in (("key", []), ("inverse", ["+invert_key"])):
         command = simulate + [f"+stimulus={work / 'stimulus.mem'}", f"+dump={work / name}.dump",
-                   f"+engine_cycles={args.engine_cycles}"] + extra
+                   f"+capture={work / name}.capture.dump", f"+engine_cycles={args.engine_cycles}"] + extra
         (work / f"{name}.dump").unlink(missing_ok=True)
+        (work / f"{name}.capture.dump").unlink(missing_ok=True)
         jobs.append((name, subprocess.Popen(command, stdout=open(work / f"{name}.log", "w"),
                                             stderr=subprocess.STDOUT)))
     try:
@@ -237,7 +335,7 @@ def main():
             print(f"scan_sim: {name} run ended after {time.time() - start:.0f} s")
             log = (work / f"{name}.log").read_text()
             for line in log.splitlines():
-                if line.startswith("scan_tb:") and "shift cycle" not in line:
+                if line.startswith("scan_tb:") and "shift cycle" not in line and "capture round" not in line:
                     print(f"scan_sim: {name}: {line}")
             if job.returncode or "scan_tb: done" not in log:
                 fail(f"simulation {name} did not finish, see {work / name}.log")
@@ -322,6 +420,11 @@ def main():
             print(f"scan_sim:   {entry}")
     else:
         print("scan_sim: every flop unloads the same with the key and its inverse")
+
+    # Capture rounds: each row must be read with its key in place, and no
+    # unload after a capture may hold that key or differ with the inverse key
+    if args.level == "guard_slice":
+        failures += check_captures(work, chains, count, longest)
 
     total = sum(chain["length"] for chain in chains)
     print(f"scan_sim: {len(chains)} chains, {total} flops on chains, {len(traced['off_chain'])} off by design")
