@@ -157,8 +157,10 @@ the Top-level testbench notes.
        controls.
      - ``make unit-keys`` (the key wrapper returns zero at once when test mode
        rises and on a capture read in test mode; a copy without the gate
-       fails), ``make scan-sim`` (shifting). Capture cycles that read every
-       ``u_keys`` address, on the final netlist: not run yet
+       fails), ``make scan-sim`` (shifting, then 64 capture rounds that each
+       read one ``u_keys`` row holding its own key). On the routed a40f2ad
+       slice no round leaks, and a copy without the gate fails in every round
+       (``runs/handoff_slice_a40f2ad.rst``). On a final top: not run yet
    * - S2
      - Key A owns line L. A's write to L is buffered and A's read of L is held
        behind it. A commit gives L to key B. The write leaves, so the commit
