@@ -51,7 +51,7 @@ $(TOP_STAMPS)/placed.sha256: FORCE
 	$(call update_stamp,sha256sum $(TOP_RESULTS)/3_6_place_repair_timing.odb)
 
 $(TOP_STAMPS)/slice_lib.sha256: FORCE
-	$(call update_stamp,sha256sum $(SLICE_VIEWS)/guard_slice_ss.lib $(SLICE_VIEWS)/guard_slice_ff.lib)
+	$(call update_stamp,sha256sum $(SLICE_VIEWS)/guard_slice_ss.lib $(SLICE_VIEWS)/guard_slice_ff.lib $(wildcard $(SLICE_VIEWS)/guard_slice_*.mean))
 
 $(TOP_STAMPS)/cts_inputs.sha256: FORCE
 	$(call update_stamp,sha256sum $(TOP_CTS_INPUTS))

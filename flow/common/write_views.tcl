@@ -69,6 +69,14 @@ file mkdir $view_dir
 set lib_file [file join $view_dir ${design}_$suffix.lib]
 write_timing_model -library_name ${design}_$suffix -cell_name $design $lib_file
 puts "write_views: wrote $lib_file"
+
+# Write the registers' mean clock arrival beside the view. The slice's port
+# delays count from it, so the top balances its own registers to it.
+set mean_file [file join $view_dir ${design}_$suffix.mean]
+set handle [open $mean_file w]
+puts $handle [format %.1f [mean_clock_arrival guard_clk]]
+close $handle
+puts "write_views: wrote $mean_file"
 if {$::env(VIEW_LEF)} {
   set lef_file [file join $view_dir $design.lef]
   write_abstract_lef -bloat_occupied_layers $lef_file

@@ -30,6 +30,8 @@ export ADDITIONAL_LEFS = $(SLICE_VIEWS)/guard_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/guard_slice_ss.lib
 export SLICE_SS_LIB = $(SLICE_VIEWS)/guard_slice_ss.lib
 export SLICE_FF_LIB = $(SLICE_VIEWS)/guard_slice_ff.lib
+export SLICE_SS_MEAN ?= $(SLICE_VIEWS)/guard_slice_ss.mean
+export SLICE_FF_MEAN ?= $(SLICE_VIEWS)/guard_slice_ff.mean
 
 # Setup at the slow corner, hold at both
 export CORNERS = slow fast

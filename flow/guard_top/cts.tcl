@@ -6,9 +6,12 @@ source $::env(PROJECT_ROOT)/flow/guard_top/report_stage.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Take the slice's insertion delay from a view, midway between its earliest
-# and latest register
-proc view_insertion {path} {
+# Take the slice's insertion delay as its registers' mean clock arrival,
+# written beside each view, because the slice's port delays count from that
+# mean. On the routed a40f2ad slice the midpoint of the view's earliest and
+# latest clock tree paths sat 10.3 ps after the mean at SS and 10.6 ps after
+# it at FF. A view without the mean falls back to that midpoint.
+proc view_insertion {path mean_path} {
   set handle [open $path]
   set text [read $handle]
   close $handle
@@ -19,11 +22,21 @@ proc view_insertion {path} {
       ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $pin_text -> late]} {
     utl::error FLW 960 "cts: no clock tree paths for guard_clk in $path"
   }
+  if {[file exists $mean_path]} {
+    set handle [open $mean_path]
+    set insertion [string trim [read $handle]]
+    close $handle
+    puts [format "cts: slice register mean %.1f ps from %s, clock tree paths %.1f to %.1f ps" \
+      $insertion $mean_path $early $late]
+    return $insertion
+  }
+  utl::warn FLW 964 "cts: no register mean in $mean_path, the midpoint of the clock tree paths stands in"
   set insertion [expr {($early + $late) / 2.0}]
   puts [format "cts: slice insertion delay %.1f ps (%.1f to %.1f) from %s" $insertion $early $late $path]
   return $insertion
 }
-set insertion [dict create slow [view_insertion $::env(SLICE_SS_LIB)] fast [view_insertion $::env(SLICE_FF_LIB)]]
+set insertion [dict create slow [view_insertion $::env(SLICE_SS_LIB) $::env(SLICE_SS_MEAN)] \
+  fast [view_insertion $::env(SLICE_FF_LIB) $::env(SLICE_FF_MEAN)]]
 
 # Return the register and latch clock pins below net, through buffers and
 # clock gates
@@ -107,6 +120,53 @@ if {![llength $taps]} {
   utl::error FLW 962 "cts: no guard_clk tap found"
 }
 
+# Give every lockup latch a clock buffer of its own beside it. The tree
+# builder left each latch at the end of a long subtree net (35.6 fF and a
+# 135.9 ps slew at SS for one of tap 5's), and twelve latch clock pins of the
+# routed top were over the 60 ps clock slew limit at TT.
+set latch_master [[ord::get_db] findMaster $::env(TOP_LATCH_CLOCK_BUFFER)]
+set latch_buffers 0
+set latch_pins {}
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 963 "cts: [$inst getName] has no clock"
+  }
+  set buffer [odb::dbInst_create $block $latch_master latch_clock_buffer_$latch_buffers]
+  set output [odb::dbNet_create $block latch_clock_net_$latch_buffers]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $output
+  [$buffer findITerm Y] connect $output
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend latch_pins "[$inst getName]/CLK"
+  incr latch_buffers
+}
+puts "cts: $latch_buffers lockup latches on clock buffers of their own"
+global_connect
+estimate_parasitics -placement
+
+# Aim the taps past the slices' registers by the lockup latches' share of
+# the register mean. The port delays count from the top register nearest the
+# mean of all of them, and the latches on the feeds arrive about 270 ps before
+# the taps' registers at SS, which put that mean 7.6 ps before the taps' own
+# at global route of the eighth trial.
+set tap_count [tcl::mathop::+ {*}[lmap entry $taps {llength [lindex $entry 2]}]]
+set slice_clock_pins [lmap pin [get_pins u_slice*/guard_clk] {get_full_name $pin}]
+set latch_shift [dict map {corner delay} $insertion {
+  expr {[llength $latch_pins] ? [llength $latch_pins] / double($tap_count) * \
+    ([mean_arrival $slice_clock_pins $corner] + $delay - [mean_arrival $latch_pins $corner]) : 0.0}
+}]
+puts [format "cts: %d lockup latches and %d tap registers, taps aimed %.1f ps slow and %.1f ps fast past the slices" \
+  [llength $latch_pins] $tap_count [dict get $latch_shift slow] [dict get $latch_shift fast]]
+
 # Delay each tap by a chain of buffers until its registers' mean arrival
 # meets the slice's pin arrival plus its insertion delay. A buffer adds less
 # at FF, relative to SS, than the slice's tree does, so no chain meets both
@@ -118,7 +178,7 @@ set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
 foreach entry $taps {
   lassign $entry tap slice pins
   set targets [dict map {corner delay} $insertion {
-    expr {[corner_arrival u_slice$slice/guard_clk $corner] + $delay}
+    expr {[corner_arrival u_slice$slice/guard_clk $corner] + $delay + [dict get $latch_shift $corner]}
   }]
   set steps [dict create slow $::env(TOP_DELAY_STAGE_PS) fast [expr {0.6 * $::env(TOP_DELAY_STAGE_PS)}]]
   set feed [[$tap findITerm A] getNet]
@@ -202,37 +262,11 @@ foreach entry $taps {
 }
 global_connect
 estimate_parasitics -placement
-
-# Give every lockup latch a clock buffer of its own beside it. The tree
-# builder left each latch at the end of a long subtree net (35.6 fF and a
-# 135.9 ps slew at SS for one of tap 5's), and twelve latch clock pins of the
-# routed top were over the 60 ps clock slew limit at TT.
-set latch_master [[ord::get_db] findMaster $::env(TOP_LATCH_CLOCK_BUFFER)]
-set latch_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match DLL* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  if {$net eq "NULL"} {
-    utl::error FLW 963 "cts: [$inst getName] has no clock"
-  }
-  set buffer [odb::dbInst_create $block $latch_master latch_clock_buffer_$latch_buffers]
-  set output [odb::dbNet_create $block latch_clock_net_$latch_buffers]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  $clock_pin disconnect
-  $clock_pin connect $output
-  [$buffer findITerm Y] connect $output
-  lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr latch_buffers
-}
-puts "cts: $latch_buffers lockup latches on clock buffers of their own"
-global_connect
-estimate_parasitics -placement
+set top_pins [concat $latch_pins {*}[lmap entry $taps {lindex $entry 2}]]
+puts [format "cts: top registers' mean %.1f ps slow, %.1f ps fast, slices' registers %.1f and %.1f ps" \
+  [mean_arrival $top_pins slow] [mean_arrival $top_pins fast] \
+  [expr {[mean_arrival $slice_clock_pins slow] + [dict get $insertion slow]}] \
+  [expr {[mean_arrival $slice_clock_pins fast] + [dict get $insertion fast]}]]
 
 # Read the constraints again with the taps balanced, so that the port
 # budgets count from the registers' mean clock arrival. Read before the
