@@ -84,3 +84,6 @@ unit_proofs,guard_slice,"proofs by induction of three RTL changes: unit-fabric-s
 slice_route_a40f2ad_pre_eco,guard_slice,"detailed route of the a40f2ad slice, eight threads, ECO stage's extraction at SS before repair",-41.6,-4261.8,15.5,,0,,,20966,,slice_route_a40f2ad.rst
 slice_route_a40f2ad_eco,guard_slice,"ECO stage on the routed a40f2ad slice, its extraction at SS after the route of 760 nets (FF hold +5.4)",-42.8,-4344.0,28.8,,0,,,20966,,slice_route_a40f2ad.rst
 slice_route_a40f2ad_signoff,guard_slice,"sign-off run of the routed a40f2ad slice after its ECO, without the function checks (slack open, crossings passes)",-42.8,-4335,5.4,,,,88606,20966,,slice_route_a40f2ad.rst
+top_closure_ninth_cts,guard_top,tree of the ninth closure trial on the routed a40f2ad slice's views with the taps balanced to the slice register mean (flow report after repair; hold at FF),-11.5,-11.5,5.4,,,,,,,top_closure_ninth.rst
+top_closure_ninth_grt,guard_top,global route of the ninth closure trial after the repairs (one-corner probe at SS),-16.9,-71.3,-8.0,0,,,42498,,,top_closure_ninth.rst
+top_closure_ninth_grt_ff,guard_top,global route of the ninth closure trial after the repairs (one-corner probe at FF; hold),,,-10.4,0,,,42498,,,top_closure_ninth.rst
