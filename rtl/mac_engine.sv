@@ -65,7 +65,10 @@ module mac_engine #(
   logic [SLOT_BITS-1:0] phase;
   logic                 entering;
   logic                 enter_half0;
+  logic                 enter_early;
+  logic                 entering_early;
   logic                 fresh;
+  (* keep *) logic [3:0] fresh_word;
   logic                 finishing;
   logic [ROUNDS-1:0]    valid;
   logic [PASS_BITS-1:0] pass [ROUNDS];
@@ -251,7 +254,6 @@ module mac_engine #(
   // Enter half 0 into an even slot as it frees, half 1 right behind it
   assign finishing = valid[ROUNDS-1] & (pass[ROUNDS-1] == PASS_BITS'(PASSES - 1));
   assign enter_half0 = staged_valid & !key_fetch & !key_settle & !entering & !half[ROUNDS-1] & (!valid[ROUNDS-1] | finishing);
-  assign fresh = enter_half0 | entering;
   assign fresh_block = entering ? staged_half1 : staged_half0;
   assign loop_block = round_out[ROUNDS-1] & {256{!finishing}};
 
@@ -264,6 +266,29 @@ module mac_engine #(
     .test_enable (test_enable),
     .gated_clk   (loop_clk)
   );
+
+  // Register the fresh select a cycle ahead
+  // fresh stands for enter_half0 | entering and is formed from the values
+  // that their registers take at this edge, so the select of state[0] and the
+  // subkey registers starts at a flop. A staged line can enter at the next
+  // edge only if it is not entering now and its key has settled, and if the
+  // stage before the last holds an even slot that is free or on its last
+  // pass. The loop gate also opens on test_enable, and entering holds while
+  // the gate is shut.
+  assign enter_early = staged_valid & !entering & !key_fetch & half[ROUNDS-1]
+                     & (!valid[ROUNDS-2] | (pass[ROUNDS-2] == PASS_BITS'(PASSES - 1)));
+  assign entering_early = (loop_enable | test_enable) ? enter_half0 : entering;
+
+  // Give each 64-bit word of state[0] a select copy of its own
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fresh <= 1'b0;
+      fresh_word <= '0;
+    end else begin
+      fresh <= enter_early | entering_early;
+      fresh_word <= {4{enter_early | entering_early}};
+    end
+  end
 
   // Advance the ring control
   always_ff @(posedge loop_clk) begin
@@ -295,7 +320,9 @@ module mac_engine #(
         state[k] <= '0;
       end
     end else begin
-      state[0] <= fresh ? fresh_block : loop_block;
+      for (int w = 0; w < 4; w++) begin
+        state[0][64*w +: 64] <= fresh_word[w] ? fresh_block[64*w +: 64] : loop_block[64*w +: 64];
+      end
       for (int k = 1; k < ROUNDS; k++) begin
         state[k] <= round_out[k-1];
       end
