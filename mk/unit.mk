@@ -91,3 +91,8 @@ unit-egress-offer:
 # Check the three late-select modules, in parallel under make -j3
 .PHONY: unit-late-selects
 unit-late-selects: unit-merge-ready unit-write-selects unit-egress-offer
+
+# Check the MAC engine's early fresh select against commit f9733ef at its ports
+.PHONY: unit-mac-select
+unit-mac-select:
+	@$(PYTHON) tests/unit/change_equivalence.py --check mac-select --work build/unit/mac_select

@@ -359,8 +359,65 @@ EGRESS_OFFER = {
     ],
 }
 
+# A line taken in the first cycle out of reset has its key fetched and settled
+# in the next two, and its half 0 enters in the cycle after, so the early
+# select first decides an entry about five cycles after the start, and a wrong
+# one shows at line_ready within two more. Twelve cycles leave a few in hand.
+# The results take 72 cycles a line, far past any search, so the file in the
+# worktree is proved by induction on the two copies' registers, which match one
+# for one, with the new select flops matched to the old combinational select.
+# The key SRAM, both Threefish rounds, the key schedule and the four adders are
+# cut out of both copies, and the old copy reads the new copy's outputs, as the
+# write buffer's memories are in WRITE_SELECTS. The miter compares the inputs
+# of every cut block at every step.
+MAC_SELECT = {
+    "modules": ["mac_engine"],
+    "commit": "f9733ef",
+    "miter": "mac_select_miter",
+    "harness": "mac_select_harness",
+    "sources": ["tests/unit/clock_gate_model.sv", "rtl/sram_64x256.sv", "tests/unit/memory_ports.sv",
+                "tests/unit/mac_ports.sv"],
+    "tables": "w:*",
+    "frames": 24,
+    "runs": [
+        {
+            "name": "mutant_unsettled_entry",
+            "what": "the early select lets half 0 enter before the key has settled",
+            "source": "  assign enter_early = staged_valid & !entering & !key_fetch & half[ROUNDS-1]\n",
+            "mutant": "  assign enter_early = staged_valid & !entering & half[ROUNDS-1]\n",
+            "expect": "differ",
+        },
+        {
+            "name": "mutant_word_entry",
+            "what": "the select copy of state[0]'s top word misses the half 1 entry",
+            "source": "      fresh_word <= {4{enter_early | entering_early}};\n",
+            "mutant": "      fresh_word <= {enter_early, {3{enter_early | entering_early}}};\n",
+            "method": "proof",
+            "expect": "differ",
+        },
+        {
+            "name": "early_select",
+            "what": "the file in the worktree",
+            "method": "proof",
+            "expect": "equal",
+        },
+    ],
+    "proof": {
+        "base": 12,
+        "depth": 6,
+        "scorr": True,
+        "sources": ["tests/unit/clock_gate_model.sv", "rtl/sram_64x256.sv", "tests/unit/memory_ports.sv",
+                    "tests/unit/mac_ports.sv"],
+        "cells": ["t:fakeram7_64x256", "t:threefish_round", "t:mac_key_schedule", "t:mac_adder"],
+        "shared": ["u_keys.ram_data", "round_out", "g_stage[0].g_inject.next_word1",
+                   "g_stage[0].g_inject.next_sum01", "g_stage[0].g_inject.next_word3",
+                   "g_stage[0].g_inject.next_sum23", "fresh_sum01_next", "fresh_word1_next", "fresh_sum23_next",
+                   "final_word"],
+    },
+}
+
 CHECKS = {"egress-offer": EGRESS_OFFER, "error-input": ERROR_INPUT, "fabric-egress": FABRIC_EGRESS,
-          "link-response": LINK_RESPONSE, "merge-ready": MERGE_READY, "request-gate": REQUEST_GATE,
+          "link-response": LINK_RESPONSE, "mac-select": MAC_SELECT, "merge-ready": MERGE_READY, "request-gate": REQUEST_GATE,
           "reset-copies": RESET_COPIES, "write-selects": WRITE_SELECTS}
 
 SCRIPT = """\
