@@ -67,7 +67,7 @@ module mac_engine #(
   logic                 enter_half0;
   logic                 enter_early;
   logic                 entering_early;
-  logic                 fresh;
+  (* keep *) logic       fresh;
   (* keep *) logic [3:0] fresh_word;
   logic                 finishing;
   logic [ROUNDS-1:0]    valid;
@@ -280,6 +280,8 @@ module mac_engine #(
   assign entering_early = (loop_enable | test_enable) ? enter_half0 : entering;
 
   // Give each 64-bit word of state[0] a select copy of its own
+  // fresh drives the control and the subkey registers. All five flops load the
+  // same value and are kept, since synthesis would otherwise merge them.
   always_ff @(posedge clk) begin
     if (reset) begin
       fresh <= 1'b0;
