@@ -68,7 +68,7 @@ module mac_engine #(
   logic                 enter_early;
   logic                 entering_early;
   (* keep *) logic       fresh;
-  (* keep *) logic [3:0] fresh_word;
+  (* keep *) logic [3:0] fresh_copy;
   logic                 finishing;
   logic [ROUNDS-1:0]    valid;
   logic [PASS_BITS-1:0] pass [ROUNDS];
@@ -285,10 +285,10 @@ module mac_engine #(
   always_ff @(posedge clk) begin
     if (reset) begin
       fresh <= 1'b0;
-      fresh_word <= '0;
+      fresh_copy <= '0;
     end else begin
       fresh <= enter_early | entering_early;
-      fresh_word <= {4{enter_early | entering_early}};
+      fresh_copy <= {4{enter_early | entering_early}};
     end
   end
 
@@ -323,7 +323,7 @@ module mac_engine #(
       end
     end else begin
       for (int w = 0; w < 4; w++) begin
-        state[0][64*w +: 64] <= fresh_word[w] ? fresh_block[64*w +: 64] : loop_block[64*w +: 64];
+        state[0][64*w +: 64] <= fresh_copy[w] ? fresh_block[64*w +: 64] : loop_block[64*w +: 64];
       end
       for (int k = 1; k < ROUNDS; k++) begin
         state[k] <= round_out[k-1];

@@ -390,8 +390,8 @@ MAC_SELECT = {
         {
             "name": "mutant_word_entry",
             "what": "the select copy of state[0]'s top word misses the half 1 entry",
-            "source": "      fresh_word <= {4{enter_early | entering_early}};\n",
-            "mutant": "      fresh_word <= {enter_early, {3{enter_early | entering_early}}};\n",
+            "source": "      fresh_copy <= {4{enter_early | entering_early}};\n",
+            "mutant": "      fresh_copy <= {enter_early, {3{enter_early | entering_early}}};\n",
             "method": "proof",
             "expect": "differ",
         },

@@ -141,7 +141,7 @@ module mac_select_miter (
                       | (u_new.g_lane[0].u_load_gate.enable_latched != u_old.g_lane[0].u_load_gate.enable_latched);
 
   // Match the registered select and its copies with the old combinational select
-  assign select_differs = (u_new.fresh != u_old.fresh) | (u_new.fresh_word != {4{u_old.fresh}});
+  assign select_differs = (u_new.fresh != u_old.fresh) | (u_new.fresh_copy != {4{u_old.fresh}});
 
   // Compare the inputs of every block cut out of the model
   // The key SRAM, both rounds, the key schedule and the four adders are
