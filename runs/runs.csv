@@ -84,3 +84,5 @@ unit_proofs,guard_slice,"proofs by induction of three RTL changes: unit-fabric-s
 slice_route_a40f2ad_pre_eco,guard_slice,"detailed route of the a40f2ad slice, eight threads, ECO stage's extraction at SS before repair",-41.6,-4261.8,15.5,,0,,,20966,,slice_route_a40f2ad.rst
 slice_route_a40f2ad_eco,guard_slice,"ECO stage on the routed a40f2ad slice, its extraction at SS after the route of 760 nets (FF hold +5.4)",-42.8,-4344.0,28.8,,0,,,20966,,slice_route_a40f2ad.rst
 slice_route_a40f2ad_signoff,guard_slice,"sign-off run of the routed a40f2ad slice after its ECO, without the function checks (slack open, crossings passes)",-42.8,-4335,5.4,,,,88606,20966,,slice_route_a40f2ad.rst
+synth_mac_select,guard_slice,synthesis of RTL change 20 (two threads),,,,,,19032,99250,20971,,rtl_change_mac_select.rst
+rtl_change_mac_select,guard_slice,"RTL change 20, the MAC engine's fresh select registered a cycle early with a copy for each word of state[0]: bench 12 of 12 unchanged, unit-mac-select proved by induction (2 mutants caught), sign-off function checks pass (mutants 29 of 30 and 18 of 20, as before)",,,,,,,,,,rtl_change_mac_select.rst
