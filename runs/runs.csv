@@ -88,3 +88,5 @@ handoff_slice_a40f2ad,guard_slice,"hand-off dry run of the routed a40f2ad slice:
 top_closure_ninth_cts,guard_top,tree of the ninth closure trial on the routed a40f2ad slice's views with the taps balanced to the slice register mean (flow report after repair; hold at FF),-11.5,-11.5,5.4,,,,,,,top_closure_ninth.rst
 top_closure_ninth_grt,guard_top,global route of the ninth closure trial after the repairs (one-corner probe at SS),-16.9,-71.3,-8.0,0,,,42498,,,top_closure_ninth.rst
 top_closure_ninth_grt_ff,guard_top,global route of the ninth closure trial after the repairs (one-corner probe at FF; hold),,,-10.4,0,,,42498,,,top_closure_ninth.rst
+synth_mac_select,guard_slice,synthesis of RTL change 20 (two threads),,,,,,19032,99250,20971,,rtl_change_mac_select.rst
+rtl_change_mac_select,guard_slice,"RTL change 20, the MAC engine's fresh select registered a cycle early with a copy for each word of state[0]: bench 12 of 12 unchanged, unit-mac-select proved by induction (2 mutants caught), sign-off function checks pass (mutants 29 of 30 and 18 of 20, as before)",,,,,,,,,,rtl_change_mac_select.rst
