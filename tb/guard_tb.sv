@@ -137,6 +137,64 @@ module guard_tb;
     .scan_in      (scan_in)
   );
 
+  // Room in each slice's write order queue
+  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice0")) u_order_room0 (
+    .guard_clk (guard_clk),
+    .reset     (dut.u_slice0.u_write_buffer.reset),
+    .push      (dut.u_slice0.u_write_buffer.order_push),
+    .pop       (dut.u_slice0.u_write_buffer.order_pop),
+    .count     (dut.u_slice0.u_write_buffer.order_count)
+  );
+  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice1")) u_order_room1 (
+    .guard_clk (guard_clk),
+    .reset     (dut.u_slice1.u_write_buffer.reset),
+    .push      (dut.u_slice1.u_write_buffer.order_push),
+    .pop       (dut.u_slice1.u_write_buffer.order_pop),
+    .count     (dut.u_slice1.u_write_buffer.order_count)
+  );
+  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice2")) u_order_room2 (
+    .guard_clk (guard_clk),
+    .reset     (dut.u_slice2.u_write_buffer.reset),
+    .push      (dut.u_slice2.u_write_buffer.order_push),
+    .pop       (dut.u_slice2.u_write_buffer.order_pop),
+    .count     (dut.u_slice2.u_write_buffer.order_count)
+  );
+  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice3")) u_order_room3 (
+    .guard_clk (guard_clk),
+    .reset     (dut.u_slice3.u_write_buffer.reset),
+    .push      (dut.u_slice3.u_write_buffer.order_push),
+    .pop       (dut.u_slice3.u_write_buffer.order_pop),
+    .count     (dut.u_slice3.u_write_buffer.order_count)
+  );
+  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice4")) u_order_room4 (
+    .guard_clk (guard_clk),
+    .reset     (dut.u_slice4.u_write_buffer.reset),
+    .push      (dut.u_slice4.u_write_buffer.order_push),
+    .pop       (dut.u_slice4.u_write_buffer.order_pop),
+    .count     (dut.u_slice4.u_write_buffer.order_count)
+  );
+  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice5")) u_order_room5 (
+    .guard_clk (guard_clk),
+    .reset     (dut.u_slice5.u_write_buffer.reset),
+    .push      (dut.u_slice5.u_write_buffer.order_push),
+    .pop       (dut.u_slice5.u_write_buffer.order_pop),
+    .count     (dut.u_slice5.u_write_buffer.order_count)
+  );
+  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice6")) u_order_room6 (
+    .guard_clk (guard_clk),
+    .reset     (dut.u_slice6.u_write_buffer.reset),
+    .push      (dut.u_slice6.u_write_buffer.order_push),
+    .pop       (dut.u_slice6.u_write_buffer.order_pop),
+    .count     (dut.u_slice6.u_write_buffer.order_count)
+  );
+  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice7")) u_order_room7 (
+    .guard_clk (guard_clk),
+    .reset     (dut.u_slice7.u_write_buffer.reset),
+    .push      (dut.u_slice7.u_write_buffer.order_push),
+    .pop       (dut.u_slice7.u_write_buffer.order_pop),
+    .count     (dut.u_slice7.u_write_buffer.order_count)
+  );
+
   // Clocks
   real guard_period_ns = 0.889;
   real fabric_period_ns = 1.25;
