@@ -13,7 +13,7 @@ BENCH_TB := tb/threefish_pkg.sv tb/scan_timing_check.sv tb/order_room_check.sv t
 
 # one entry a run, commas standing for the spaces between plusargs
 BENCH_RUNS := test=workload test=latency test=ownership test=mac_failure test=tracker \
-              test=config test=ahb test=reset_guard test=reset_fabric test=reset_min \
+              test=order_full test=config test=ahb test=reset_guard test=reset_fabric test=reset_min \
               test=random,seed=1 test=random,seed=2
 
 .PHONY: bench bench-build bench-one

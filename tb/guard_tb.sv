@@ -24,6 +24,15 @@ module guard_tb;
   localparam int BURST_SLICES = 2;
   localparam int COUNT_ROUNDS = 8;
 
+  // order queue run: writes on each slice, two to each of its lines, offered with the write beats held
+  localparam int ORDER_FULL_WRITES = 10;
+  localparam int ORDER_FULL_LINES = 5;
+  localparam logic [39:0] ORDER_FULL_BASE = 40'h0000_1600;
+
+  // Hold the beats for longer than a write takes from its beats to its write done (about 100 cycles), so
+  // that a write answered or sent away during the hold shows in the run.
+  localparam int ORDER_FULL_HOLD = 200;
+
   // The guard synchronizer and its copy rank take three edges and the ready flops one more, so from the
   // fifth guard edge after guard_rst_n falls no slice takes a transfer, and after it rises every slice
   // takes link requests from that edge exactly. link_wr_ready rises only once a write request has
@@ -138,61 +147,71 @@ module guard_tb;
   );
 
   // Room in each slice's write order queue
+  wire [2:0] order_peak [SLICES];
+
   order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice0")) u_order_room0 (
     .guard_clk (guard_clk),
     .reset     (dut.u_slice0.u_write_buffer.reset),
     .push      (dut.u_slice0.u_write_buffer.order_push),
     .pop       (dut.u_slice0.u_write_buffer.order_pop),
-    .count     (dut.u_slice0.u_write_buffer.order_count)
+    .count     (dut.u_slice0.u_write_buffer.order_count),
+    .peak      (order_peak[0])
   );
   order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice1")) u_order_room1 (
     .guard_clk (guard_clk),
     .reset     (dut.u_slice1.u_write_buffer.reset),
     .push      (dut.u_slice1.u_write_buffer.order_push),
     .pop       (dut.u_slice1.u_write_buffer.order_pop),
-    .count     (dut.u_slice1.u_write_buffer.order_count)
+    .count     (dut.u_slice1.u_write_buffer.order_count),
+    .peak      (order_peak[1])
   );
   order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice2")) u_order_room2 (
     .guard_clk (guard_clk),
     .reset     (dut.u_slice2.u_write_buffer.reset),
     .push      (dut.u_slice2.u_write_buffer.order_push),
     .pop       (dut.u_slice2.u_write_buffer.order_pop),
-    .count     (dut.u_slice2.u_write_buffer.order_count)
+    .count     (dut.u_slice2.u_write_buffer.order_count),
+    .peak      (order_peak[2])
   );
   order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice3")) u_order_room3 (
     .guard_clk (guard_clk),
     .reset     (dut.u_slice3.u_write_buffer.reset),
     .push      (dut.u_slice3.u_write_buffer.order_push),
     .pop       (dut.u_slice3.u_write_buffer.order_pop),
-    .count     (dut.u_slice3.u_write_buffer.order_count)
+    .count     (dut.u_slice3.u_write_buffer.order_count),
+    .peak      (order_peak[3])
   );
   order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice4")) u_order_room4 (
     .guard_clk (guard_clk),
     .reset     (dut.u_slice4.u_write_buffer.reset),
     .push      (dut.u_slice4.u_write_buffer.order_push),
     .pop       (dut.u_slice4.u_write_buffer.order_pop),
-    .count     (dut.u_slice4.u_write_buffer.order_count)
+    .count     (dut.u_slice4.u_write_buffer.order_count),
+    .peak      (order_peak[4])
   );
   order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice5")) u_order_room5 (
     .guard_clk (guard_clk),
     .reset     (dut.u_slice5.u_write_buffer.reset),
     .push      (dut.u_slice5.u_write_buffer.order_push),
     .pop       (dut.u_slice5.u_write_buffer.order_pop),
-    .count     (dut.u_slice5.u_write_buffer.order_count)
+    .count     (dut.u_slice5.u_write_buffer.order_count),
+    .peak      (order_peak[5])
   );
   order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice6")) u_order_room6 (
     .guard_clk (guard_clk),
     .reset     (dut.u_slice6.u_write_buffer.reset),
     .push      (dut.u_slice6.u_write_buffer.order_push),
     .pop       (dut.u_slice6.u_write_buffer.order_pop),
-    .count     (dut.u_slice6.u_write_buffer.order_count)
+    .count     (dut.u_slice6.u_write_buffer.order_count),
+    .peak      (order_peak[6])
   );
   order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice7")) u_order_room7 (
     .guard_clk (guard_clk),
     .reset     (dut.u_slice7.u_write_buffer.reset),
     .push      (dut.u_slice7.u_write_buffer.order_push),
     .pop       (dut.u_slice7.u_write_buffer.order_pop),
-    .count     (dut.u_slice7.u_write_buffer.order_count)
+    .count     (dut.u_slice7.u_write_buffer.order_count),
+    .peak      (order_peak[7])
   );
 
   // Clocks
@@ -334,6 +353,7 @@ module guard_tb;
   int fabric_latency_max = 2;
   int fabric_poison_pct = 0;
   bit fabric_hold [SLICES];
+  bit write_hold [SLICES];
   int fabric_req_budget [SLICES];
   int stall_slice = -1;
   int stall_period = 400;
@@ -3546,6 +3566,69 @@ module guard_tb;
       check_error_log();
     endtask
 
+    // Write order queue filled
+
+    // Every slice is offered more writes than its order queue holds while the sender holds back every write
+    // beat. A write cannot leave or be answered before its beats arrive, so the port must stay quiet until
+    // the beats are released. The queue's peak is read from the checker to show that the run filled it.
+    task automatic run_order_full();
+      Request writes [SLICES][$];
+      Request reads [$];
+      Request r;
+      int taken;
+      configure_standard();
+
+      // Offer the writes with the beats held
+      for (int s = 0; s < SLICES; s++) begin
+        write_hold[s] = 1'b1;
+        for (int n = 0; n < ORDER_FULL_WRITES; n++) begin
+          r = make_write(s, ORDER_FULL_BASE + 40'(n % ORDER_FULL_LINES), 6'd1);
+          writes[s].push_back(r);
+          send(r);
+        end
+      end
+      guard_cycles(ORDER_FULL_HOLD);
+
+      // Check that nothing left or was answered without its beats
+      for (int s = 0; s < SLICES; s++) begin
+        taken = 0;
+        foreach (writes[s][i]) begin
+          r = writes[s][i];
+          if (r.accepted_sends > 0)
+            taken++;
+          if (r.departed || r.closed || r.retries > 0)
+            fail($sformatf("order_full: slice %0d tag %0h line %0h answered or sent to the fabric with its beats held",
+                           s, r.tag, r.line));
+        end
+        $display("order_full: slice %0d took %0d of %0d writes with the beats held, order queue peak %0d",
+                 s, taken, ORDER_FULL_WRITES, order_peak[s]);
+        if (order_peak[s] != 3'(guard_pkg::WRITE_ORDER_DEPTH))
+          fail($sformatf("order_full: slice %0d write order queue peaked at %0d entries, not full",
+                         s, order_peak[s]));
+      end
+
+      // Release the beats and wait for every write done
+      for (int s = 0; s < SLICES; s++)
+        write_hold[s] = 1'b0;
+      for (int s = 0; s < SLICES; s++)
+        foreach (writes[s][i])
+          wait_closed(writes[s][i], 1500);
+
+      // Read back the second write of each line
+      for (int s = 0; s < SLICES; s++)
+        for (int n = ORDER_FULL_WRITES - ORDER_FULL_LINES; n < ORDER_FULL_WRITES; n++) begin
+          r = make_read(s, writes[s][n].line, 6'd1);
+          r.check_data = 1'b1;
+          r.expect_data = writes[s][n].data;
+          reads.push_back(r);
+          send(r);
+        end
+      foreach (reads[i])
+        wait_closed(reads[i], 500);
+      drain(1000);
+      check_error_log();
+    endtask
+
     // Constrained-random traffic with a scoreboard
     task automatic run_random();
       int waited = 0;
@@ -3723,7 +3806,7 @@ module guard_tb;
         end
 
         // next write beat
-        if (!next_link_wr_valid[s] && write_queue[s].size() > 0 && !bench.chance(write_idle_pct)) begin
+        if (!next_link_wr_valid[s] && write_queue[s].size() > 0 && !write_hold[s] && !bench.chance(write_idle_pct)) begin
           automatic WriteBeats beats = write_queue[s][0];
           next_link_wr_valid[s] = 1'b1;
           next_link_wr_data[256*s +: 256] = beats.data[256*write_beat[s] +: 256];
@@ -3894,6 +3977,7 @@ module guard_tb;
     for (int s = 0; s < SLICES; s++) begin
       next_tag[s] = 14'(s * 97);
       fabric_hold[s] = 1'b0;
+      write_hold[s] = 1'b0;
       fabric_req_budget[s] = -1;
     end
     for (int k = 0; k < 64; k++) begin
@@ -3908,6 +3992,7 @@ module guard_tb;
       "ownership": bench.run_ownership();
       "mac_failure": bench.run_mac_failure();
       "tracker": bench.run_tracker();
+      "order_full": bench.run_order_full();
       "config": bench.run_config();
       "ahb": bench.run_ahb();
       "reset_guard": bench.run_reset_guard();

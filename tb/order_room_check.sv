@@ -7,12 +7,21 @@ module order_room_check #(
   parameter string SLICE = "",
   parameter string FAIL_PREFIX = "BENCH FAIL"
 ) (
-  input logic       guard_clk,
-  input logic       reset,
-  input logic       push,
-  input logic       pop,
-  input logic [2:0] count
+  input  logic       guard_clk,
+  input  logic       reset,
+  input  logic       push,
+  input  logic       pop,
+  input  logic [2:0] count,
+  output logic [2:0] peak
 );
+
+  // Keep the highest count since reset
+  always @(posedge guard_clk) begin
+    if (reset)
+      peak <= '0;
+    else if (count > peak)
+      peak <= count;
+  end
 
   // Stop on a push into a full queue
   // The write buffer's proof against its earlier form assumes that this never
