@@ -3603,8 +3603,8 @@ module guard_tb;
         $display("order_full: slice %0d took %0d of %0d writes with the beats held, order queue peak %0d",
                  s, taken, ORDER_FULL_WRITES, order_peak[s]);
         if (order_peak[s] != 3'(guard_pkg::WRITE_ORDER_DEPTH))
-          fail($sformatf("order_full: slice %0d write order queue peaked at %0d entries, not full",
-                         s, order_peak[s]));
+          fail($sformatf("order_full: slice %0d write order queue peaked at %0d entries, expected %0d",
+                         s, order_peak[s], guard_pkg::WRITE_ORDER_DEPTH));
       end
 
       // Release the beats and wait for every write done
