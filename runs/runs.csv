@@ -85,3 +85,4 @@ slice_route_a40f2ad_pre_eco,guard_slice,"detailed route of the a40f2ad slice, ei
 slice_route_a40f2ad_eco,guard_slice,"ECO stage on the routed a40f2ad slice, its extraction at SS after the route of 760 nets (FF hold +5.4)",-42.8,-4344.0,28.8,,0,,,20966,,slice_route_a40f2ad.rst
 slice_route_a40f2ad_signoff,guard_slice,"sign-off run of the routed a40f2ad slice after its ECO, without the function checks (slack open, crossings passes)",-42.8,-4335,5.4,,,,88606,20966,,slice_route_a40f2ad.rst
 handoff_slice_a40f2ad,guard_slice,"hand-off dry run of the routed a40f2ad slice: Liberty views late on every output group (22.3 ps at SS, link outputs 5.9 ps), scan shift and 64 capture rounds pass, both planted faults caught",,,,,,,,20966,,handoff_slice_a40f2ad.rst
+bench_order_room,guard_top,"bench run order_full fills every slice's write order queue with the write beats held: 13 of 13 runs pass with the figures unchanged (72.00, 5, 2, 1.00), the copy with order_free one too high fails order_full at the seventh write",,,,,,,,,,bench_order_room.rst
