@@ -90,3 +90,4 @@ top_closure_ninth_grt,guard_top,global route of the ninth closure trial after th
 top_closure_ninth_grt_ff,guard_top,global route of the ninth closure trial after the repairs (one-corner probe at FF; hold),,,-10.4,0,,,42498,,,top_closure_ninth.rst
 synth_mac_select,guard_slice,synthesis of RTL change 20 (two threads),,,,,,19032,99250,20971,,rtl_change_mac_select.rst
 rtl_change_mac_select,guard_slice,"RTL change 20, the MAC engine's fresh select registered a cycle early with a copy for each word of state[0]: bench 12 of 12 unchanged, unit-mac-select proved by induction (2 mutants caught), sign-off function checks pass (mutants 29 of 30 and 18 of 20, as before)",,,,,,,,,,rtl_change_mac_select.rst
+bench_order_room,guard_top,"bench run order_full fills every slice's write order queue with the write beats held: 13 of 13 runs pass with the figures unchanged (72.00, 5, 2, 1.00), the copy with order_free one too high fails order_full at the seventh write",,,,,,,,,,bench_order_room.rst
