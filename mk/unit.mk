@@ -83,6 +83,11 @@ unit-merge-ready:
 unit-write-selects:
 	@$(PYTHON) tests/unit/change_equivalence.py --check write-selects --work build/unit/write_selects
 
+# Check the write buffer's own metadata reads against commit f9733ef
+.PHONY: unit-write-reads
+unit-write-reads:
+	@$(PYTHON) tests/unit/change_equivalence.py --check write-reads --work build/unit/write_reads
+
 # Check the egress queue's split write_left against commit 734cb9d
 .PHONY: unit-egress-offer
 unit-egress-offer:

@@ -210,9 +210,11 @@ module write_buffer
   logic [7:0]            leave_drop_rest;
   logic [6:0]            free_gain;
 
-  // Shared metadata read
-  logic [SLOT_BITS-1:0]  meta_index;
-  request_t              meta_word;
+  // Slot metadata reads
+  logic [KEY_BITS-1:0]   feed_key;
+  logic [LINE_BITS-1:0]  feed_line;
+  request_t              out_word;
+  logic [TAG_BITS-1:0]   notice_tag;
 
   function automatic logic [2:0] first8(input logic [7:0] vector);
     logic [2:0] index;
@@ -328,18 +330,15 @@ module write_buffer
     assign slot_epoch[i] = stored_epoch;
   end
 
-  // Read one slot's metadata, the engine feed first
-  always_comb begin
-    if (feed_start) begin
-      meta_index = feed_pick;
-    end else if (out_state == OUT_WORD) begin
-      meta_index = out_slot;
-    end else begin
-      meta_index = notice_pick;
-    end
-  end
-
-  assign meta_word = {slot_tag[meta_index], OP_WRITE, slot_key[meta_index], slot_line[meta_index]};
+  // Read the slot metadata with each reader's own index
+  // Each 64-way read takes its index straight from a flop, because a state
+  // decode in front of a shared read set the slice's worst setup paths into
+  // the queues. While its valid is low, write_word, poison_record or the
+  // notice tag may carry another slot's word, and no reader loads it then.
+  assign feed_key = slot_key[feed_pick];
+  assign feed_line = slot_line[feed_pick];
+  assign out_word = {slot_tag[out_slot], OP_WRITE, slot_key[out_slot], slot_line[out_slot]};
+  assign notice_tag = slot_tag[notice_pick];
 
   // Queue decided writes for their beats
   always_comb begin
@@ -479,8 +478,8 @@ module write_buffer
 
   always_ff @(posedge feed_clk) begin
     line_slot <= feed_pick;
-    line_key <= meta_word.key;
-    line_address <= meta_word.line;
+    line_key <= feed_key;
+    line_address <= feed_line;
   end
 
   always_ff @(posedge clk) begin
@@ -548,10 +547,10 @@ module write_buffer
   assign drop_free = out_start & leave_drop;
 
   assign write_valid = (out_state == OUT_WORD) & !feed_start;
-  assign write_word = meta_word;
+  assign write_word = out_word;
   assign poison_valid = write_valid & write_grant & out_poison;
   always_comb begin
-    poison_record = meta_word;
+    poison_record = out_word;
     poison_record.opcode = ERROR_MAC_POISON;
   end
 
@@ -627,7 +626,7 @@ module write_buffer
       out_poison <= leave_poison;
     end
     if (write_valid && write_grant) begin
-      out_tag <= meta_word.tag;
+      out_tag <= out_word.tag;
     end
   end
 
@@ -637,7 +636,7 @@ module write_buffer
 
   always_comb begin
     notice_valid = 1'b0;
-    notice.tag = meta_word.tag;
+    notice.tag = notice_tag;
     notice.kind = KIND_RETRY;
     notice.poison = 1'b0;
     if (out_state == OUT_DONE && beat_free && notice_room) begin

@@ -334,6 +334,42 @@ WRITE_SELECTS = {
     },
 }
 
+# The write buffer that reads the slot metadata with each reader's own index,
+# against the parent's single read behind the feed and write-out state. The
+# miter and the register match are those of WRITE_SELECTS, since no register
+# was added or removed. write_word, poison_record and the notice are compared
+# only under their valids, because no reader loads them otherwise. The planted
+# fault shows at the notice port about five cycles after reset, inside the
+# base case: a slot allocated with a retry left fails its check in the next
+# cycle, is picked a cycle later and sends its notice in the one after.
+WRITE_READS = {
+    "modules": ["write_buffer"],
+    "commit": "f9733ef",
+    "miter": "write_selects_miter",
+    "harness": "write_selects_harness",
+    "parameters": {"WORDS_WHEN_VALID": 1},
+    "sources": WRITE_SELECTS["sources"],
+    "tables": "w:*",
+    "frames": 24,
+    "runs": [
+        {
+            "name": "mutant_notice_feed_slot",
+            "what": "the notice tag is read with the engine feed's slot",
+            "source": "  assign notice_tag = slot_tag[notice_pick];\n",
+            "mutant": "  assign notice_tag = slot_tag[feed_pick];\n",
+            "method": "proof",
+            "expect": "differ",
+        },
+        {
+            "name": "own_reads",
+            "what": "the file in the worktree",
+            "method": "proof",
+            "expect": "equal",
+        },
+    ],
+    "proof": WRITE_SELECTS["proof"],
+}
+
 # The egress pair as in FABRIC_EGRESS, against the parent commit, for the split
 # of write_left into its registered part and fabric_req_ready.
 EGRESS_OFFER = {
@@ -361,7 +397,7 @@ EGRESS_OFFER = {
 
 CHECKS = {"egress-offer": EGRESS_OFFER, "error-input": ERROR_INPUT, "fabric-egress": FABRIC_EGRESS,
           "link-response": LINK_RESPONSE, "merge-ready": MERGE_READY, "request-gate": REQUEST_GATE,
-          "reset-copies": RESET_COPIES, "write-selects": WRITE_SELECTS}
+          "reset-copies": RESET_COPIES, "write-reads": WRITE_READS, "write-selects": WRITE_SELECTS}
 
 SCRIPT = """\
 read_slang {blackboxes}{sources} --top {miter}{parameters}
@@ -389,7 +425,7 @@ write_aiger -zinit {aiger}
 
 # Keep one output, the port difference or the broken register match
 PROOF_SCRIPT = """\
-read_slang --empty-blackboxes {sources} --top {miter}
+read_slang --empty-blackboxes {sources} --top {miter}{parameters}
 hierarchy -top {miter}
 proc
 flatten
@@ -507,7 +543,7 @@ def search(check, setup, case, designs, references, work):
     # Build the miter as an AIGER model
     sources = [ROOT / source for source in model_sources(setup)] + designs + references
     sources += [HERE / f"{setup['miter']}.sv"]
-    parameters = f" -G COPIES={case['copies']}" if "copies" in case else ""
+    parameters = miter_parameters(setup, case)
     memory = f"memory\nsetundef -zero -init {setup['tables']}\n" if "tables" in setup else ""
     cut = memory_cut(setup)
     script = folder / "miter.ys"
@@ -541,6 +577,14 @@ def search(check, setup, case, designs, references, work):
     return "undecided"
 
 
+# Set the miter's parameters for the check and for the case
+def miter_parameters(setup, case):
+    parameters = dict(setup.get("parameters", {}))
+    if "copies" in case:
+        parameters["COPIES"] = case["copies"]
+    return "".join(f" -G {name}={value}" for name, value in parameters.items())
+
+
 def model_sources(setup):
     return setup.get("proof", {}).get("sources", setup["sources"])
 
@@ -570,7 +614,7 @@ def prove(check, setup, case, designs, references, work):
     memory = f"memory\nsetundef -zero -init {setup['tables']}\n" if "tables" in setup else ""
     script = folder / "proof.ys"
     script.write_text(PROOF_SCRIPT.format(sources=" ".join(str(source) for source in sources), miter=setup["miter"],
-                                          cut=cut, memory=memory, harness=HERE / f"{setup['harness']}.sv",
+                                          parameters=miter_parameters(setup, case), cut=cut, memory=memory, harness=HERE / f"{setup['harness']}.sv",
                                           harness_top=setup["harness"], aiger=aiger))
     check.say(f"{name}: building the matched miter ({case['what']})")
     result = check.run(["yosys", "-q", "-l", str(folder / "proof_yosys.log"), str(script)],

@@ -2,6 +2,9 @@
 
 module write_selects_miter
   import guard_pkg::*;
+#(
+  parameter bit WORDS_WHEN_VALID = 1'b0
+)
 (
   input  logic          clk,
   input  logic          reset,
@@ -99,6 +102,7 @@ module write_selects_miter
   logic          old_key_in_slots;
   logic          old_old_in_slots;
   logic          order_taken;
+  logic          words_always;
 
   // Push a decided write only while the order queue has room
   // The request check admits a request only with room in the queue for every
@@ -239,6 +243,11 @@ module write_selects_miter
     .old_in_slots       (old_old_in_slots)
   );
 
+  // Compare the three read words only under their valids where asked
+  // A file that reads each word with its reader's own slot index may show
+  // another slot's word while the valid is low, and no reader loads it then.
+  assign words_always = !WORDS_WHEN_VALID;
+
   // Flag each output that differs
   assign mismatch[0] = new_line_match != old_line_match;
   assign mismatch[1] = new_tag_match != old_tag_match;
@@ -259,7 +268,7 @@ module write_selects_miter
   assign mismatch[16] = new_line_half1 != old_line_half1;
   assign mismatch[17] = new_line_mac != old_line_mac;
   assign mismatch[18] = new_write_valid != old_write_valid;
-  assign mismatch[19] = new_write_word != old_write_word;
+  assign mismatch[19] = (words_always | new_write_valid) & (new_write_word != old_write_word);
   assign mismatch[20] = new_beat_load != old_beat_load;
   assign mismatch[21] = new_beat_data != old_beat_data;
   // Compare the beat's poison flag only where the egress takes it, because
@@ -267,9 +276,9 @@ module write_selects_miter
   assign mismatch[22] = new_beat_load & (new_beat_poison != old_beat_poison);
   assign mismatch[23] = new_beat_last != old_beat_last;
   assign mismatch[24] = new_poison_valid != old_poison_valid;
-  assign mismatch[25] = new_poison_record != old_poison_record;
+  assign mismatch[25] = (words_always | new_poison_valid) & (new_poison_record != old_poison_record);
   assign mismatch[26] = new_notice_valid != old_notice_valid;
-  assign mismatch[27] = new_notice != old_notice;
+  assign mismatch[27] = (words_always | new_notice_valid) & (new_notice != old_notice);
   assign mismatch[28] = new_key_in_slots != old_key_in_slots;
   assign mismatch[29] = new_old_in_slots != old_old_in_slots;
 
