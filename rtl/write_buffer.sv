@@ -211,6 +211,7 @@ module write_buffer
   logic [6:0]            free_gain;
 
   // Slot metadata reads
+  logic [SLOT_BITS-1:0]  feed_index;
   logic [KEY_BITS-1:0]   feed_key;
   logic [LINE_BITS-1:0]  feed_line;
   request_t              out_word;
@@ -330,15 +331,31 @@ module write_buffer
     assign slot_epoch[i] = stored_epoch;
   end
 
-  // Read the slot metadata with each reader's own index
-  // Each 64-way read takes its index straight from a flop, because a state
-  // decode in front of a shared read set the slice's worst setup paths into
-  // the queues. While its valid is low, write_word, poison_record or the
-  // notice tag may carry another slot's word, and no reader loads it then.
-  assign feed_key = slot_key[feed_pick];
-  assign feed_line = slot_line[feed_pick];
+  // Read the write-out and notice metadata with their own slots
+  // Each of these 64-way reads takes its index straight from a flop, because
+  // a state decode in front of a shared read set the slice's worst setup
+  // paths into the queues. While its valid is low, write_word, poison_record
+  // or the notice tag may carry another slot's word, and no reader uses it
+  // then.
   assign out_word = {slot_tag[out_slot], OP_WRITE, slot_key[out_slot], slot_line[out_slot]};
   assign notice_tag = slot_tag[notice_pick];
+
+  // Read the engine feed's metadata, the feed first
+  // Keep the state select on this read only. The feed's gate also opens in
+  // reset, when the select names the write-out or notice slot, and line_key
+  // and line_address keep that load.
+  always_comb begin
+    if (feed_start) begin
+      feed_index = feed_pick;
+    end else if (out_state == OUT_WORD) begin
+      feed_index = out_slot;
+    end else begin
+      feed_index = notice_pick;
+    end
+  end
+
+  assign feed_key = slot_key[feed_index];
+  assign feed_line = slot_line[feed_index];
 
   // Queue decided writes for their beats
   always_comb begin
