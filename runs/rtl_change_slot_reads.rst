@@ -141,7 +141,16 @@ A scratch copy of ``rtl/write_buffer.sv`` in the build folder, with the
 notice tag read with ``feed_pick`` as in the planted fault of the proof, was
 built into the bench and run with all 12 runs:
 
-The result of that run is not yet recorded.
+9 of the 12 runs failed, and ``test=latency``, ``test=tracker`` and
+``test=ahb`` passed. The first failures:
+
+.. code-block:: text
+
+   test=workload: BENCH FAIL slice 0 tag a line 3c6ef36004 opcode 2: unexpected retry (guard cycle 616, test workload)
+   test=mac_failure: BENCH FAIL slice 0 tag 1e line 7fee opcode 2: unexpected retry (guard cycle 3042, test mac_failure)
+   test=config: BENCH FAIL slice 0 tag 18c line 1350: expected retry 1, saw 0 retries (closed 0) (guard cycle 7003, test config)
+
+The other six failed with an unexpected retry on a write.
 
 Synthesized netlist
 -------------------
@@ -249,6 +258,8 @@ Checks
      - 12 of 12 pass, 41.4 s for the runs (39.7 s on the parent)
    * - ``make unit-write-reads``
      - PASS, proved by induction at depth 3, 1 planted fault caught, 549 s
+   * - ``make bench`` with the planted fault
+     - 9 of 12 fail, as above
    * - ``make synth-slice FLOW_CORES=2``
      - 103,200 cells, 20,966 flops, 19,331.9 um2
    * - ``signoff run signoff/guard_slice.toml --only lock,design,bench,mutants,coverage -j 2 --out build/signoff-fn``
