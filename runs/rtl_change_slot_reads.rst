@@ -263,7 +263,9 @@ Checks
    * - ``make synth-slice FLOW_CORES=2``
      - 103,200 cells, 20,966 flops, 19,331.9 um2
    * - ``signoff run signoff/guard_slice.toml --only lock,design,bench,mutants,coverage -j 2 --out build/signoff-fn``
-     - not yet ended
+     - design, bench (15 of 15) and coverage (3 of 3) pass, lock not
+       applicable; mutants had not ended after about 35 minutes when this
+       record was written, so it has no result here
 
 Not run
 -------
