@@ -210,12 +210,11 @@ module write_buffer
   logic [7:0]            leave_drop_rest;
   logic [6:0]            free_gain;
 
-  // Slot metadata reads
-  logic [SLOT_BITS-1:0]  feed_index;
-  logic [KEY_BITS-1:0]   feed_key;
-  logic [LINE_BITS-1:0]  feed_line;
-  request_t              out_word;
-  logic [TAG_BITS-1:0]   notice_tag;
+  // Shared metadata read
+  logic [SLOT_BITS-1:0]  notice_next;
+  logic [SLOT_BITS-1:0]  meta_slot;
+  logic [SLOT_BITS-1:0]  meta_index;
+  request_t              meta_word;
 
   function automatic logic [2:0] first8(input logic [7:0] vector);
     logic [2:0] index;
@@ -283,6 +282,8 @@ module write_buffer
     notice_rest = pick64(notice_candidates, '0);
   end
 
+  assign notice_next = notice_push ? notice_rest[6:1] : notice_all[6:1];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       free_index <= '0;
@@ -295,7 +296,7 @@ module write_buffer
       feed_waiting <= feed_accept ? feed_rest[7] : feed_all[7];
       feed_pick <= feed_accept ? feed_rest[6:1] : feed_all[6:1];
       notice_waiting <= notice_push ? notice_rest[7] : notice_all[7];
-      notice_pick <= notice_push ? notice_rest[6:1] : notice_all[6:1];
+      notice_pick <= notice_next;
     end
   end
   assign key_in_slots = |key_hit;
@@ -331,31 +332,25 @@ module write_buffer
     assign slot_epoch[i] = stored_epoch;
   end
 
-  // Read the write-out and notice metadata with their own slots
-  // Each of these 64-way reads takes its index straight from a flop, because
-  // a state decode in front of a shared read set the slice's worst setup
-  // paths into the queues. While its valid is low, write_word, poison_record
-  // or the notice tag may carry another slot's word, and no reader uses it
-  // then.
-  assign out_word = {slot_tag[out_slot], OP_WRITE, slot_key[out_slot], slot_line[out_slot]};
-  assign notice_tag = slot_tag[notice_pick];
-
-  // Read the engine feed's metadata, the feed first
-  // Keep the state select on this read only. The feed's gate also opens in
-  // reset, when the select names the write-out or notice slot, and line_key
-  // and line_address keep that load.
-  always_comb begin
-    if (feed_start) begin
-      feed_index = feed_pick;
-    end else if (out_state == OUT_WORD) begin
-      feed_index = out_slot;
+  // Register the write-out or notice slot a cycle ahead
+  // Only feed_start then selects in front of the 64-way read, where a decode
+  // of out_state set the slice's worst setup paths into the queues. meta_slot
+  // equals out_slot in OUT_WORD and notice_pick in every other state, reset
+  // included. out_next decides OUT_WORD alone, since write_left moves only
+  // OUT_WAIT.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      meta_slot <= '0;
+    end else if (out_next == OUT_WORD) begin
+      meta_slot <= out_start ? leave_pick : out_slot;
     end else begin
-      feed_index = notice_pick;
+      meta_slot <= notice_next;
     end
   end
 
-  assign feed_key = slot_key[feed_index];
-  assign feed_line = slot_line[feed_index];
+  // Read one slot's metadata, the engine feed first
+  assign meta_index = feed_start ? feed_pick : meta_slot;
+  assign meta_word = {slot_tag[meta_index], OP_WRITE, slot_key[meta_index], slot_line[meta_index]};
 
   // Queue decided writes for their beats
   always_comb begin
@@ -495,8 +490,8 @@ module write_buffer
 
   always_ff @(posedge feed_clk) begin
     line_slot <= feed_pick;
-    line_key <= feed_key;
-    line_address <= feed_line;
+    line_key <= meta_word.key;
+    line_address <= meta_word.line;
   end
 
   always_ff @(posedge clk) begin
@@ -564,10 +559,10 @@ module write_buffer
   assign drop_free = out_start & leave_drop;
 
   assign write_valid = (out_state == OUT_WORD) & !feed_start;
-  assign write_word = out_word;
+  assign write_word = meta_word;
   assign poison_valid = write_valid & write_grant & out_poison;
   always_comb begin
-    poison_record = out_word;
+    poison_record = meta_word;
     poison_record.opcode = ERROR_MAC_POISON;
   end
 
@@ -643,7 +638,7 @@ module write_buffer
       out_poison <= leave_poison;
     end
     if (write_valid && write_grant) begin
-      out_tag <= out_word.tag;
+      out_tag <= meta_word.tag;
     end
   end
 
@@ -653,7 +648,7 @@ module write_buffer
 
   always_comb begin
     notice_valid = 1'b0;
-    notice.tag = notice_tag;
+    notice.tag = meta_word.tag;
     notice.kind = KIND_RETRY;
     notice.poison = 1'b0;
     if (out_state == OUT_DONE && beat_free && notice_room) begin

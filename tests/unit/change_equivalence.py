@@ -334,34 +334,33 @@ WRITE_SELECTS = {
     },
 }
 
-# The write buffer that reads the slot metadata with each reader's own index,
-# against the parent's single read behind the feed and write-out state. The
-# miter and the register match are those of WRITE_SELECTS, since no register
-# was added or removed. write_word, poison_record and the notice are compared
-# only under their valids, because no reader loads them otherwise. The planted
-# fault shows at the notice port about five cycles after reset, inside the
-# base case: a slot allocated with a retry left fails its check in the next
-# cycle, is picked a cycle later and sends its notice in the one after.
+# The write buffer whose shared metadata read takes the write-out or notice
+# slot from a register loaded a cycle ahead, against the parent's read behind
+# the feed and write-out state. The miter and the proof are those of
+# WRITE_SELECTS, whose register match also holds the new meta_slot to the slot
+# that the parent selects, so every port is compared in every cycle. The
+# planted fault loads the notice slot a cycle late. It shows within the base
+# case, since a slot can fail its check in the first cycle after reset, is
+# picked in the next and sends its notice in the one after.
 WRITE_READS = {
     "modules": ["write_buffer"],
     "commit": "f9733ef",
     "miter": "write_selects_miter",
     "harness": "write_selects_harness",
-    "parameters": {"WORDS_WHEN_VALID": 1},
     "sources": WRITE_SELECTS["sources"],
     "tables": "w:*",
     "frames": 24,
     "runs": [
         {
-            "name": "mutant_notice_feed_slot",
-            "what": "the notice tag is read with the engine feed's slot",
-            "source": "  assign notice_tag = slot_tag[notice_pick];\n",
-            "mutant": "  assign notice_tag = slot_tag[feed_pick];\n",
+            "name": "mutant_late_notice_slot",
+            "what": "the read register loads the notice slot a cycle late",
+            "source": "      meta_slot <= notice_next;\n",
+            "mutant": "      meta_slot <= notice_pick;\n",
             "method": "proof",
             "expect": "differ",
         },
         {
-            "name": "own_reads",
+            "name": "registered_slot",
             "what": "the file in the worktree",
             "method": "proof",
             "expect": "equal",

@@ -2,9 +2,6 @@
 
 module write_selects_miter
   import guard_pkg::*;
-#(
-  parameter bit WORDS_WHEN_VALID = 1'b0
-)
 (
   input  logic          clk,
   input  logic          reset,
@@ -102,7 +99,6 @@ module write_selects_miter
   logic          old_key_in_slots;
   logic          old_old_in_slots;
   logic          order_taken;
-  logic          words_always;
 
   // Push a decided write only while the order queue has room
   // The request check admits a request only with room in the queue for every
@@ -243,11 +239,6 @@ module write_selects_miter
     .old_in_slots       (old_old_in_slots)
   );
 
-  // Compare the three read words only under their valids where asked
-  // A file that reads each word with its reader's own slot index may show
-  // another slot's word while the valid is low, and no reader loads it then.
-  assign words_always = !WORDS_WHEN_VALID;
-
   // Flag each output that differs
   assign mismatch[0] = new_line_match != old_line_match;
   assign mismatch[1] = new_tag_match != old_tag_match;
@@ -268,7 +259,7 @@ module write_selects_miter
   assign mismatch[16] = new_line_half1 != old_line_half1;
   assign mismatch[17] = new_line_mac != old_line_mac;
   assign mismatch[18] = new_write_valid != old_write_valid;
-  assign mismatch[19] = (words_always | new_write_valid) & (new_write_word != old_write_word);
+  assign mismatch[19] = new_write_word != old_write_word;
   assign mismatch[20] = new_beat_load != old_beat_load;
   assign mismatch[21] = new_beat_data != old_beat_data;
   // Compare the beat's poison flag only where the egress takes it, because
@@ -276,20 +267,24 @@ module write_selects_miter
   assign mismatch[22] = new_beat_load & (new_beat_poison != old_beat_poison);
   assign mismatch[23] = new_beat_last != old_beat_last;
   assign mismatch[24] = new_poison_valid != old_poison_valid;
-  assign mismatch[25] = (words_always | new_poison_valid) & (new_poison_record != old_poison_record);
+  assign mismatch[25] = new_poison_record != old_poison_record;
   assign mismatch[26] = new_notice_valid != old_notice_valid;
-  assign mismatch[27] = (words_always | new_notice_valid) & (new_notice != old_notice);
+  assign mismatch[27] = new_notice != old_notice;
   assign mismatch[28] = new_key_in_slots != old_key_in_slots;
   assign mismatch[29] = new_old_in_slots != old_old_in_slots;
 
   // Match every register of the two copies for the unbounded proof
-  // No register was added or removed, so each one is compared with its
-  // namesake. The memory models are cut out of both copies and their read
-  // data shared, so their input pins are matched here instead. The order
+  // Each register is compared with its namesake where the old copy has one.
+  // The new copy's meta_slot, where the old one has none, is compared with
+  // the slot that the old copy selects after the feed: out_slot in OUT_WORD,
+  // else notice_pick. The memory models are cut out of both copies and their
+  // read data shared, so their input pins are matched here instead. The order
   // read pointer is held to the six entries, because a read past them is
   // undefined and each copy would get a value of its own. The order count is
   // held to six and the beat ready to a nonzero count, as from reset, since
   // the two files form the port ready differently at a count of seven.
+  localparam logic [2:0] OUT_WORD = 3'd1;
+
   logic [63:0] slot_differs;
 
   for (genvar i = 0; i < 64; i++) begin : g_slot
@@ -332,7 +327,8 @@ module write_selects_miter
                           | (u_new.leave_drop != u_old.leave_drop) | (u_new.leave_poison != u_old.leave_poison)
                           | (u_new.out_state != u_old.out_state) | (u_new.out_slot != u_old.out_slot)
                           | (u_new.out_poison != u_old.out_poison) | (u_new.out_tag != u_old.out_tag)
-                          | (u_new.done_left != u_old.done_left);
+                          | (u_new.done_left != u_old.done_left)
+                          | (u_new.meta_slot != ((u_old.out_state == OUT_WORD) ? u_old.out_slot : u_old.notice_pick));
 
   // Compare what each memory samples: enables always, the address and data where they are used
   assign memory_differs = (u_new.u_wbuf0.enable != u_old.u_wbuf0.enable)
