@@ -83,7 +83,7 @@ unit-merge-ready:
 unit-write-selects:
 	@$(PYTHON) tests/unit/change_equivalence.py --check write-selects --work build/unit/write_selects
 
-# Check the write buffer's own metadata reads against commit f9733ef
+# Check the write buffer's registered read index against commit f9733ef
 .PHONY: unit-write-reads
 unit-write-reads:
 	@$(PYTHON) tests/unit/change_equivalence.py --check write-reads --work build/unit/write_reads

@@ -84,5 +84,6 @@ unit_proofs,guard_slice,"proofs by induction of three RTL changes: unit-fabric-s
 slice_route_a40f2ad_pre_eco,guard_slice,"detailed route of the a40f2ad slice, eight threads, ECO stage's extraction at SS before repair",-41.6,-4261.8,15.5,,0,,,20966,,slice_route_a40f2ad.rst
 slice_route_a40f2ad_eco,guard_slice,"ECO stage on the routed a40f2ad slice, its extraction at SS after the route of 760 nets (FF hold +5.4)",-42.8,-4344.0,28.8,,0,,,20966,,slice_route_a40f2ad.rst
 slice_route_a40f2ad_signoff,guard_slice,"sign-off run of the routed a40f2ad slice after its ECO, without the function checks (slack open, crossings passes)",-42.8,-4335,5.4,,,,88606,20966,,slice_route_a40f2ad.rst
-synth_slot_reads,guard_slice,synthesis of RTL change 19 (two threads),,,,,,19332,103200,20966,,rtl_change_slot_reads.rst
-rtl_change_slot_reads,guard_slice,"RTL change 19, own slot metadata reads for the write-out and the notices: unit-write-reads proves it equal to f9733ef at the ports (words under their valids), bench 12 of 12 unchanged, 5,045 cells and 515 um2 added",,,,,,,,,,rtl_change_slot_reads.rst
+synth_slot_reads,guard_slice,synthesis of the earlier form of RTL change 19 (two threads),,,,,,19332,103200,20966,,rtl_change_slot_reads.rst
+synth_slot_reads_registered,guard_slice,synthesis of RTL change 19 with the registered read index (two threads),,,,,,18902,99495,20972,,rtl_change_slot_reads.rst
+rtl_change_slot_reads,guard_slice,"RTL change 19, the shared slot metadata read takes the write-out or notice slot from a register loaded a cycle ahead: unit-write-reads proves it equal to f9733ef at every port, bench 12 of 12 unchanged, 1,340 cells, 86 um2 and 6 flops added",,,,,,,,,,rtl_change_slot_reads.rst
