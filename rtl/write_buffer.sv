@@ -211,6 +211,8 @@ module write_buffer
   logic [6:0]            free_gain;
 
   // Shared metadata read
+  logic [SLOT_BITS-1:0]  notice_next;
+  logic [SLOT_BITS-1:0]  meta_slot;
   logic [SLOT_BITS-1:0]  meta_index;
   request_t              meta_word;
 
@@ -280,6 +282,8 @@ module write_buffer
     notice_rest = pick64(notice_candidates, '0);
   end
 
+  assign notice_next = notice_push ? notice_rest[6:1] : notice_all[6:1];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       free_index <= '0;
@@ -292,7 +296,7 @@ module write_buffer
       feed_waiting <= feed_accept ? feed_rest[7] : feed_all[7];
       feed_pick <= feed_accept ? feed_rest[6:1] : feed_all[6:1];
       notice_waiting <= notice_push ? notice_rest[7] : notice_all[7];
-      notice_pick <= notice_push ? notice_rest[6:1] : notice_all[6:1];
+      notice_pick <= notice_next;
     end
   end
   assign key_in_slots = |key_hit;
@@ -328,17 +332,24 @@ module write_buffer
     assign slot_epoch[i] = stored_epoch;
   end
 
-  // Read one slot's metadata, the engine feed first
-  always_comb begin
-    if (feed_start) begin
-      meta_index = feed_pick;
-    end else if (out_state == OUT_WORD) begin
-      meta_index = out_slot;
+  // Register the write-out or notice slot a cycle ahead
+  // Only feed_start then selects in front of the 64-way read, where a decode
+  // of out_state set the slice's worst setup paths into the queues. meta_slot
+  // equals out_slot in OUT_WORD and notice_pick in every other state, reset
+  // included. out_next decides OUT_WORD alone, since write_left moves only
+  // OUT_WAIT.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      meta_slot <= '0;
+    end else if (out_next == OUT_WORD) begin
+      meta_slot <= out_start ? leave_pick : out_slot;
     end else begin
-      meta_index = notice_pick;
+      meta_slot <= notice_next;
     end
   end
 
+  // Read one slot's metadata, the engine feed first
+  assign meta_index = feed_start ? feed_pick : meta_slot;
   assign meta_word = {slot_tag[meta_index], OP_WRITE, slot_key[meta_index], slot_line[meta_index]};
 
   // Queue decided writes for their beats

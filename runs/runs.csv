@@ -91,3 +91,6 @@ top_closure_ninth_grt_ff,guard_top,global route of the ninth closure trial after
 synth_mac_select,guard_slice,synthesis of RTL change 20 (two threads),,,,,,19032,99250,20971,,rtl_change_mac_select.rst
 rtl_change_mac_select,guard_slice,"RTL change 20, the MAC engine's fresh select registered a cycle early with a copy for each word of state[0]: bench 12 of 12 unchanged, unit-mac-select proved by induction (2 mutants caught), sign-off function checks pass (mutants 29 of 30 and 18 of 20, as before)",,,,,,,,,,rtl_change_mac_select.rst
 bench_order_room,guard_top,"bench run order_full fills every slice's write order queue with the write beats held: 13 of 13 runs pass with the figures unchanged (72.00, 5, 2, 1.00), the copy with order_free one too high fails order_full at the seventh write",,,,,,,,,,bench_order_room.rst
+synth_slot_reads,guard_slice,synthesis of the earlier form of RTL change 19 (two threads),,,,,,19332,103200,20966,,rtl_change_slot_reads.rst
+synth_slot_reads_registered,guard_slice,synthesis of RTL change 19 with the registered read index (two threads),,,,,,18902,99495,20972,,rtl_change_slot_reads.rst
+rtl_change_slot_reads,guard_slice,"RTL change 19, the shared slot metadata read takes the write-out or notice slot from a register loaded a cycle ahead: unit-write-reads proves it equal to f9733ef at every port, bench 12 of 12 unchanged, 1,340 cells, 86 um2 and 6 flops added",,,,,,,,,,rtl_change_slot_reads.rst

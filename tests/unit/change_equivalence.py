@@ -334,6 +334,41 @@ WRITE_SELECTS = {
     },
 }
 
+# The write buffer whose shared metadata read takes the write-out or notice
+# slot from a register loaded a cycle ahead, against the parent's read behind
+# the feed and write-out state. The miter and the proof are those of
+# WRITE_SELECTS, whose register match also holds the new meta_slot to the slot
+# that the parent selects, so every port is compared in every cycle. The
+# planted fault loads the notice slot a cycle late. It shows within the base
+# case, since a slot can fail its check in the first cycle after reset, is
+# picked in the next and sends its notice in the one after.
+WRITE_READS = {
+    "modules": ["write_buffer"],
+    "commit": "f9733ef",
+    "miter": "write_selects_miter",
+    "harness": "write_selects_harness",
+    "sources": WRITE_SELECTS["sources"],
+    "tables": "w:*",
+    "frames": 24,
+    "runs": [
+        {
+            "name": "mutant_late_notice_slot",
+            "what": "the read register loads the notice slot a cycle late",
+            "source": "      meta_slot <= notice_next;\n",
+            "mutant": "      meta_slot <= notice_pick;\n",
+            "method": "proof",
+            "expect": "differ",
+        },
+        {
+            "name": "registered_slot",
+            "what": "the file in the worktree",
+            "method": "proof",
+            "expect": "equal",
+        },
+    ],
+    "proof": WRITE_SELECTS["proof"],
+}
+
 # The egress pair as in FABRIC_EGRESS, against the parent commit, for the split
 # of write_left into its registered part and fabric_req_ready.
 EGRESS_OFFER = {
@@ -417,8 +452,9 @@ MAC_SELECT = {
 }
 
 CHECKS = {"egress-offer": EGRESS_OFFER, "error-input": ERROR_INPUT, "fabric-egress": FABRIC_EGRESS,
-          "link-response": LINK_RESPONSE, "mac-select": MAC_SELECT, "merge-ready": MERGE_READY, "request-gate": REQUEST_GATE,
-          "reset-copies": RESET_COPIES, "write-selects": WRITE_SELECTS}
+          "link-response": LINK_RESPONSE, "mac-select": MAC_SELECT, "merge-ready": MERGE_READY,
+          "request-gate": REQUEST_GATE, "reset-copies": RESET_COPIES, "write-reads": WRITE_READS,
+          "write-selects": WRITE_SELECTS}
 
 SCRIPT = """\
 read_slang {blackboxes}{sources} --top {miter}{parameters}
@@ -446,7 +482,7 @@ write_aiger -zinit {aiger}
 
 # Keep one output, the port difference or the broken register match
 PROOF_SCRIPT = """\
-read_slang --empty-blackboxes {sources} --top {miter}
+read_slang --empty-blackboxes {sources} --top {miter}{parameters}
 hierarchy -top {miter}
 proc
 flatten
@@ -564,7 +600,7 @@ def search(check, setup, case, designs, references, work):
     # Build the miter as an AIGER model
     sources = [ROOT / source for source in model_sources(setup)] + designs + references
     sources += [HERE / f"{setup['miter']}.sv"]
-    parameters = f" -G COPIES={case['copies']}" if "copies" in case else ""
+    parameters = miter_parameters(setup, case)
     memory = f"memory\nsetundef -zero -init {setup['tables']}\n" if "tables" in setup else ""
     cut = memory_cut(setup)
     script = folder / "miter.ys"
@@ -598,6 +634,14 @@ def search(check, setup, case, designs, references, work):
     return "undecided"
 
 
+# Set the miter's parameters for the check and for the case
+def miter_parameters(setup, case):
+    parameters = dict(setup.get("parameters", {}))
+    if "copies" in case:
+        parameters["COPIES"] = case["copies"]
+    return "".join(f" -G {name}={value}" for name, value in parameters.items())
+
+
 def model_sources(setup):
     return setup.get("proof", {}).get("sources", setup["sources"])
 
@@ -627,7 +671,7 @@ def prove(check, setup, case, designs, references, work):
     memory = f"memory\nsetundef -zero -init {setup['tables']}\n" if "tables" in setup else ""
     script = folder / "proof.ys"
     script.write_text(PROOF_SCRIPT.format(sources=" ".join(str(source) for source in sources), miter=setup["miter"],
-                                          cut=cut, memory=memory, harness=HERE / f"{setup['harness']}.sv",
+                                          parameters=miter_parameters(setup, case), cut=cut, memory=memory, harness=HERE / f"{setup['harness']}.sv",
                                           harness_top=setup["harness"], aiger=aiger))
     check.say(f"{name}: building the matched miter ({case['what']})")
     result = check.run(["yosys", "-q", "-l", str(folder / "proof_yosys.log"), str(script)],

@@ -274,13 +274,17 @@ module write_selects_miter
   assign mismatch[29] = new_old_in_slots != old_old_in_slots;
 
   // Match every register of the two copies for the unbounded proof
-  // No register was added or removed, so each one is compared with its
-  // namesake. The memory models are cut out of both copies and their read
-  // data shared, so their input pins are matched here instead. The order
+  // Each register is compared with its namesake where the old copy has one.
+  // The new copy's meta_slot, where the old one has none, is compared with
+  // the slot that the old copy selects after the feed: out_slot in OUT_WORD,
+  // else notice_pick. The memory models are cut out of both copies and their
+  // read data shared, so their input pins are matched here instead. The order
   // read pointer is held to the six entries, because a read past them is
   // undefined and each copy would get a value of its own. The order count is
   // held to six and the beat ready to a nonzero count, as from reset, since
   // the two files form the port ready differently at a count of seven.
+  localparam logic [2:0] OUT_WORD = 3'd1;
+
   logic [63:0] slot_differs;
 
   for (genvar i = 0; i < 64; i++) begin : g_slot
@@ -323,7 +327,8 @@ module write_selects_miter
                           | (u_new.leave_drop != u_old.leave_drop) | (u_new.leave_poison != u_old.leave_poison)
                           | (u_new.out_state != u_old.out_state) | (u_new.out_slot != u_old.out_slot)
                           | (u_new.out_poison != u_old.out_poison) | (u_new.out_tag != u_old.out_tag)
-                          | (u_new.done_left != u_old.done_left);
+                          | (u_new.done_left != u_old.done_left)
+                          | (u_new.meta_slot != ((u_old.out_state == OUT_WORD) ? u_old.out_slot : u_old.notice_pick));
 
   // Compare what each memory samples: enables always, the address and data where they are used
   assign memory_differs = (u_new.u_wbuf0.enable != u_old.u_wbuf0.enable)
