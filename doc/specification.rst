@@ -934,9 +934,9 @@ Verification
 Testbench
 ~~~~~~~~~
 
-The self-checking testbench drives the top at its ports with twelve runs:
+The self-checking testbench drives the top at its ports with thirteen runs:
 ``workload``, ``latency``, ``ownership``, ``mac_failure``, ``tracker``,
-``config``, ``ahb``, ``reset_guard``, ``reset_fabric``, ``reset_min`` and
+``order_full``, ``config``, ``ahb``, ``reset_guard``, ``reset_fabric``, ``reset_min`` and
 ``random`` with seeds 1 and 2. The Top-level testbench notes give what each run
 does, the scoreboard rules and the method of each figure, and the design review
 names the run that covers each case.
@@ -1043,8 +1043,8 @@ written. The sign-off record of that slice says whether its netlist matches
 the frozen RTL.
 
 Every later RTL change needs a reason from a report, a review finding or a
-failing test, and a record in ``runs/`` that names it. Eighteen changes have been
-made since the freeze, four in the top, thirteen in the slice and one in the
+failing test, and a record in ``runs/`` that names it. Twenty changes have been
+made since the freeze, four in the top, fifteen in the slice and one in the
 reset synchronizer that both use. The top now
 wires chains 0 to 15 through the slices and their lockup latches in its RTL,
 and holds every ``scan_out`` bit low outside test mode (commit 71548af, ``runs/rtl_change_scan_chains.rst``), because the
@@ -1262,8 +1262,51 @@ push into a full queue the two files differ. The new port ready sums the
 order count at 32 bits, where the old one wraps it at three bits, so a push
 at a count of seven sets ``link_wr_ready`` in the new file and clears it in
 the old. The request check pushes a write only with room in the queue for
-every request in flight, so the slice should not reach that state, but that
-rule is assumed by the proof and is not proved or asserted in the bench.
+every request in flight, so the slice should not reach that state. The
+proof assumes that rule and does not prove it. The bench stops every run on a
+push into a full queue, and its ``order_full`` run fills every slice's queue
+by holding back the write beats (run record Bench: write order queue filled).
+
+The nineteenth takes the state decode off the front of the write buffer's
+slot metadata read (run record RTL change: slot metadata reads). The sign-off
+run of the routed slice of commit a40f2ad after its ECO missed setup at SS on
+249 endpoints, worst -42.8 ps, and 237 of them start at ``out_state`` or
+``feed_state`` and end in the merge's and egress queue's entries,
+``out_tag`` and the error queue's ``poison_word``. The state decoded the
+index of the one shared 64-way read about 130 ps in front of it, and the
+routed wires behind its select buffers of 50 to 81 loads were about half
+again slower than their global-route estimate (run record Global-route
+estimates against extraction on the a40f2ad slice). The read keeps one copy,
+and its write-out or notice slot now comes from a register loaded a cycle
+ahead from the next state and the next slot indices, so only ``feed_start``
+selects in front of the read, in one mux level. Six flops are added, every
+other register loads as before and every bench figure is unchanged.
+Synthesis gives 99,495 cells and 18,902.4 um2, 85.8 um2 more than before. A
+first form with separate reads for the write-out and the notices cost
+515.3 um2, more than the slice's outline leaves, and was replaced. ``make
+unit-write-reads`` proves by induction that the write buffer equals commit
+f9733ef at its ports while no write is pushed into a full order queue, with
+one planted fault caught. The ``feed_state`` paths keep most of their depth
+(14 cells against 17 in the synthesized netlist), and the change has not yet
+been placed.
+
+The twentieth registers the MAC engine's fresh select one cycle early (run
+record RTL change: MAC fresh select). The sign-off run of the routed slice of
+commit a40f2ad after its ECO missed setup at SS on four endpoints from
+``u_mac_engine.phase_reg`` to ``state[0]``, worst -36.3 ps. There
+``half[ROUNDS-1]`` passed through a weak inverter and the entry ``AND5``
+(198 ps), and ``fresh`` then selected all 256 bits of ``state[0]`` through a
+buffer tree of 266 ps. Every input of the select is a register, so ``fresh``
+is now a flop loaded from the next values of those registers, and four kept
+copies of it each select one 64-bit word of ``state[0]``. No port input
+reaches the new flops. Every register keeps its function and reset, and every
+bench figure is unchanged. The change adds five flops on the ungated clock and
+has been synthesized (99,250 cells) but not placed. In the synthesized netlist
+``phase_reg`` no longer reaches ``state[0]``, which it did through eight
+cells before. ``make unit-mac-select`` proves the engine equal to commit
+f9733ef at its ports by induction at ROUNDS = 2, with the key SRAM, the
+rounds, the key schedule and the adders cut out and the clock gates modelled
+by flops.
 
 These candidates are known from the pass and are not made yet:
 
