@@ -94,3 +94,6 @@ bench_order_room,guard_top,"bench run order_full fills every slice's write order
 synth_slot_reads,guard_slice,synthesis of the earlier form of RTL change 19 (two threads),,,,,,19332,103200,20966,,rtl_change_slot_reads.rst
 synth_slot_reads_registered,guard_slice,synthesis of RTL change 19 with the registered read index (two threads),,,,,,18902,99495,20972,,rtl_change_slot_reads.rst
 rtl_change_slot_reads,guard_slice,"RTL change 19, the shared slot metadata read takes the write-out or notice slot from a register loaded a cycle ahead: unit-write-reads proves it equal to f9733ef at every port, bench 12 of 12 unchanged, 1,340 cells, 86 um2 and 6 flops added",,,,,,,,,,rtl_change_slot_reads.rst
+slice_wire_estimates,guard_slice,"global-route estimate against extraction on the a40f2ad slice, same netlist: totals of wire R and C agree on long nets, the worst path's data 43.5 ps longer extracted, in the wires of two select nets of 81 and 49 loads",-3.3,-25.6,22.9,,,22062,109258,20966,,slice_wire_estimates.rst
+slice_fanout_limit_grt,guard_slice,"global route of the a40f2ad RTL with data nets limited to 32 loads (one-corner probe at SS), not adopted",-68.5,-1600.6,19.3,0,,22277,111306,20966,,slice_wire_estimates.rst
+slice_slot_reads_first_grt,guard_slice,"global route with the limit and the first form of RTL change 19 (one-corner probe at SS): write buffer groups gone, err_data outputs at -27.7 ps, 55% of the core",-27.7,-895.4,11.7,0,,22692,115700,20971,,slice_wire_estimates.rst
