@@ -309,8 +309,27 @@ Checks
      - ``out_state`` off the front of the read, worst state path +299.2 ps
        from ``feed_state`` (parent +290.9 ps)
    * - ``signoff run signoff/guard_slice.toml --only lock,design,bench,mutants,coverage -j 2 --out build/signoff-fn``
-     - design passes (14 of 14), lock not applicable; bench, mutants and
-       coverage had not ended when this record was written
+     - design (14 of 14), bench (15 of 15), coverage (3 of 3) and mutants
+       (2 of 2) pass, lock not applicable, 1,912 s
+   * - ``make unit-write-selects``
+     - PASS, proved by induction at depth 3 against commit 734cb9d with the
+       extended register match, 3 planted faults caught, 2,082 s
+
+Sign-off's function checks give the parent's figures:
+
+================================ ============================== ==============================
+Figure                           f9733ef                        This change
+================================ ============================== ==============================
+lines covered                    99.823%, 1,129 of 1,131        99.823%, 1,131 of 1,133
+branches covered                 99.148%, 349 of 352            99.157%, 353 of 356
+mutants caught, all              96.667%, 29 of 30              96.667%, 29 of 30
+mutants caught, control          90%, 18 of 20                  90%, 18 of 20
+================================ ============================== ==============================
+
+The uncovered branches and the three surviving mutants are the same as the
+parent's, at shifted line numbers. One survivor inverts a bit of the
+``OUT_DONE`` constant in the notice push, and one holds the reset of slot 0's
+metadata gate low in the logic of ``notice_waiting``.
 
 Not run
 -------
@@ -320,8 +339,8 @@ slack of the groups above, the placed area and the utilization are not
 known. The ``feed_state`` paths through ``feed_start`` are the ones to watch
 after routing. The bench was not run with a planted fault, since no bench
 check was added. Sign-off's gate-level, equivalence, ``rtl`` and timing
-checks, ``make xcheck``, ``make ci`` and the other unit checks, among them
-``make unit-write-selects``, were not run. The proof assumes, as the check
+checks, ``make xcheck``, ``make ci`` and the other unit checks were not
+run. The proof assumes, as the check
 of RTL change 18 does, that no write is pushed into a full order queue, and
 it holds ``test_enable`` low. ``meta_slot`` has no initial value before the
 first reset edge, so in a first reset cycle from power-up ``line_key`` and
