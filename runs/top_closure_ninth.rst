@@ -262,3 +262,27 @@ known on these views. The bench and mutants were not run, since the RTL did
 not change. ``make floorplan-top`` rewrote ``signoff/guard_top.bumps.toml``
 with a column of bumps at x = 1,270 um that the committed file lacks. The
 file was left as committed.
+
+Detailed route, stopped
+-----------------------
+
+The ninth trial's top was then taken on by ``make route-top`` on four
+threads, from the same views with their mean arrival files, so the tree was
+built again first (30 min 35 s) and the global route with its repairs too
+(36 min 1 s). Those two steps gave the figures above. The detailed route's
+first pass took 60 min 14 s with a peak of 11.9 GB and left 14,959
+violations. The second pass had reached 70% with 6,520 violations after
+54 minutes when the run was stopped, so that the session's other checks could
+run alone:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14959.
+   [INFO DRT-0267] cpu time = 03:50:54, elapsed time = 01:00:14, memory = 10629.50 (MB), peak = 11895.45 (MB)
+       Completing 70% with 6520 violations.
+       elapsed time = 00:54:03, memory = 11466.37 (MB).
+
+No routed top database exists from this flow, and the top's pending rows for
+routing, drc, lvs, clocks and electrical still rest on the 1b2ff0b top. On
+four threads the top's route alone needs more than two hours, so the next run
+gives it eight.
