@@ -1263,9 +1263,9 @@ order count at 32 bits, where the old one wraps it at three bits, so a push
 at a count of seven sets ``link_wr_ready`` in the new file and clears it in
 the old. The request check pushes a write only with room in the queue for
 every request in flight, so the slice should not reach that state. The
-proof assumes that rule and does not prove it. The bench stops every run on a
-push into a full queue, and its ``order_full`` run fills every slice's queue
-by holding back the write beats (run record Bench: write order queue filled).
+proof assumes that rule and does not prove it. The bench's ``order_full`` run
+fills every slice's queue by holding back the write beats, and a push into a
+full queue fails it at the ports (run record Bench: write order queue filled).
 
 The nineteenth takes the state decode off the front of the write buffer's
 slot metadata read (run record RTL change: slot metadata reads). The sign-off

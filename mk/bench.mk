@@ -9,7 +9,7 @@ BENCH_PERIOD_NS := 0.889
 BENCH_RTL := $(sort $(wildcard rtl/*_pkg.sv)) \
              $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
              $(sort $(wildcard rtl/macros/*.sv))
-BENCH_TB := tb/threefish_pkg.sv tb/scan_timing_check.sv tb/order_room_check.sv tb/guard_tb.sv
+BENCH_TB := tb/threefish_pkg.sv tb/scan_timing_check.sv tb/guard_tb.sv
 
 # one entry a run, commas standing for the spaces between plusargs
 BENCH_RUNS := test=workload test=latency test=ownership test=mac_failure test=tracker \

@@ -119,3 +119,25 @@ now exercised in simulation but is still not proved, and the write buffer's
 proof was not run again. The number of writes that a slice takes with a full
 queue and the low ``link_req_ready`` are not checked, since no document gives
 them.
+
+Checker taken out
+-----------------
+
+Sign-off's design check refuses a bench that reaches inside the design
+(``fail bench/inside: 32 places where the bench reaches inside the design:
+tb/guard_tb.sv:154 dut.u_slice0 ...``), and its mutant check builds the bench
+around the slice alone, where ``dut.u_slice0.u_write_buffer`` does not exist
+(``the bench does not build``). ``order_room_check`` and the queue-peak check
+of ``test=order_full`` were therefore taken out, and the run keeps only its
+port checks. On the RTL all 13 runs pass with the figures unchanged
+(line_check_cycles 72.00, read_request_latency_cycles 5,
+read_response_latency_cycles 2, request_interval_cycles 1.00), in 40.6 s.
+On the scratch copy with ``order_free`` one too high, ``test=order_full``
+fails at the ports with 39 ``BENCH FAIL`` lines, the first being:
+
+.. code-block:: text
+
+   bench: test=order_full FAIL (9.254101410 s): BENCH FAIL slice 0 tag f line 1601 opcode 2: unexpected retry (guard cycle 1094, test order_full)
+
+The rule is now exercised in simulation through its effect at the ports, and
+is still not proved.

@@ -146,74 +146,6 @@ module guard_tb;
     .scan_in      (scan_in)
   );
 
-  // Room in each slice's write order queue
-  wire [2:0] order_peak [SLICES];
-
-  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice0")) u_order_room0 (
-    .guard_clk (guard_clk),
-    .reset     (dut.u_slice0.u_write_buffer.reset),
-    .push      (dut.u_slice0.u_write_buffer.order_push),
-    .pop       (dut.u_slice0.u_write_buffer.order_pop),
-    .count     (dut.u_slice0.u_write_buffer.order_count),
-    .peak      (order_peak[0])
-  );
-  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice1")) u_order_room1 (
-    .guard_clk (guard_clk),
-    .reset     (dut.u_slice1.u_write_buffer.reset),
-    .push      (dut.u_slice1.u_write_buffer.order_push),
-    .pop       (dut.u_slice1.u_write_buffer.order_pop),
-    .count     (dut.u_slice1.u_write_buffer.order_count),
-    .peak      (order_peak[1])
-  );
-  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice2")) u_order_room2 (
-    .guard_clk (guard_clk),
-    .reset     (dut.u_slice2.u_write_buffer.reset),
-    .push      (dut.u_slice2.u_write_buffer.order_push),
-    .pop       (dut.u_slice2.u_write_buffer.order_pop),
-    .count     (dut.u_slice2.u_write_buffer.order_count),
-    .peak      (order_peak[2])
-  );
-  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice3")) u_order_room3 (
-    .guard_clk (guard_clk),
-    .reset     (dut.u_slice3.u_write_buffer.reset),
-    .push      (dut.u_slice3.u_write_buffer.order_push),
-    .pop       (dut.u_slice3.u_write_buffer.order_pop),
-    .count     (dut.u_slice3.u_write_buffer.order_count),
-    .peak      (order_peak[3])
-  );
-  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice4")) u_order_room4 (
-    .guard_clk (guard_clk),
-    .reset     (dut.u_slice4.u_write_buffer.reset),
-    .push      (dut.u_slice4.u_write_buffer.order_push),
-    .pop       (dut.u_slice4.u_write_buffer.order_pop),
-    .count     (dut.u_slice4.u_write_buffer.order_count),
-    .peak      (order_peak[4])
-  );
-  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice5")) u_order_room5 (
-    .guard_clk (guard_clk),
-    .reset     (dut.u_slice5.u_write_buffer.reset),
-    .push      (dut.u_slice5.u_write_buffer.order_push),
-    .pop       (dut.u_slice5.u_write_buffer.order_pop),
-    .count     (dut.u_slice5.u_write_buffer.order_count),
-    .peak      (order_peak[5])
-  );
-  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice6")) u_order_room6 (
-    .guard_clk (guard_clk),
-    .reset     (dut.u_slice6.u_write_buffer.reset),
-    .push      (dut.u_slice6.u_write_buffer.order_push),
-    .pop       (dut.u_slice6.u_write_buffer.order_pop),
-    .count     (dut.u_slice6.u_write_buffer.order_count),
-    .peak      (order_peak[6])
-  );
-  order_room_check #(.DEPTH(guard_pkg::WRITE_ORDER_DEPTH), .SLICE("u_slice7")) u_order_room7 (
-    .guard_clk (guard_clk),
-    .reset     (dut.u_slice7.u_write_buffer.reset),
-    .push      (dut.u_slice7.u_write_buffer.order_push),
-    .pop       (dut.u_slice7.u_write_buffer.order_pop),
-    .count     (dut.u_slice7.u_write_buffer.order_count),
-    .peak      (order_peak[7])
-  );
-
   // Clocks
   real guard_period_ns = 0.889;
   real fabric_period_ns = 1.25;
@@ -3570,7 +3502,7 @@ module guard_tb;
 
     // Every slice is offered more writes than its order queue holds while the sender holds back every write
     // beat. A write cannot leave or be answered before its beats arrive, so the port must stay quiet until
-    // the beats are released. The queue's peak is read from the checker to show that the run filled it.
+    // the beats are released.
     task automatic run_order_full();
       Request writes [SLICES][$];
       Request reads [$];
@@ -3600,11 +3532,7 @@ module guard_tb;
             fail($sformatf("order_full: slice %0d tag %0h line %0h answered or sent to the fabric with its beats held",
                            s, r.tag, r.line));
         end
-        $display("order_full: slice %0d took %0d of %0d writes with the beats held, order queue peak %0d",
-                 s, taken, ORDER_FULL_WRITES, order_peak[s]);
-        if (order_peak[s] != 3'(guard_pkg::WRITE_ORDER_DEPTH))
-          fail($sformatf("order_full: slice %0d write order queue peaked at %0d entries, expected %0d",
-                         s, order_peak[s], guard_pkg::WRITE_ORDER_DEPTH));
+        $display("order_full: slice %0d took %0d of %0d writes with the beats held", s, taken, ORDER_FULL_WRITES);
       end
 
       // Release the beats and wait for every write done
