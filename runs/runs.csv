@@ -97,3 +97,4 @@ rtl_change_slot_reads,guard_slice,"RTL change 19, the shared slot metadata read 
 slice_wire_estimates,guard_slice,"global-route estimate against extraction on the a40f2ad slice, same netlist: totals of wire R and C agree on long nets, the worst path's data 43.5 ps longer extracted, in the wires of two select nets of 81 and 49 loads",-3.3,-25.6,22.9,,,22062,109258,20966,,slice_wire_estimates.rst
 slice_fanout_limit_grt,guard_slice,"global route of the a40f2ad RTL with data nets limited to 32 loads (one-corner probe at SS), not adopted",-68.5,-1600.6,19.3,0,,22277,111306,20966,,slice_wire_estimates.rst
 slice_slot_reads_first_grt,guard_slice,"global route with the limit and the first form of RTL change 19 (one-corner probe at SS): write buffer groups gone, err_data outputs at -27.7 ps, 55% of the core",-27.7,-895.4,11.7,0,,22692,115700,20971,,slice_wire_estimates.rst
+slice_place_changes_19_20,guard_slice,"placement of the slice with RTL changes 19 and 20 as merged (flow report after repair); tree not run",1.5,0.0,-0.1,,,21023,,,51,slice_wire_estimates.rst

@@ -115,3 +115,15 @@ that costs 85.8 um2 instead of 515.3 um2 (record RTL change: slot metadata
 reads), because the second build's 22,692 um2 at global route is 55% of the
 core, over the slice's 54%. Neither of the two RTL changes as merged has been
 placed yet.
+
+Placement with both changes as merged
+-------------------------------------
+
+The slice of commit a3290a5, with RTL changes 19 (registered read index) and
+20 as merged and without the fanout limit, was synthesized and placed on four
+threads in a scratch worktree (``make place-slice``). Synthesis gave 99,608
+cells and 19,092.6 um2. The placement's own report after its timing repair
+reads setup +1.5 ps and hold -0.1 ps, against +0.9 ps and -0.3 ps for the
+a40f2ad slice, at a design area of 21,023 um2 against 20,731 um2 (1.4% more).
+The tree step was stopped at its start, so the two changes have not been
+timed from a tree, a global route or a detailed route.
