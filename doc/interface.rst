@@ -11,7 +11,8 @@ what you see at the ports and registers, with enough detail to verify from.
 
 All channels use valid/ready handshakes. A transfer happens on a rising edge of
 the channel's clock where both valid and ready are high. Valid never waits for
-ready, and the payload is held while valid is high and ready is low.
+ready. Once valid is high, it stays high with its payload unchanged until the
+transfer.
 
 Slice ports
 -----------
@@ -103,7 +104,7 @@ link_rsp_kind   Name          Beats  Meaning
 =============== ============= ====== =========================================
 2'd0            read data     2      half 0 then half 1, ``last`` on the second
 2'd1            write done    1      the write has left for the fabric
-2'd2            retry         1      send the request again, later
+2'd2            retry         1      send the request again, later, poison low
 2'd3            (never sent)
 =============== ============= ====== =========================================
 
@@ -215,15 +216,17 @@ Throughput
 The engine checks one line every 144 / ``ROUNDS`` cycles when writes arrive
 back to back. ``ROUNDS`` is 2, set from the first synthesis count, so a slice
 checks one line every 72 cycles. The request pipeline takes one request
-a cycle when the fabric and the response channel are ready. The response
+a cycle when the fabric and the response channel are ready. Sustained, writes
+pass at one every two cycles, the rate of their two beats on ``link_wr``. The response
 channel carries one beat a cycle, so a slice sustains about one read every two
 cycles.
 
 Same-line order
 ---------------
 
-A line has an earlier request while a slot holds a write to it that has not
-yet left for the fabric, any request to it (read or write) is held in the
+A write has left for the fabric once its second beat has been taken on
+``fabric_wr``. A line has an earlier request while a slot holds a write to it
+that has not yet left for the fabric, any request to it (read or write) is held in the
 tracker, or a write to it is still in the request pipeline ahead. Requests to one line leave for the fabric in the order in which they
 were taken, with two exceptions: a resend into a waiting slot keeps the place of the original
 write, and a request answered with retry takes the place of its resend. A
@@ -272,7 +275,10 @@ Key load
 
 A key load for key ID K is pending from its command until it is written.
 While it is pending, every new request with key K (other than a resend into a
-waiting slot) is answered with retry and listed in the retry list. The load is
+waiting slot) is answered with retry and listed in the retry list. Every
+request with key K that is in the request pipeline while the load is pending
+is answered with retry, except an illegal opcode and a resend into a waiting
+slot. The load is
 written to ``u_keys`` and ``u_attr`` only when no request with key K taken
 before the load became pending is in the request pipeline, a slot, the
 tracker or the MAC engine, and every read that was queued for the fabric or
@@ -285,7 +291,9 @@ Range commit
 
 A range commit copies all sixteen staged entries into the ownership table at
 once. A request compares with either the whole old table or the whole new
-one. Every request taken before the commit is marked old. ``cfg_busy`` stays
+one. Every request taken before or in the cycle of the commit is marked old.
+A write that waits for its resend stays old until the resend has left for the
+fabric or been dropped. ``cfg_busy`` stays
 high until no old request remains: every old write has left for the fabric or
 been answered, and every old read has returned its last response beat. A
 request taken in the cycle of the commit or later is checked against the new
@@ -344,26 +352,29 @@ Each slice queues error records toward the top in a four-entry queue. A record
 that finds the queue full is dropped and counted. When there is room again,
 the slice first sends one record of code 15 that carries the count.
 
-========= ======== ==============================================
+========= ======== ============================================================
 Bits      Field    Meaning
-========= ======== ==============================================
-[39:0]    line     line address of the request (code 15: count)
+========= ======== ============================================================
+[39:0]    line     line address of the request (code 15: [15:0] of the line
+                   field is the count, which saturates at 65,535, and every
+                   other field is zero)
 [45:40]   key      key ID
 [49:46]   code     error code
 [63:50]   tag      tag of the request
-========= ======== ==============================================
+========= ======== ============================================================
 
-====== ====================================================
+====== ============================================================
 Code   Meaning
-====== ====================================================
+====== ============================================================
 1      read failed the ownership check, poisoned data sent
 2      write or resend failed the ownership check, dropped
 3      MAC failed with no resends left, line poisoned
 4      illegal opcode
 5      request retried without a retry-list entry
 6      write data beat with ``last`` out of place
-15     records dropped; [15:0] of the line field is the count
-====== ====================================================
+15     records dropped; [15:0] of the line field is the count, which
+       saturates at 65,535, and every other field is zero
+====== ============================================================
 
 Top ports
 ---------
@@ -430,6 +441,10 @@ error response and set STATUS bit 2. Status bit 1 is set by every guard reset,
 including the first one after power-up, and tells you that staged keys and
 ranges were lost.
 
+Write-only registers read 0, bits outside a field read 0, and every RW
+register resets to 0 with the guard reset. Only the refusals while busy set
+STATUS bit 2. A write to LOG_POP with the log empty has no effect.
+
 The error log takes at most one record a cycle from the slices, round robin,
 into 32 entries. A record that finds the log full is lost and counted.
 
@@ -454,7 +469,9 @@ register, so the guard logic enters reset three ``guard_clk`` cycles after
 ``guard_rst_n`` falls and the fabric logic two ``fabric_clk`` cycles after
 ``fabric_rst_n`` falls, and each keeps working normally until then. After a
 reset ends, a guard port may take a transfer from the fourth cycle of
-``guard_clk`` and the AHB port from the third cycle of ``fabric_clk``. Each bridge half is also reset by a synchronized copy of the
+``guard_clk`` and the AHB port from the third cycle of ``fabric_clk``. At the
+top these guard edges count from the reset's arrival at each slice, which can
+be up to two ``guard_clk`` cycles after the top's pin. Each bridge half is also reset by a synchronized copy of the
 other domain's reset, so either reset clears the bridge. The derivation of both lengths is
 in the specification. A guard reset alone makes every AHB access that waits
 for the guard side end with an error response, and sets STATUS bit 1. The
@@ -467,8 +484,10 @@ the register access that it had already started.
 Scan
 ----
 
-``test_mode`` high selects test. Every key-bearing flop is cleared in the first
-cycle of test mode, and ``scan_en`` is ignored until that has happened.
+``test_mode`` high selects test. While ``test_mode`` is high, only shift and
+capture are defined: send no transfer on the link, fabric and AHB-Lite ports.
+Every key-bearing flop is cleared in the first cycle of test mode, and
+``scan_en`` is ignored until that has happened.
 Key-bearing flops are the key staging and key words in the slices and the top,
 the attribute staging, the MAC engine's key, subkey and block-state registers,
 and the write data held in the register bridge. Assert both resets after

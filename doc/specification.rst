@@ -423,8 +423,10 @@ shift mode       10 ns      every clock, with ``scan_en`` and ``test_mode`` high
 
 The only crossings are the register bridge and the reset copies described below.
 Each crossing signal passes a two-flop synchronizer behind the synchronizer
-wrapper, and the held address and data of the bridge are bounded in the
-constraints with a maximum delay of one guard period instead of a false path.
+wrapper. The held address and data of the bridge are bounded in the
+constraints, in both directions, with a maximum delay of two guard periods
+instead of a false path, because the data is held until the request has passed
+two guard flops and the guard side uses it at the next edge.
 
 Every register bank is clocked through the ``clock_gate`` wrapper, which holds
 one integrated clock gate. Its test enable is ``scan_en`` or ``test_mode``, and
@@ -923,10 +925,10 @@ at 0 ps at both levels, which is conservative for hold because the top's buffers
 only add delay. The AHB-Lite ports are on the top only and leave
 1,250 - 27 - 560 = 663 ps inside.
 
-``guard_rst_n`` is bounded to one guard period from its pin to every reset
-synchronizer. The placed top misses this bound at slices 4 to 7 (-303 ps at
-slice 7), because about 900 ps of buffered wire lies between the west edge and
-slice 7 at SS.
+``guard_rst_n`` is bounded to two guard periods from its pin to every reset
+synchronizer, one of them inside each slice. The reset is asynchronous and
+held for at least eight cycles, so a later arrival only shifts the pulse, and
+the row of slices is 1,276 um long.
 
 Verification
 ------------
