@@ -33,11 +33,12 @@ module guard_tb;
   // that a write answered or sent away during the hold shows in the run.
   localparam int ORDER_FULL_HOLD = 200;
 
-  // The guard synchronizer and its copy rank take three edges and the ready flops one more, so from the
-  // fifth guard edge after guard_rst_n falls no slice takes a transfer, and after it rises every slice
-  // takes link requests from that edge exactly. link_wr_ready rises only once a write request has
-  // been ordered into the write buffer.
-  localparam int GUARD_READY_EDGE = 5;
+  // The guard synchronizer and its copy rank take three edges, and the internal reset gates every valid
+  // and ready output of a slice. No slice may take or offer a transfer from the fourth guard edge after
+  // guard_rst_n falls to the third edge after it rises, and every slice takes link requests and fabric
+  // read data from the fourth edge after the release exactly. link_wr_ready rises only once a write
+  // request has been ordered into the write buffer.
+  localparam int GUARD_READY_EDGE = 4;
 
   // A write's first beat, offered from the edge after its request, waits four cycles while the request is
   // decided and is taken at the fifth edge.
@@ -1534,9 +1535,10 @@ module guard_tb;
     endtask
 
     // Form the link request and write drives of a directed step at one guard edge
-    // Keep the drives for four edges after guard_rst_n falls, because a slice works normally until its
-    // synchronized reset arrives, and drop them at the fifth. The monitor applies the drives, because a
-    // port written from a class method reaches the design's logic only at the next edge in this simulator.
+    // Keep the drives for three edges after guard_rst_n falls, because a slice works normally until its
+    // synchronized reset arrives, and drop them at the fourth, where no slice may take them. The monitor
+    // applies the drives, because a port written from a class method reaches the design's logic only at
+    // the next edge in this simulator.
     function automatic void direct_edge();
       if (!guard_rst_n && direct_was_high)
         direct_fall_edge = cycle;
@@ -3359,8 +3361,8 @@ module guard_tb;
 
     // Offer a write on every slice at each edge around a guard reset of the minimum length. The write lies
     // outside every range, so it is dropped and its beats are still taken. A slice takes the request and
-    // the beats that fall on the first four edges after guard_rst_n falls as if there were no reset, and
-    // none later. After the release it takes the next request at the fifth edge and its beats five and
+    // the beats that fall on the first three edges after guard_rst_n falls as if there were no reset, and
+    // none later. After the release it takes the next request at the fourth edge and its beats five and
     // six edges after that. The fall moves from five edges before the request to one edge after it.
     task automatic write_edges_at_reset();
       drain(3000);
@@ -3615,11 +3617,11 @@ module guard_tb;
       guard_reset_edges++;
       if ((guard_reset_edges >= GUARD_READY_EDGE || test_mode) && !guard_rst_n) begin
         if (link_req_ready != '0 || link_wr_ready != '0 || fabric_rsp_ready != '0)
-          bench.fail($sformatf("guard reset: a slice takes a transfer (link_req_ready %h link_wr_ready %h fabric_rsp_ready %h)",
-                         link_req_ready, link_wr_ready, fabric_rsp_ready));
+          bench.fail($sformatf("guard reset: a slice takes a transfer %0d edges after the fall (link_req_ready %h link_wr_ready %h fabric_rsp_ready %h)",
+                         guard_reset_edges, link_req_ready, link_wr_ready, fabric_rsp_ready));
         if (link_rsp_valid != '0 || fabric_req_valid != '0 || fabric_wr_valid != '0)
-          bench.fail($sformatf("guard reset: a slice offers a transfer (link_rsp_valid %h fabric_req_valid %h fabric_wr_valid %h)",
-                         link_rsp_valid, fabric_req_valid, fabric_wr_valid));
+          bench.fail($sformatf("guard reset: a slice offers a transfer %0d edges after the fall (link_rsp_valid %h fabric_req_valid %h fabric_wr_valid %h)",
+                         guard_reset_edges, link_rsp_valid, fabric_req_valid, fabric_wr_valid));
       end
       bench.flush_guard_side();
       if (!link_direct) begin
@@ -3829,18 +3831,21 @@ module guard_tb;
     end
   end
 
-  // Check the edge at which the slices leave a guard reset
+  // Check the edges at which the slices leave a guard reset
   always @(posedge guard_clk) begin
     if (!guard_rst_n || test_mode) begin
       guard_release_edges = 0;
     end else if (guard_release_edges < GUARD_READY_EDGE) begin
       guard_release_edges++;
-      if (guard_release_edges < GUARD_READY_EDGE && (link_req_ready != '0 || link_wr_ready != '0))
-        bench.fail($sformatf("guard reset: a slice is ready %0d edges after the release (link_req_ready %h link_wr_ready %h)",
-                             guard_release_edges, link_req_ready, link_wr_ready));
-      if (guard_release_edges == GUARD_READY_EDGE && link_req_ready != '1)
-        bench.fail($sformatf("guard reset: a slice is not ready %0d edges after the release (link_req_ready %h)",
-                             guard_release_edges, link_req_ready));
+      if (guard_release_edges < GUARD_READY_EDGE && (link_req_ready != '0 || link_wr_ready != '0 || fabric_rsp_ready != '0))
+        bench.fail($sformatf("guard reset: a slice takes a transfer %0d edges after the release (link_req_ready %h link_wr_ready %h fabric_rsp_ready %h)",
+                             guard_release_edges, link_req_ready, link_wr_ready, fabric_rsp_ready));
+      if (guard_release_edges < GUARD_READY_EDGE && (link_rsp_valid != '0 || fabric_req_valid != '0 || fabric_wr_valid != '0))
+        bench.fail($sformatf("guard reset: a slice offers a transfer %0d edges after the release (link_rsp_valid %h fabric_req_valid %h fabric_wr_valid %h)",
+                             guard_release_edges, link_rsp_valid, fabric_req_valid, fabric_wr_valid));
+      if (guard_release_edges == GUARD_READY_EDGE && (link_req_ready != '1 || fabric_rsp_ready != '1))
+        bench.fail($sformatf("guard reset: a slice is not ready %0d edges after the release (link_req_ready %h fabric_rsp_ready %h)",
+                             guard_release_edges, link_req_ready, fabric_rsp_ready));
     end
   end
 
