@@ -33,6 +33,19 @@ module guard_tb;
   // that a write answered or sent away during the hold shows in the run.
   localparam int ORDER_FULL_HOLD = 200;
 
+  // key load run: latency of the key 1 read that is out at the fabric when the load is commanded
+  localparam int KEY1_READ_LATENCY = 60;
+
+  // A key load must be written within LOAD_BOUND cycles of the last event that may hold it (the command, the
+  // fabric's first offer of a key 1 read, or the answer to a key 2 request taken before the load), and fabric
+  // read data may wait at most FABRIC_WAIT_BOUND cycles behind local responses while link_rsp_ready is high.
+  localparam int LOAD_BOUND = 300;
+  localparam int FABRIC_WAIT_BOUND = 100;
+  localparam int LOAD_LIMIT = 4000;
+
+  // resend delay that stops a stream's resends, used to end a round whose load never completes
+  localparam int RESEND_HOLD = 1000000;
+
   // The guard synchronizer and its copy rank take three edges, and the internal reset gates every valid
   // and ready output of a slice. No slice may take or offer a transfer from the fourth guard edge after
   // guard_rst_n falls to the third edge after it rises, and every slice takes link requests and fabric
@@ -218,6 +231,8 @@ module guard_tb;
     bit early_last;
     bit swapped_last;
     logic [63:0] bad_mac;
+    int resend_delay = -1;
+    longint fabric_offer_cycle = -1;
 
     function logic [63:0] word();
       return {tag, opcode, key, line};
@@ -386,6 +401,18 @@ module guard_tb;
   logic [7:0] last_fabric_wr_last;
 
   int case_slice = 0;
+
+  // fabric read data wait bound checked by the monitor, zero for none
+  int fabric_wait_limit = 0;
+
+  // one slice's part of a key load round
+  typedef struct {
+    int count;
+    int delay;
+    bit write;
+    bit early;
+    bit fabric_read;
+  } load_case_t;
 
   // records read from the log for each slice since its last guard reset, the queue entries (record count
   // modulo the queue depth) that have carried a code 15 record, and the drops counted in the last log read
@@ -625,7 +652,10 @@ module guard_tb;
     // Schedule a resend after a retry
     function automatic void schedule_resend(Request r);
       if (!r.manual_resend) begin
-        r.resend_cycle = cycle + longint'(random_range(1, 12));
+        if (r.resend_delay >= 0)
+          r.resend_cycle = cycle + longint'(r.resend_delay);
+        else
+          r.resend_cycle = cycle + longint'(random_range(1, 12));
         resend_queue[r.slice].push_back(r);
       end
     endfunction
@@ -2799,6 +2829,10 @@ module guard_tb;
       drain(3000);
       for (int s = 0; s < SLICES; s++)
         expected_errors[s].delete();
+
+      // key loads with the key's requests resent promptly, from a fresh reset
+      reset_all();
+      run_key_resend();
     endtask
 
     // Send one read of a key under load to every slice; each must be retried while the load waits
@@ -3057,6 +3091,184 @@ module guard_tb;
       r.expect_data = data;
       send(r);
       wait_closed(r, 500);
+    endtask
+
+    // Key load with its key's requests resent promptly
+
+    // Fill one round's cases from a count and a resend delay for each slice
+    function automatic void fill_cases(ref load_case_t cases [SLICES], input int counts [SLICES],
+                                       input int delays [SLICES], input bit write, input bit early,
+                                       input logic [SLICES-1:0] fabric_reads);
+      for (int s = 0; s < SLICES; s++)
+        cases[s] = '{count: counts[s], delay: delays[s], write: write, early: early,
+                     fabric_read: fabric_reads[s]};
+    endfunction
+
+    // Reload key 2 while each slice runs its own case: a stream of key 2 requests that the sender resends a
+    // fixed number of cycles after each retry, sent before or after the command, with or without a key 1
+    // read out at the fabric. Requests taken before the load and fabric data may hold it, resends may not.
+    task automatic load_round(string name, load_case_t cases [SLICES], logic [39:0] base);
+      Request reads [$];
+      Request requests [$];
+      Request streams [SLICES][$];
+      Request r;
+      logic [31:0] status;
+      longint command_end;
+      longint held_from;
+      longint busy_low;
+      longint deadline;
+      int most_retries = 0;
+      int longest_writes = 0;
+      bit pending = 1'b1;
+      $display("key_resend: %s", name);
+
+      // stage the same key and attributes, so that every MAC stays good across the load
+      stage_key(2, key_value[2], key_attr[2]);
+
+      // put a key 1 read out at the fabric on the chosen slices
+      fabric_latency_min = KEY1_READ_LATENCY;
+      fabric_latency_max = KEY1_READ_LATENCY;
+      for (int s = 0; s < SLICES; s++)
+        if (cases[s].fabric_read) begin
+          r = make_read(s, 40'h100, 6'd1);
+          reads.push_back(r);
+          send(r);
+        end
+      foreach (reads[i])
+        wait_departed(reads[i], 100);
+      fabric_latency_min = 2;
+      fabric_latency_max = 2;
+
+      // build the key 2 streams
+      for (int s = 0; s < SLICES; s++) begin
+        for (int n = 0; n < cases[s].count; n++) begin
+          if (cases[s].write)
+            r = make_write(s, base + 40'(64 * n), 6'd2);
+          else
+            r = make_read(s, base + 40'(64 * n), 6'd2);
+          r.allow_order_retry = 1'b1;
+          r.resend_delay = cases[s].delay;
+          requests.push_back(r);
+          streams[s].push_back(r);
+        end
+        if (cases[s].write && cases[s].count > longest_writes)
+          longest_writes = cases[s].count;
+      end
+
+      // Send the early streams one request every third cycle from the start of the command, so that the
+      // longer ones straddle the cycle in which the load becomes pending.
+      fork
+        begin
+          command_key_load(2, key_value[2], key_attr[2]);
+          command_end = cycle;
+        end
+        for (int n = 0; n < 12; n++) begin
+          for (int s = 0; s < SLICES; s++)
+            if (cases[s].early && n < streams[s].size())
+              send(streams[s][n]);
+          guard_cycles(3);
+        end
+      join
+
+      // send the late streams seven cycles after the command
+      guard_cycles(7);
+      foreach (requests[i])
+        if (!cases[requests[i].slice].early)
+          send(requests[i]);
+
+      // wait for the load, measured from the last event that may hold it
+      while (pending) begin
+        ahb_read(REG_STATUS, status);
+        pending = status[0];
+        held_from = command_end;
+        foreach (reads[i]) begin
+          if (reads[i].fabric_offer_cycle < 0)
+            held_from = cycle;
+          else if (reads[i].fabric_offer_cycle > held_from)
+            held_from = reads[i].fabric_offer_cycle;
+        end
+        foreach (requests[i])
+          if (requests[i].retries == 0 && requests[i].accepted_sends > 0) begin
+            if (!requests[i].closed)
+              held_from = cycle;
+            else if (requests[i].close_cycle > held_from)
+              held_from = requests[i].close_cycle;
+          end
+        if (pending && (cycle - held_from > LOAD_BOUND || cycle - command_end > LOAD_LIMIT))
+          break;
+      end
+      foreach (requests[i])
+        if (requests[i].retries > most_retries)
+          most_retries = requests[i].retries;
+
+      // stop the resends of a load that never completes, so that the round can end
+      if (pending) begin
+        fail($sformatf("key_resend: %s: key 2 load still pending %0d cycles after the command and %0d after the last event that may hold it, up to %0d retries of one request",
+                       name, cycle - command_end, cycle - held_from, most_retries));
+        foreach (requests[i])
+          requests[i].resend_delay = RESEND_HOLD;
+        wait_not_busy();
+        foreach (requests[i]) begin
+          requests[i].resend_delay = cases[requests[i].slice].delay;
+          if (requests[i].resend_cycle > cycle)
+            requests[i].resend_cycle = cycle;
+        end
+      end
+      busy_low = cycle;
+      $display("key_resend: %s: busy low %0d cycles after the command, %0d after the last event that may hold the load, up to %0d retries of one request",
+               name, busy_low - command_end, busy_low - held_from, most_retries);
+
+      // serve every request once the load is written
+      deadline = cycle + 300 + 100 * longint'(longest_writes);
+      foreach (requests[i])
+        while (!requests[i].closed && cycle < deadline)
+          @(posedge guard_clk);
+      foreach (requests[i])
+        if (!requests[i].closed)
+          fail($sformatf("key_resend: %s: slice %0d tag %0h line %0h of key 2 not served %0d cycles after the load (sends %0d, retries %0d)",
+                         name, requests[i].slice, requests[i].tag, requests[i].line, cycle - busy_low,
+                         requests[i].accepted_sends, requests[i].retries));
+      drain(2000);
+    endtask
+
+    task automatic run_key_resend();
+      load_case_t cases [SLICES];
+      int counts [SLICES];
+      int delays [SLICES];
+      check_cipher();
+      load_key(1, make_key(1), 28'h0F);
+      load_key(2, make_key(2), 28'h0F);
+      stage_range(0, 40'h0, 40'hFF_FFFF_FFFF, 6'd1, 1'b1);
+      stage_range(1, 40'h0, 40'hFF_FFFF_FFFF, 6'd2, 1'b1);
+      commit_ranges();
+      fabric_wait_limit = FABRIC_WAIT_BOUND;
+
+      // eight reads after the command, each resent in the cycle after its retry
+      counts = '{8, 8, 8, 8, 8, 8, 8, 8};
+      delays = '{0, 0, 0, 0, 0, 0, 0, 0};
+      fill_cases(cases, counts, delays, 1'b0, 1'b0, '1);
+      load_round("eight reads resent at once, a key 1 read at the fabric", cases, 40'h1000);
+
+      // sweep the count and the resend delay
+      counts = '{1, 4, 4, 6, 12, 12, 12, 12};
+      delays = '{0, 0, 3, 1, 0, 2, 5, 8};
+      fill_cases(cases, counts, delays, 1'b0, 1'b0, '1);
+      load_round("reads after the command, a key 1 read at the fabric", cases, 40'h2000);
+      counts = '{4, 12, 8, 12, 6, 12, 10, 12};
+      delays = '{0, 0, 1, 2, 4, 6, 8, 3};
+      fill_cases(cases, counts, delays, 1'b0, 1'b1, 8'h55);
+      load_round("reads from before the command, a key 1 read at the fabric on even slices", cases, 40'h3000);
+      counts = '{1, 4, 6, 12, 8, 12, 12, 12};
+      delays = '{0, 0, 2, 0, 4, 8, 20, 1};
+      fill_cases(cases, counts, delays, 1'b1, 1'b0, 8'hAA);
+      load_round("writes after the command, a key 1 read at the fabric on odd slices", cases, 40'h4000);
+      counts = '{4, 12, 8, 12, 12, 12, 6, 12};
+      delays = '{0, 0, 3, 5, 20, 8, 1, 2};
+      fill_cases(cases, counts, delays, 1'b1, 1'b1, 8'h0F);
+      load_round("writes from before the command, a key 1 read at the fabric on slices 0 to 3", cases, 40'h5000);
+
+      fabric_wait_limit = 0;
+      check_error_log();
     endtask
 
     // AHB register access
@@ -3752,6 +3964,8 @@ module guard_tb;
             fabric_return[s][0].ready_cycle <= cycle) begin
           automatic FabricOp op = fabric_return[s][0];
           automatic int beat = fabric_return_beat[s];
+          if (beat == 0 && op.request != null && op.request.fabric_offer_cycle < 0)
+            op.request.fabric_offer_cycle = cycle + 1;
           next_fabric_rsp_valid[s] = 1'b1;
           next_fabric_rsp_data[256*s +: 256] = op.data[256*beat +: 256];
           next_fabric_rsp_poison[s] = op.poison[beat];
@@ -3849,6 +4063,26 @@ module guard_tb;
     end
   end
 
+  // Check how long fabric read data waits with fabric_rsp_ready low, in the runs that bound it
+  int fabric_wait [SLICES];
+  bit fabric_wait_failed [SLICES];
+
+  always @(posedge guard_clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!guard_rst_n || guard_flush || !fabric_rsp_valid[s] || fabric_rsp_ready[s]) begin
+        fabric_wait[s] = 0;
+        fabric_wait_failed[s] = 1'b0;
+      end else begin
+        fabric_wait[s]++;
+        if (fabric_wait_limit > 0 && fabric_wait[s] > fabric_wait_limit && !fabric_wait_failed[s]) begin
+          bench.fail($sformatf("slice %0d: fabric read beat of tag %0h has waited %0d cycles with fabric_rsp_ready low",
+                               s, fabric_rsp_tag[14*s +: 14], fabric_wait[s]));
+          fabric_wait_failed[s] = 1'b1;
+        end
+      end
+    end
+  end
+
   always @(posedge fabric_clk)
     fabric_cycle++;
 
@@ -3931,6 +4165,7 @@ module guard_tb;
       "reset_guard": bench.run_reset_guard();
       "reset_fabric": bench.run_reset_fabric();
       "reset_min": bench.run_reset_min();
+      "key_resend": bench.run_key_resend();
       "random": bench.run_random();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
