@@ -24,6 +24,7 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) mk/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building guard_tb with Verilator"
 	$(VERILATOR) --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module guard_tb \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  -Mdir $(BENCH_DIR)/obj -o Vguard_tb $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
