@@ -37,10 +37,11 @@ module guard_tb;
   localparam int KEY1_READ_LATENCY = 60;
 
   // A key load must be written within LOAD_BOUND cycles of the last event that may hold it (the command, the
-  // fabric's first offer of a key 1 read, or the answer to a key 2 request taken before the load), and fabric
-  // read data may wait at most FABRIC_WAIT_BOUND cycles behind local responses while link_rsp_ready is high.
+  // fabric's first offer of a key 1 read, or the answer to a key 2 request taken before the load). LOAD_BOUND
+  // is a generous margin, since no figure is given for it. While link_rsp_ready is high, a fabric read beat
+  // is taken by the ninth cycle in which it is offered, so it waits at most FABRIC_WAIT_BOUND cycles.
   localparam int LOAD_BOUND = 300;
-  localparam int FABRIC_WAIT_BOUND = 100;
+  localparam int FABRIC_WAIT_BOUND = 8;
   localparam int LOAD_LIMIT = 4000;
 
   // resend delay that stops a stream's resends, used to end a round whose load never completes
@@ -402,8 +403,9 @@ module guard_tb;
 
   int case_slice = 0;
 
-  // fabric read data wait bound checked by the monitor, zero for none
+  // fabric read data wait bound checked by the monitor, zero for none, and the longest wait seen under it
   int fabric_wait_limit = 0;
+  int fabric_wait_most = 0;
 
   // one slice's part of a key load round
   typedef struct {
@@ -3267,6 +3269,7 @@ module guard_tb;
       fill_cases(cases, counts, delays, 1'b1, 1'b1, 8'h0F);
       load_round("writes from before the command, a key 1 read at the fabric on slices 0 to 3", cases, 40'h5000);
 
+      $display("key_resend: longest fabric read wait with fabric_rsp_ready low %0d cycles", fabric_wait_most);
       fabric_wait_limit = 0;
       check_error_log();
     endtask
@@ -4074,6 +4077,8 @@ module guard_tb;
         fabric_wait_failed[s] = 1'b0;
       end else begin
         fabric_wait[s]++;
+        if (fabric_wait_limit > 0 && fabric_wait[s] > fabric_wait_most)
+          fabric_wait_most = fabric_wait[s];
         if (fabric_wait_limit > 0 && fabric_wait[s] > fabric_wait_limit && !fabric_wait_failed[s]) begin
           bench.fail($sformatf("slice %0d: fabric read beat of tag %0h has waited %0d cycles with fabric_rsp_ready low",
                                s, fabric_rsp_tag[14*s +: 14], fabric_wait[s]));
