@@ -937,10 +937,9 @@ Testbench
 The self-checking testbench drives the top at its ports with thirteen runs:
 ``workload``, ``latency``, ``ownership``, ``mac_failure``, ``tracker``,
 ``order_full``, ``config``, ``ahb``, ``reset_guard``, ``reset_fabric``, ``reset_min`` and
-``random`` with seeds 1 and 2. ``config`` ends with the key loads under prompt
-resends of ``key_resend``, which can also be run alone. The Top-level testbench
-notes give what each run does, the scoreboard rules and the method of each
-figure, and the design review names the run that covers each case.
+``random`` with seeds 1 and 2. The Top-level testbench notes give what each run
+does, the scoreboard rules and the method of each figure, and the design review
+names the run that covers each case.
 
 Protocol models
 ~~~~~~~~~~~~~~~
