@@ -20,6 +20,7 @@ module config_sink
 
   // Key load
   output logic                  load_pending,
+  output logic                  load_start,
   output logic [KEY_BITS-1:0]   load_key,
   input  logic                  key_in_pipe,
   input  logic                  key_in_slots,
@@ -81,6 +82,7 @@ module config_sink
   // Decode the bus
   assign commit_command = cfg_valid & (cfg_addr == CFG_RANGE_COMMIT);
   assign load_command = cfg_valid & (cfg_addr == CFG_KEY_LOAD) & !load_pending;
+  assign load_start = load_command;
   assign commit = commit_command & !draining & !reset;
 
   always_comb begin

@@ -5,6 +5,7 @@ module error_queue
 (
   input  logic     clk,
   input  logic     reset,
+  input  logic     port_reset,
   input  logic     test_enable,
 
   // Records of one cycle, queued in code order
@@ -151,16 +152,23 @@ module error_queue
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer <= '0;
-      count <= '0;
       dropped <= '0;
       dropped_any <= 1'b0;
       lost <= '0;
     end else begin
       read_pointer <= read_pointer + 2'(pop);
-      count <= count + taken_count - 3'(pop);
       dropped <= taken[0] ? 16'd0 : dropped_record[15:0];
       dropped_any <= (!taken[0] & dropped_any) | (lost_count != 0);
       lost <= lost_count;
+    end
+  end
+
+  // Clear the count with the port reset, since err_valid is formed from it
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      count <= '0;
+    end else begin
+      count <= count + taken_count - 3'(pop);
     end
   end
 

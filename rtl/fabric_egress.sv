@@ -5,6 +5,7 @@ module fabric_egress
 (
   input  logic          clk,
   input  logic          reset,
+  input  logic          port_reset,
   input  logic          test_enable,
 
   // Allowed read from the decision stage
@@ -158,7 +159,7 @@ module fabric_egress
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       fabric_req_valid <= 1'b0;
     end else if (register_free) begin
       fabric_req_valid <= request_waiting;
@@ -189,7 +190,7 @@ module fabric_egress
   assign beat_free = !fabric_wr_valid;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       fabric_wr_valid <= 1'b0;
     end else if (beat_load) begin
       fabric_wr_valid <= 1'b1;

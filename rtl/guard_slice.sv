@@ -55,6 +55,7 @@ module guard_slice
 );
 
   logic [9:0]                reset;
+  logic                      port_reset;
   logic                      test_enable;
   logic                      test_entered;
   (* keep *) logic           scan_shift;
@@ -64,6 +65,7 @@ module guard_slice
   logic                      commit;
   logic                      epoch;
   logic                      load_pending;
+  logic                      load_start;
   logic [KEY_BITS-1:0]       load_key;
   logic                      key_in_pipe;
   logic                      key_in_slots;
@@ -192,7 +194,8 @@ module guard_slice
     .clk        (guard_clk),
     .reset_n_in (guard_rst_n),
     .test_mode  (test_mode),
-    .reset      (reset)
+    .reset      (reset),
+    .port_reset (port_reset)
   );
 
   assign test_enable = scan_en | test_mode;
@@ -218,6 +221,7 @@ module guard_slice
     .commit          (commit),
     .epoch           (epoch),
     .load_pending    (load_pending),
+    .load_start      (load_start),
     .load_key        (load_key),
     .key_in_pipe     (key_in_pipe),
     .key_in_slots    (key_in_slots),
@@ -253,12 +257,14 @@ module guard_slice
   request_check u_request_check (
     .clk                (guard_clk),
     .reset              (reset[2]),
+    .port_reset         (port_reset),
     .test_enable        (test_enable),
     .link_req_valid     (link_req_valid),
     .link_req_ready     (link_req_ready),
     .link_req_data      (link_req_data),
     .epoch              (epoch),
     .load_pending       (load_pending),
+    .load_start         (load_start),
     .load_key           (load_key),
     .attr_steal         (attr_steal),
     .attr_write         (attr_write),
@@ -323,6 +329,7 @@ module guard_slice
   write_buffer u_write_buffer (
     .clk            (guard_clk),
     .reset          (reset[3]),
+    .port_reset     (port_reset),
     .test_enable    (test_enable),
     .epoch          (epoch),
     .load_key       (load_key),
@@ -438,6 +445,7 @@ module guard_slice
   fabric_egress u_fabric_egress (
     .clk              (guard_clk),
     .reset            (reset[6]),
+    .port_reset       (port_reset),
     .test_enable      (test_enable),
     .decision_valid   (read_valid),
     .decision_word    (decision_word),
@@ -468,6 +476,7 @@ module guard_slice
   response_merge u_response_merge (
     .clk               (guard_clk),
     .reset             (reset[7]),
+    .port_reset        (port_reset),
     .test_enable       (test_enable),
     .decision_valid    (decision_notice_valid),
     .decision_notice   (decision_notice),
@@ -496,6 +505,7 @@ module guard_slice
   response_output u_response_output (
     .clk             (guard_clk),
     .reset           (reset[7]),
+    .port_reset      (port_reset),
     .test_enable     (test_enable),
     .head_valid      (head_valid),
     .head_ready      (head_ready),
@@ -520,6 +530,7 @@ module guard_slice
   error_queue u_error_queue (
     .clk            (guard_clk),
     .reset          (reset[8]),
+    .port_reset     (port_reset),
     .test_enable    (test_enable),
     .request_valid  (request_error_valid),
     .request_record (request_error),

@@ -78,14 +78,16 @@ module guard_top (
     .clk        (guard_clk),
     .reset_n_in (guard_rst_n),
     .test_mode  (test_mode),
-    .reset      ({guard_reset, slice_reset})
+    .reset      ({guard_reset, slice_reset}),
+    .port_reset ()
   );
 
   reset_sync u_fabric_reset_sync (
     .clk        (fabric_clk),
     .reset_n_in (fabric_rst_n),
     .test_mode  (test_mode),
-    .reset      (fabric_reset)
+    .reset      (fabric_reset),
+    .port_reset ()
   );
 
   assign test_enable = scan_en | test_mode;

@@ -5,6 +5,7 @@ module request_check
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   port_reset,
   input  logic                   test_enable,
 
   input  logic                   link_req_valid,
@@ -14,6 +15,7 @@ module request_check
   // Configuration state
   input  logic                   epoch,
   input  logic                   load_pending,
+  input  logic                   load_start,
   input  logic [KEY_BITS-1:0]    load_key,
   input  logic                   attr_steal,
   input  logic                   attr_write,
@@ -111,11 +113,13 @@ module request_check
   logic                      gate_enable;
 
   logic                      s1_valid;
+  logic                      s1_counted;
   request_t                  s1_word;
   logic                      s1_epoch;
   logic                      s1_clk;
 
   logic                      s2_valid;
+  logic                      s2_counted;
   request_t                  s2_word;
   logic                      s2_epoch;
   logic                      s2_load_hit;
@@ -127,6 +131,7 @@ module request_check
   logic                      s2_same_last;
 
   logic                      s3_valid;
+  logic                      s3_counted;
   request_t                  s3_word;
   logic                      s3_epoch;
   logic                      s3_load_hit;
@@ -151,6 +156,7 @@ module request_check
   logic [SLOTS-1:0]          s3_resend_vector;
 
   logic                      s4_valid;
+  logic                      s4_counted;
   request_t                  s4_word;
   logic                      s4_epoch;
   logic                      s4_load_hit;
@@ -503,11 +509,24 @@ module request_check
     end
   end
 
+  // Mark the requests that a key load waits for
+  // A key load waits only for requests taken before it became pending. Those
+  // taken later are retried and may be resent at once, so one of them can sit
+  // in the stages in nearly every cycle. The command marks every stage, and a
+  // request entering stage 1 is marked unless a load was pending. The marks
+  // are read only with their stage's valid and need no reset.
+  always_ff @(posedge clk) begin
+    s1_counted <= !load_pending;
+    s2_counted <= load_start | s1_counted;
+    s3_counted <= load_start | s2_counted;
+    s4_counted <= load_start | s3_counted;
+  end
+
   // Report the key load and the commit drain
-  assign key_in_pipe = (s1_valid & (s1_word.key == load_key))
-                     | (s2_valid & (s2_word.key == load_key))
-                     | (s3_valid & (s3_word.key == load_key))
-                     | (s4_valid & (s4_word.key == load_key));
+  assign key_in_pipe = (s1_valid & s1_counted & (s1_word.key == load_key))
+                     | (s2_valid & s2_counted & (s2_word.key == load_key))
+                     | (s3_valid & s3_counted & (s3_word.key == load_key))
+                     | (s4_valid & s4_counted & (s4_word.key == load_key));
   assign old_in_pipe = (s1_valid & (s1_epoch != epoch))
                      | (s2_valid & (s2_epoch != epoch))
                      | (s3_valid & (s3_epoch != epoch))
@@ -541,9 +560,11 @@ module request_check
 
   // Drive the port from a copy of the ready flop that feeds nothing else, so
   // that it can be placed at the south edge, and the first stage's gate from
-  // another copy
+  // another copy. All three take the port reset from the second synchronizer
+  // stage, so that they fall on the edge at which the stages enter reset and
+  // rise on the edge at which they leave it.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       request_ready <= 1'b0;
       gate_ready <= 1'b0;
       link_req_ready <= 1'b0;

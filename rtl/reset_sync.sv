@@ -6,7 +6,8 @@ module reset_sync #(
   input  logic              clk,
   input  logic              reset_n_in,
   input  logic              test_mode,
-  output logic [COPIES-1:0] reset
+  output logic [COPIES-1:0] reset,
+  output logic              port_reset
 );
 
   logic first;
@@ -39,5 +40,11 @@ module reset_sync #(
       reset[unit] = test_mode ? !reset_n_in : copy[unit];
     end
   end
+
+  // Reset the port handshake flops from the second stage. A flop with a
+  // synchronous reset changes one edge after its reset does, so these flops
+  // then change on the same edge as the copies, and no port takes or offers a
+  // transfer in a cycle in which the copies hold the logic in reset.
+  assign port_reset = test_mode ? !reset_n_in : second;
 
 endmodule

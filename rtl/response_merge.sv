@@ -5,6 +5,7 @@ module response_merge
 (
   input  logic          clk,
   input  logic          reset,
+  input  logic          port_reset,
   input  logic          test_enable,
 
   // Local responses, from the decision and from the write slots
@@ -86,6 +87,7 @@ module response_merge
   logic           boundary;
   logic           local_waiting;
   logic           ready_idle;
+  logic           ready_idle_due;
   logic           ready_taken;
   logic           ready_idle_held;
   logic           ready_taken_held;
@@ -95,6 +97,10 @@ module response_merge
   (* keep *) logic ready_quiet_held;
   logic           ready_with_valid;
   logic           ready_without_valid;
+  logic [2:0]     wait_count;
+  logic           fabric_due;
+  logic [2:0]     wait_more;
+  logic           due_more;
 
   // Queue local responses, the decision ahead of the slots
   always_comb begin
@@ -230,12 +236,34 @@ module response_merge
     end
   end
 
+  // Count the cycles in which a fabric beat waits
+  // Retry notices can keep a local response waiting in nearly every cycle, and
+  // a pending key load or a commit drain may wait for this beat, so a beat
+  // that has waited seven cycles is due and passes the local responses. Both
+  // next values come from registers, and the port valid only gates them.
+  assign wait_more = {3{!fabric_rsp_ready}} & (wait_count + 3'd1);
+  assign due_more = !fabric_rsp_ready & (fabric_due | (wait_count == 3'd6));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_count <= '0;
+      fabric_due <= 1'b0;
+    end else begin
+      wait_count <= {3{fabric_rsp_valid}} & wait_more;
+      fabric_due <= fabric_rsp_valid & due_more;
+    end
+  end
+
   // Form the next ready for both values of fabric_take, and for both values
   // of the link port's ready, so that the port valid and the port ready only
   // select. The output stage holds a local beat in its skid entry when
-  // !port_ready & local_stays; port_ready comes from the far edge.
+  // !port_ready & local_stays; port_ready comes from the far edge. A due beat
+  // passes the local responses only while port_ready is high, so a local beat
+  // held in the skid entry still keeps the ready low.
   assign ready_idle = ((fabric_count - 2'(fabric_pop)) < 2'd2)
                     & (!local_waiting | fabric_open);
+  assign ready_idle_due = ((fabric_count - 2'(fabric_pop)) < 2'd2)
+                        & (!local_waiting | fabric_open | fabric_due);
   assign ready_taken = ((fabric_count + 2'd1 - 2'(fabric_pop)) < 2'd2)
                      & (!local_waiting | !fabric_rsp_last);
   assign ready_idle_held = ((fabric_count - 2'(fabric_pop)) < 2'd2)
@@ -247,11 +275,13 @@ module response_merge
   // Synthesis folded the selects of one expression back into the count logic,
   // and the valid passed six cells placed beside the merge, 50 um from its pin
   // and from the ready flop. Keep these nets, so that only the two port
-  // inputs remain to be selected beside the flop.
-  assign ready_valid_open = !reset & (fabric_rsp_ready ? ready_taken : ready_idle);
-  assign ready_valid_held = !reset & (fabric_rsp_ready ? ready_taken_held : ready_idle_held);
-  assign ready_quiet_open = !reset & ready_idle;
-  assign ready_quiet_held = !reset & ready_idle_held;
+  // inputs remain to be selected beside the flop. The port reset leaves reset
+  // one edge ahead of the merge, so that the ready is already high in the
+  // merge's first cycle out of reset.
+  assign ready_valid_open = !port_reset & (fabric_rsp_ready ? ready_taken : ready_idle_due);
+  assign ready_valid_held = !port_reset & (fabric_rsp_ready ? ready_taken_held : ready_idle_held);
+  assign ready_quiet_open = !port_reset & ready_idle;
+  assign ready_quiet_held = !port_reset & ready_idle_held;
 
   // Select on the port ready
   // These selects and the one at the flop are written as AND-OR, because
@@ -302,7 +332,7 @@ module response_merge
   end
 
   // Select on the port valid at the ready flop
-  // Both values already hold the reset, so the flop has no reset branch.
+  // Both values already hold the port reset, so the flop has no reset branch.
   always_ff @(posedge clk) begin
     fabric_rsp_ready <= (fabric_rsp_valid & ready_with_valid) | (!fabric_rsp_valid & ready_without_valid);
   end

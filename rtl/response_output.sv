@@ -3,6 +3,7 @@
 module response_output (
   input  logic          clk,
   input  logic          reset,
+  input  logic          port_reset,
   input  logic          test_enable,
 
   // Head of the response merge
@@ -65,14 +66,14 @@ module response_output (
   clock_gate u_gate (
     .clk         (clk),
     .enable      (gate_load),
-    .reset       (reset),
+    .reset       (port_reset),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
 
   // Load the port flops, skid entry first
   always_ff @(posedge gated_clk) begin
-    if (reset) begin
+    if (port_reset) begin
       link_rsp_valid <= 1'b0;
     end else begin
       link_rsp_valid <= skid_valid | head_valid;

@@ -5,6 +5,7 @@ module write_buffer
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   port_reset,
   input  logic                   test_enable,
   input  logic                   epoch,
   input  logic [KEY_BITS-1:0]    load_key,
@@ -410,11 +411,11 @@ module write_buffer
 
   // Form the port copy's next value with and without a beat
   // Folded into one count, link_wr_valid passed eight cells placed 117 um
-  // from its pin and from this flop. Keep both values, with the reset, so
+  // from its pin and from this flop. Keep both values, with the port reset, so
   // that the valid alone selects at the flop. The select is AND-OR, because
   // Yosys's coarse passes push a mux of two AND cells back past the kept nets.
-  assign ready_taking = !reset & ((order_count + 3'(order_push) - 3'(beat_ready & beat)) != 0);
-  assign ready_waiting = !reset & ((order_count + 3'(order_push)) != 0);
+  assign ready_taking = !port_reset & ((order_count + 3'(order_push) - 3'(beat_ready & beat)) != 0);
+  assign ready_waiting = !port_reset & ((order_count + 3'(order_push)) != 0);
 
   always_ff @(posedge clk) begin
     link_wr_ready <= (link_wr_valid & ready_taking) | (!link_wr_valid & ready_waiting);
