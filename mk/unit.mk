@@ -78,6 +78,11 @@ unit-link-ports: unit-link-response unit-request-gate
 unit-merge-ready:
 	@$(PYTHON) tests/unit/change_equivalence.py --check merge-ready --work build/unit/merge_ready
 
+# Prove the bound on a fabric beat's wait behind local responses
+.PHONY: unit-merge-wait
+unit-merge-wait:
+	@$(PYTHON) tests/unit/change_equivalence.py --check merge-wait --work build/unit/merge_wait
+
 # Check the write buffer's port ready and write-out state against commit 734cb9d
 .PHONY: unit-write-selects
 unit-write-selects:

@@ -90,6 +90,14 @@ RESET_COPIES = {
             "expect": "differ",
         },
         {
+            "name": "mutant_port_reset_copy",
+            "what": "the port reset is taken from the copy rank",
+            "source": "  assign port_reset = test_mode ? !reset_n_in : second;\n",
+            "mutant": "  assign port_reset = test_mode ? !reset_n_in : copy[0];\n",
+            "copies": 10,
+            "expect": "differ",
+        },
+        {
             "name": "copies_10",
             "what": "the file in the worktree, ten copies as in the slice",
             "copies": 10,
@@ -251,15 +259,22 @@ MERGE_READY = {
         {
             "name": "mutant_quiet_open",
             "what": "the ready without a valid ignores local_stays while the port ready is low",
-            "source": "  assign ready_quiet_held = !reset & ready_idle_held;\n",
-            "mutant": "  assign ready_quiet_held = !reset & ready_idle;\n",
+            "source": "  assign ready_quiet_held = !port_reset & ready_idle_held;\n",
+            "mutant": "  assign ready_quiet_held = !port_reset & ready_idle;\n",
             "expect": "differ",
         },
         {
             "name": "mutant_open_reset",
             "what": "the ready with a valid and the port ready loses its reset",
-            "source": "  assign ready_valid_open = !reset & (fabric_rsp_ready ? ready_taken : ready_idle);\n",
-            "mutant": "  assign ready_valid_open = fabric_rsp_ready ? ready_taken : ready_idle;\n",
+            "source": "  assign ready_valid_open = !port_reset & (fabric_rsp_ready ? ready_taken : ready_idle_due);\n",
+            "mutant": "  assign ready_valid_open = fabric_rsp_ready ? ready_taken : ready_idle_due;\n",
+            "expect": "differ",
+        },
+        {
+            "name": "mutant_early_due",
+            "what": "a fabric beat becomes due after one cycle of waiting",
+            "source": "  assign due_more = !fabric_rsp_ready & (fabric_due | (wait_count == 3'd6));\n",
+            "mutant": "  assign due_more = !fabric_rsp_ready & (fabric_due | (wait_count == 3'd0));\n",
             "expect": "differ",
         },
         {
@@ -297,8 +312,8 @@ WRITE_SELECTS = {
         {
             "name": "mutant_first_beat_pop",
             "what": "the port ready counts a pop at the first beat of a write",
-            "source": "  assign ready_taking = !reset & ((order_count + 3'(order_push) - 3'(beat_ready & beat)) != 0);\n",
-            "mutant": "  assign ready_taking = !reset & ((order_count + 3'(order_push) - 3'(beat_ready)) != 0);\n",
+            "source": "  assign ready_taking = !port_reset & ((order_count + 3'(order_push) - 3'(beat_ready & beat)) != 0);\n",
+            "mutant": "  assign ready_taking = !port_reset & ((order_count + 3'(order_push) - 3'(beat_ready)) != 0);\n",
             "expect": "differ",
         },
         {
@@ -311,8 +326,8 @@ WRITE_SELECTS = {
         {
             "name": "mutant_push_ignored",
             "what": "the port ready without a beat ignores an order pushed in the same cycle",
-            "source": "  assign ready_waiting = !reset & ((order_count + 3'(order_push)) != 0);\n",
-            "mutant": "  assign ready_waiting = !reset & (order_count != 0);\n",
+            "source": "  assign ready_waiting = !port_reset & ((order_count + 3'(order_push)) != 0);\n",
+            "mutant": "  assign ready_waiting = !port_reset & (order_count != 0);\n",
             "method": "proof",
             "expect": "differ",
         },
@@ -451,8 +466,50 @@ MAC_SELECT = {
     },
 }
 
+# A fabric beat becomes due after seven cycles without a handshake and is
+# taken in the next cycle but one, so with the link port ready no beat waits a
+# ninth cycle. A beat taken in cycle 0 must also leave the merge by cycle 2,
+# behind at most the second beat of a local read response. The miter counts
+# the cycles waited and matches the merge's wait count and due flag to that
+# count for the induction. Local notices are pushed only with room, as the
+# request check does. Thirty cycles from reset cover three full waits behind a
+# queue of eight notices.
+MERGE_WAIT = {
+    "modules": ["response_merge"],
+    "miter": "merge_wait_miter",
+    "harness": "merge_wait_harness",
+    "sources": ["rtl/guard_pkg.sv", "rtl/clock_gate.sv"],
+    "frames": 60,
+    "runs": [
+        {
+            "name": "mutant_due_ignored",
+            "what": "the ready with a valid ignores a due beat",
+            "source": "  assign ready_valid_open = !port_reset & (fabric_rsp_ready ? ready_taken : ready_idle_due);\n",
+            "mutant": "  assign ready_valid_open = !port_reset & (fabric_rsp_ready ? ready_taken : ready_idle);\n",
+            "method": "proof",
+            "expect": "differ",
+        },
+        {
+            "name": "mutant_local_first",
+            "what": "the owner serves local responses ahead of fabric beats already taken",
+            "source": "      if (fabric_count_next != 0) begin\n        owner_next = OWNER_FABRIC;\n      end else if (local_waiting) begin\n        owner_next = OWNER_LOCAL;\n",
+            "mutant": "      if (local_waiting) begin\n        owner_next = OWNER_LOCAL;\n      end else if (fabric_count_next != 0) begin\n        owner_next = OWNER_FABRIC;\n",
+            "method": "proof",
+            "expect": "differ",
+        },
+        {
+            "name": "bounded_wait",
+            "what": "the file in the worktree",
+            "method": "proof",
+            "expect": "equal",
+        },
+    ],
+    "proof": {"base": 60, "depth": 12},
+}
+
 CHECKS = {"egress-offer": EGRESS_OFFER, "error-input": ERROR_INPUT, "fabric-egress": FABRIC_EGRESS,
           "link-response": LINK_RESPONSE, "mac-select": MAC_SELECT, "merge-ready": MERGE_READY,
+          "merge-wait": MERGE_WAIT,
           "request-gate": REQUEST_GATE, "reset-copies": RESET_COPIES, "write-reads": WRITE_READS,
           "write-selects": WRITE_SELECTS}
 

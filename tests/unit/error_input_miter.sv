@@ -22,9 +22,11 @@ module error_input_miter
   logic [63:0]  old_err_data;
 
   // Tie test_enable low, because test mode opens every gate and leaves the entries undefined
+  // Tie port_reset to reset, so that the port flops reset with the unit as in the reference
   error_queue u_new (
     .clk            (clk),
     .reset          (reset),
+    .port_reset     (reset),
     .test_enable    (1'b0),
     .request_valid  (request_valid),
     .request_record (request_record),

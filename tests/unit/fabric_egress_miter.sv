@@ -48,9 +48,11 @@ module fabric_egress_miter
   logic          old_wr_last;
 
   // Tie test_enable low, because test mode opens every gate
+  // Tie port_reset to reset, so that the port flops reset with the unit as in the reference
   fabric_egress u_new (
     .clk              (clk),
     .reset            (reset),
+    .port_reset       (reset),
     .test_enable      (1'b0),
     .decision_valid   (decision_valid),
     .decision_word    (decision_word),

@@ -42,16 +42,34 @@ module fabric_stage_miter
   // Tie test_enable low, because test mode forces every gate open and leaves the function undefined
   // Tie local_stays low, because the frozen merge has no output stage to hold a local beat;
   // the output stage's ready then selects between equal terms
+  // Withdraw a fabric beat after six cycles without a handshake
+  // The frozen merge has no bound on the wait, so a beat must not become due
+  // here. The count mirrors the new file's wait count cycle for cycle.
+  logic [2:0]    waited;
+  logic          fabric_valid;
+
+  assign fabric_valid = fabric_rsp_valid & (waited != 3'd6);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waited <= '0;
+    end else begin
+      waited <= (fabric_valid & !new_fabric_rsp_ready) ? waited + 3'd1 : 3'd0;
+    end
+  end
+
+  // Tie port_reset to reset, so that the port flops reset with the unit as in the reference
   response_merge u_new (
     .clk               (clk),
     .reset             (reset),
+    .port_reset        (reset),
     .test_enable       (1'b0),
     .decision_valid    (decision_valid),
     .decision_notice   (decision_notice),
     .slot_valid        (slot_valid),
     .slot_notice       (slot_notice),
     .local_free        (new_local_free),
-    .fabric_rsp_valid  (fabric_rsp_valid),
+    .fabric_rsp_valid  (fabric_valid),
     .fabric_rsp_ready  (new_fabric_rsp_ready),
     .fabric_rsp_data   (fabric_rsp_data),
     .fabric_rsp_poison (fabric_rsp_poison),
@@ -79,7 +97,7 @@ module fabric_stage_miter
     .slot_valid        (slot_valid),
     .slot_notice       (slot_notice),
     .local_free        (old_local_free),
-    .fabric_rsp_valid  (fabric_rsp_valid),
+    .fabric_rsp_valid  (fabric_valid),
     .fabric_rsp_ready  (old_fabric_rsp_ready),
     .fabric_rsp_data   (fabric_rsp_data),
     .fabric_rsp_poison (fabric_rsp_poison),
@@ -141,6 +159,7 @@ module fabric_stage_miter
   end
 
   assign state_differs = (control_differs != '0) | (local_differs != '0) | (entry_differs != '0)
-                       | ({u_new.offer_stage, u_new.offer_entry} != offer_expected);
+                       | ({u_new.offer_stage, u_new.offer_entry} != offer_expected)
+                       | (u_new.wait_count != waited) | u_new.fabric_due;
 
 endmodule

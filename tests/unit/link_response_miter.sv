@@ -61,18 +61,36 @@ module link_response_miter
   logic          old_head_return;
   logic          old_local_held;
 
+  // Withdraw a fabric beat after six cycles without a handshake
+  // The reference has no bound on the wait, so a beat must not become due here.
+  // The count mirrors the new merge's wait count cycle for cycle.
+  logic [2:0]    waited;
+  logic          fabric_valid;
+
+  assign fabric_valid = fabric_rsp_valid & (waited != 3'd6);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waited <= '0;
+    end else begin
+      waited <= (fabric_valid & !new_fabric_rsp_ready) ? waited + 3'd1 : 3'd0;
+    end
+  end
+
   // Wire the new pair as in the slice
   // Tie test_enable low, because test mode forces every gate open and leaves the function undefined
+  // Tie port_reset to reset, so that the port flops reset with the unit as in the reference
   response_merge u_new_merge (
     .clk               (clk),
     .reset             (reset),
+    .port_reset        (reset),
     .test_enable       (1'b0),
     .decision_valid    (decision_valid),
     .decision_notice   (decision_notice),
     .slot_valid        (slot_valid),
     .slot_notice       (slot_notice),
     .local_free        (new_local_free),
-    .fabric_rsp_valid  (fabric_rsp_valid),
+    .fabric_rsp_valid  (fabric_valid),
     .fabric_rsp_ready  (new_fabric_rsp_ready),
     .fabric_rsp_data   (fabric_rsp_data),
     .fabric_rsp_poison (fabric_rsp_poison),
@@ -94,6 +112,7 @@ module link_response_miter
   response_output u_new_output (
     .clk             (clk),
     .reset           (reset),
+    .port_reset      (reset),
     .test_enable     (1'b0),
     .head_valid      (new_head_valid),
     .head_ready      (new_head_ready),
@@ -125,7 +144,7 @@ module link_response_miter
     .slot_valid        (slot_valid),
     .slot_notice       (slot_notice),
     .local_free        (old_local_free),
-    .fabric_rsp_valid  (fabric_rsp_valid),
+    .fabric_rsp_valid  (fabric_valid),
     .fabric_rsp_ready  (old_fabric_rsp_ready),
     .fabric_rsp_data   (fabric_rsp_data),
     .fabric_rsp_poison (fabric_rsp_poison),

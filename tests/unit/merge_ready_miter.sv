@@ -44,16 +44,34 @@ module merge_ready_miter
 
   // Wire the new module
   // Tie test_enable low, because test mode forces every gate open and leaves the function undefined
+  // Withdraw a fabric beat after six cycles without a handshake
+  // The reference has no bound on the wait, so a beat must not become due here.
+  // The count mirrors the new file's wait count cycle for cycle.
+  logic [2:0]    waited;
+  logic          fabric_valid;
+
+  assign fabric_valid = fabric_rsp_valid & (waited != 3'd6);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waited <= '0;
+    end else begin
+      waited <= (fabric_valid & !new_fabric_rsp_ready) ? waited + 3'd1 : 3'd0;
+    end
+  end
+
+  // Tie port_reset to reset, so that the port flops reset with the unit as in the reference
   response_merge u_new (
     .clk                (clk),
     .reset              (reset),
+    .port_reset         (reset),
     .test_enable        (1'b0),
     .decision_valid     (decision_valid),
     .decision_notice    (decision_notice),
     .slot_valid         (slot_valid),
     .slot_notice        (slot_notice),
     .local_free         (new_local_free),
-    .fabric_rsp_valid   (fabric_rsp_valid),
+    .fabric_rsp_valid   (fabric_valid),
     .fabric_rsp_ready   (new_fabric_rsp_ready),
     .fabric_rsp_data    (fabric_rsp_data),
     .fabric_rsp_poison  (fabric_rsp_poison),
@@ -82,7 +100,7 @@ module merge_ready_miter
     .slot_valid         (slot_valid),
     .slot_notice        (slot_notice),
     .local_free         (old_local_free),
-    .fabric_rsp_valid   (fabric_rsp_valid),
+    .fabric_rsp_valid   (fabric_valid),
     .fabric_rsp_ready   (old_fabric_rsp_ready),
     .fabric_rsp_data    (fabric_rsp_data),
     .fabric_rsp_poison  (fabric_rsp_poison),

@@ -15,6 +15,7 @@ module reset_copies_harness (
   wire  copy_rank;
   wire  copy_differs;
   wire  copies_disagree;
+  wire  port_differs;
   wire  second_edge;
   wire  third_edge;
 
@@ -42,7 +43,8 @@ module reset_copies_harness (
     .test_mode       (held_test_mode),
     .copy_rank       (copy_rank),
     .copy_differs    (copy_differs),
-    .copies_disagree (copies_disagree)
+    .copies_disagree (copies_disagree),
+    .port_differs    (port_differs)
   );
 
   // Mark the steps from the second and from the third rising edge
@@ -52,8 +54,10 @@ module reset_copies_harness (
   // Compare the copies with each other from the first rising edge
   // Every flop of both modules starts free and unrelated. One edge makes the
   // copies agree. Two edges fill both second stages from the same inputs, and
-  // a third fills the copy rank and the delayed old stage.
+  // a third fills the copy rank and the delayed old stage. The port reset
+  // comes from the second stage and is compared from the second edge.
   assign differ = ((clk | started) & copies_disagree)
-                | ((copy_rank ? third_edge : second_edge) & copy_differs);
+                | ((copy_rank ? third_edge : second_edge) & copy_differs)
+                | (second_edge & port_differs);
 
 endmodule

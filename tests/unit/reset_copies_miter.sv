@@ -8,10 +8,12 @@ module reset_copies_miter #(
   input  logic  test_mode,
   output logic  copy_rank,
   output logic  copy_differs,
-  output logic  copies_disagree
+  output logic  copies_disagree,
+  output logic  port_differs
 );
 
   logic [COPIES-1:0]  new_reset;
+  logic               new_port_reset;
   logic               old_second;
   logic               old_delayed;
   logic               expected;
@@ -22,7 +24,8 @@ module reset_copies_miter #(
     .clk        (clk),
     .reset_n_in (reset_n_in),
     .test_mode  (test_mode),
-    .reset      (new_reset)
+    .reset      (new_reset),
+    .port_reset (new_port_reset)
   );
 
   // Take the old second stage without its bypass
@@ -45,5 +48,8 @@ module reset_copies_miter #(
   // Compare every copy with the expected output, and the copies with each other
   assign copy_differs = new_reset != {COPIES{expected}};
   assign copies_disagree = (new_reset != '0) & (new_reset != '1);
+
+  // Expect the port reset to follow the old second stage, one edge ahead of the copies
+  assign port_differs = new_port_reset != (test_mode ? !reset_n_in : old_second);
 
 endmodule

@@ -110,9 +110,11 @@ module write_selects_miter
 
   // Wire the new module
   // Tie test_enable low, because test mode forces every gate open and leaves the function undefined
+  // Tie port_reset to reset, so that the port flops reset with the unit as in the reference
   write_buffer u_new (
     .clk                (clk),
     .reset              (reset),
+    .port_reset         (reset),
     .test_enable        (1'b0),
     .epoch              (epoch),
     .load_key           (load_key),
