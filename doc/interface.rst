@@ -141,7 +141,9 @@ the read's tag, and it returns reads in the order that they left on
 ``fabric_rsp_ready`` is high unless the slice has a response of its own
 waiting that it has not yet offered on ``link_rsp``, so fabric data can wait
 behind local responses. A local beat already offered on ``link_rsp`` does not
-hold it low.
+hold it low. The wait is bounded. While ``link_rsp_ready`` is high, a beat is
+taken no later than the ninth cycle in which it is offered on ``fabric_rsp``,
+however many local responses wait.
 
 Normal operation
 ----------------

@@ -117,11 +117,22 @@ clock gate drives only those flops. A fabric read counts as returned, for key
 loads and range commits, when its last beat leaves on ``link_rsp``.
 
 ``fabric_rsp_ready`` is registered. It is high while the queue has room and
-either no local response waits in the merge or a fabric response is between
-its beats. A local beat in the output register has been offered on
-``link_rsp`` and does not hold it low. A local beat in the skid entry has not
-been offered yet and holds it low, so ``link_rsp_ready`` reaches that flop
-through three cells.
+either no local response waits in the merge, a fabric response is between its
+beats, or the beat on offer is due. A local beat in the output register has
+been offered on ``link_rsp`` and does not hold it low. A local beat in the skid
+entry has not been offered yet and holds it low, so ``link_rsp_ready`` reaches
+that flop through three cells.
+
+A beat becomes due after seven cycles on ``fabric_rsp`` without a handshake,
+counted by a three-bit counter and a due flop that clear when the port is idle
+or takes a beat. Without the bound, the retry notices of a pending key load
+could keep a local response waiting in nearly every cycle and hold back the
+very read that the load waits for. While ``link_rsp_ready`` is high the due
+beat is taken in its ninth cycle on the port at the latest. The queue then has
+room, because a fabric beat already taken owns the link at the next response
+boundary and a local response in progress has at most two beats. A due beat
+that is taken while a local read response is between its beats leaves on
+``link_rsp`` in cycle 3 after its handshake, inside the limit of four.
 
 Slice units
 -----------
@@ -461,8 +472,14 @@ domain's has in the slice and in the top, the domain's internal reset
 follows the port by three clock edges on assertion and on release, and
 otherwise by two. Every
 other flop resets synchronously. The domain is in reset while its internal reset
-is asserted, and every valid and ready output of the domain is gated low by it.
-In test mode the synchronizers are bypassed from the reset port.
+is asserted, and every valid and ready output of the domain is low in each of
+those cycles. In the slice the flops that drive these ports take their reset
+from the second stage (``port_reset``), one edge ahead of the copies, because a
+flop with a synchronous reset changes one edge after its reset. They fall on
+the edge at which the copies assert and are free to rise on the edge at which
+the copies release, so the first transfer can be taken on the fourth edge after
+``guard_rst_n`` rises. In test mode the synchronizers are bypassed from the
+reset port.
 
 The slice's synchronizer has a copy register for each of its ten units,
 loaded from the second stage, so that each copy is placed near the flops it
@@ -1043,9 +1060,10 @@ written. The sign-off record of that slice says whether its netlist matches
 the frozen RTL.
 
 Every later RTL change needs a reason from a report, a review finding or a
-failing test, and a record in ``runs/`` that names it. Twenty changes have been
-made since the freeze, four in the top, fifteen in the slice and one in the
-reset synchronizer that both use. The top now
+failing test, and a record in ``runs/`` that names it. Twenty-two changes have
+been made since the freeze, four in the top, sixteen in the slice, one in the
+reset synchronizer that both use, and one in that synchronizer and the slice's
+port flops. The top now
 wires chains 0 to 15 through the slices and their lockup latches in its RTL,
 and holds every ``scan_out`` bit low outside test mode (commit 71548af, ``runs/rtl_change_scan_chains.rst``), because the
 top's sign-off run found 112 slice scan inputs that differed from the
@@ -1307,6 +1325,49 @@ cells before. ``make unit-mac-select`` proves the engine equal to commit
 f9733ef at its ports by induction at ROUNDS = 2, with the key SRAM, the
 rounds, the key schedule and the adders cut out and the clock gates modelled
 by flops.
+
+The twenty-first ends a loop between a pending key load and the traffic
+that it retries (run record RTL change: key load loop). With the link and
+fabric ports ready, a key load could stay pending for good while the sender
+resent the retried requests of its key at once. ``key_in_pipe`` counted
+every stage that held the key, and one of the resent requests was in the
+pipeline in nearly every cycle. Their retry notices also kept a local
+response waiting in the merge in nearly every cycle, and the merge held
+``fabric_rsp_ready`` low behind it, so the read that the load counted never
+returned. Each request stage now carries a mark, set when a request enters
+stage 1 with no load pending and on every stage by the load command, and
+``key_in_pipe`` counts only marked stages. The merge makes a beat that has
+waited seven cycles due, as described under Read response path. A range
+commit's drain waits only for work of the old epoch, which the requests
+taken after the commit never add, and for old reads, which now return
+through the same bound. Slots, the tracker and the MAC engine take no
+request of a pending key except a resend into a waiting slot, which the rule
+counts. The change adds eight flops, and the port valid only gates the next
+values of the wait counter and the due flop. ``make unit-merge-wait``
+proves by induction that with the link port ready no beat waits a ninth
+cycle and every beat leaves the merge by cycle 2 after its handshake, and ``make unit-merge-ready``, ``make unit-link-response`` and
+``make unit-fabric-stage`` compare the merge with their references while no
+beat becomes due. Every bench figure is unchanged. The change has not been
+synthesized.
+
+The twenty-second resets the slice's port handshake flops from the
+synchronizer's second stage (run record RTL change: port reset). The flops
+that drive ``link_req_ready``, ``link_wr_ready``, ``link_rsp_valid``,
+``fabric_req_valid``, ``fabric_wr_valid``, ``fabric_rsp_ready`` and
+``err_valid`` took their reset from their unit's copy, so each changed one
+edge after the internal reset, on assertion and on release. A request
+offered on the edge after the internal reset asserted was taken and then
+lost, and the first request after a release was taken on the fifth edge
+where the interface gives the fourth. These flops, the copies of the link
+request ready and the output register's clock gate now take ``port_reset``,
+which is the second stage or, in test mode, the port, as described under
+Resets. The first stage still feeds only the second. The top's guard ports
+are the slices' own, so the top needs no change beyond wiring. No flop is
+added. ``make unit-reset-copies`` checks ``port_reset`` against the second
+stage of the reference file, and the other unit comparisons tie it to the
+unit's reset. With the testbench's reset edges set to the documented ones,
+every run passes and every figure is unchanged. The change has not been
+synthesized.
 
 These candidates are known from the pass and are not made yet:
 
