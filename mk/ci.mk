@@ -13,7 +13,8 @@ ci:
 	$(MAKE) --no-print-directory -j 6 ci-function-slice ci-function-top ci-early-slice ci-early-top ci-unit
 	@echo "ci: every step passed"
 
-# Function checks and coverage on both levels. The top's mutants are in signoff/pending.
+# Function checks and coverage on both levels. The top's mutants run only in
+# make signoff, since alone they take about 20 minutes, CI's whole aim.
 ci-function: ci-function-slice ci-function-top
 
 ci-function-slice:
