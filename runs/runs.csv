@@ -98,3 +98,5 @@ slice_wire_estimates,guard_slice,"global-route estimate against extraction on th
 slice_fanout_limit_grt,guard_slice,"global route of the a40f2ad RTL with data nets limited to 32 loads (one-corner probe at SS), not adopted",-68.5,-1600.6,19.3,0,,22277,111306,20966,,slice_wire_estimates.rst
 slice_slot_reads_first_grt,guard_slice,"global route with the limit and the first form of RTL change 19 (one-corner probe at SS): write buffer groups gone, err_data outputs at -27.7 ps, 55% of the core",-27.7,-895.4,11.7,0,,22692,115700,20971,,slice_wire_estimates.rst
 slice_place_changes_19_20,guard_slice,"placement of the slice with RTL changes 19 and 20 as merged (flow report after repair); tree not run",1.5,0.0,-0.1,,,21023,,,51,slice_wire_estimates.rst
+slice_grt_main_9853934,guard_slice,"global route of main with RTL changes 19 and 20 (one-corner probe at SS), not routed in detail",-4.6,-12.4,9.8,0,,22223,108844,,54.2,slice_grt_changes_19_to_22.rst
+slice_grt_mend_e76babc,guard_slice,"global route with RTL changes 21 and 22 added (one-corner probe at SS): feed_start select of 82 loads on one buffer into the egress queue words, not routed in detail",-44.9,-5447.9,1.0,0,,22273,109253,,54.3,slice_grt_changes_19_to_22.rst
