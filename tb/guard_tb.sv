@@ -1902,6 +1902,26 @@ module guard_tb;
           end
         end
       end
+
+      // local reads waiting on stalled responses, one slice at a time
+      $display("ownership: local reads behind stalled responses on every slice");
+      stall_period = 400;
+      stall_open = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        logic [39:0] base = staged_ranges[s].base;
+        logic [5:0] owner = staged_ranges[s].owner;
+        stall_slice = s;
+        send(make_read(s, base - 40'h1, owner));
+        send(make_read(s, base, owner));
+        send(make_read(s, base + 40'h10, owner));
+        send(make_read(s, base + 40'h1, owner));
+        guard_cycles(40);
+        stall_slice = -1;
+        guard_cycles(20);
+      end
+      drain(2000);
+      guard_cycles(200);
+      check_error_log();
     endtask
 
     // MAC failures, the retry limit and R1
@@ -2026,6 +2046,22 @@ module guard_tb;
       for (int s = 0; s < SLICES; s++)
         for (int n = 0; n < 4; n++)
           send(make_write(s, 40'h4100 + 40'(16 * s + n), 6'd9, 1));
+      drain(2000);
+      check_error_log();
+
+      // hold a write in each of slots 16 to 31 on every slice
+      // Slots are taken lowest first, so sixteen writes to new lines fill slots 0 to 15 while the engine checks
+      // them, and a second write to each line is then held in the next slot until the first has left.
+      $display("mac_failure: sixteen held writes behind sixteen writes on every slice");
+      writes.delete();
+      for (int round = 0; round < 2; round++)
+        for (int n = 0; n < 16; n++)
+          for (int s = 0; s < SLICES; s++)
+            writes.push_back(make_write(s, 40'h1800 + 40'(16 * s + n), 6'd1));
+      foreach (writes[i])
+        send(writes[i]);
+      foreach (writes[i])
+        wait_closed(writes[i], 4000);
       drain(2000);
       check_error_log();
     endtask
