@@ -171,6 +171,8 @@ module write_buffer
   logic                  feed_hold1;
   logic                  feed_accept;
   logic                  feed_clk;
+  logic                  feed_fetch;
+  logic                  fetch_clk;
 
   // Write-out
   out_state_t            out_state;
@@ -334,8 +336,9 @@ module write_buffer
   end
 
   // Register the write-out or notice slot a cycle ahead
-  // Only feed_start then selects in front of the 64-way read, where a decode
-  // of out_state set the slice's worst setup paths into the queues. meta_slot
+  // Only the feed_fetch flop then selects in front of the 64-way read, where a
+  // decode of out_state, and later feed_start, set the slice's worst setup
+  // paths into the queues. meta_slot
   // equals out_slot in OUT_WORD and notice_pick in every other state, reset
   // included. out_next decides OUT_WORD alone, since write_left moves only
   // OUT_WAIT.
@@ -350,7 +353,11 @@ module write_buffer
   end
 
   // Read one slot's metadata, the engine feed first
-  assign meta_index = feed_start ? feed_pick : meta_slot;
+  // The feed reads its slot's metadata in the cycle after feed_start, from
+  // line_slot, so that line_ready, which the MAC engine forms from its reset
+  // and its stage, reaches only the feed's own flops and clock gate and not
+  // the select of the 64-way read with its 82 loads.
+  assign meta_index = feed_fetch ? line_slot : meta_slot;
   assign meta_word = {slot_tag[meta_index], OP_WRITE, slot_key[meta_index], slot_line[meta_index]};
 
   // Queue decided writes for their beats
@@ -472,7 +479,12 @@ module write_buffer
   // Gather both halves and the MAC, then offer the line. Each half memory
   // keeps its read data until its next read, and a write leaves it alone, so
   // the halves may be read in different cycles and held while staged beats
-  // are written.
+  // are written. feed_start takes the slot into line_slot. In the next cycle,
+  // the first of FEED_GATHER, feed_fetch reads the slot's key, line and MAC
+  // from line_slot, so they are loaded by the first cycle of FEED_OFFER, and
+  // the halves are read from that cycle on, as before. The slot stays ready
+  // until feed_accept, so neither its metadata nor its MAC is written before
+  // the fetch.
   assign feed_start = (feed_state == FEED_IDLE) & line_ready & feed_waiting;
   assign feed_read0 = (feed_state == FEED_GATHER) & feed_need0 & !reserve0;
   assign feed_read1 = (feed_state == FEED_GATHER) & feed_need1 & !reserve1;
@@ -491,6 +503,25 @@ module write_buffer
 
   always_ff @(posedge feed_clk) begin
     line_slot <= feed_pick;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      feed_fetch <= 1'b0;
+    end else begin
+      feed_fetch <= feed_start;
+    end
+  end
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (feed_fetch),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     line_key <= meta_word.key;
     line_address <= meta_word.line;
   end
@@ -559,7 +590,7 @@ module write_buffer
   assign out_start = (out_state == OUT_IDLE) & leave_valid;
   assign drop_free = out_start & leave_drop;
 
-  assign write_valid = (out_state == OUT_WORD) & !feed_start;
+  assign write_valid = (out_state == OUT_WORD) & !feed_fetch;
   assign write_word = meta_word;
   assign poison_valid = write_valid & write_grant & out_poison;
   always_comb begin
@@ -644,7 +675,7 @@ module write_buffer
   end
 
   // Retry notices after a failed check, write done first
-  assign notice_push = notice_waiting & notice_room & !feed_start & (out_state != OUT_WORD)
+  assign notice_push = notice_waiting & notice_room & !feed_fetch & (out_state != OUT_WORD)
                      & !((out_state == OUT_DONE) & beat_free);
 
   always_comb begin
@@ -778,8 +809,8 @@ module write_buffer
     .write_enable  (stage_write1),
     .write_address (stage_slot),
     .write_data    (stage_mac),
-    .read_enable   (feed_start),
-    .read_address  (feed_pick),
+    .read_enable   (feed_fetch),
+    .read_address  (line_slot),
     .read_data     (macs_data)
   );
 
