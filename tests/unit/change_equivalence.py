@@ -298,7 +298,9 @@ MERGE_READY = {
 # worktree is proved by induction on the two copies' registers, which match
 # one for one. The miter pushes a decided write only while the order queue has
 # room, as the request check does, since the two files differ after a push into
-# the full queue.
+# the full queue. It also holds line_ready low in both copies, so the engine
+# feed never starts and the check says nothing of the feed or of the yield of
+# the shared read to it.
 WRITE_SELECTS = {
     "modules": ["write_buffer"],
     "commit": "734cb9d",
@@ -356,7 +358,8 @@ WRITE_SELECTS = {
 # that the parent selects, so every port is compared in every cycle. The
 # planted fault loads the notice slot a cycle late. It shows within the base
 # case, since a slot can fail its check in the first cycle after reset, is
-# picked in the next and sends its notice in the one after.
+# picked in the next and sends its notice in the one after. With line_ready
+# held low the select is compared only on its write-out and notice side.
 WRITE_READS = {
     "modules": ["write_buffer"],
     "commit": "f9733ef",

@@ -22,7 +22,6 @@ module write_selects_harness (
   input  wire [255:0]  link_wr_data,
   input  wire [63:0]   link_wr_mac,
   input  wire          link_wr_last,
-  input  wire          line_ready,
   input  wire          result_valid,
   input  wire [5:0]    result_slot,
   input  wire          result_pass,
@@ -58,7 +57,6 @@ module write_selects_harness (
   reg [255:0]  held_link_wr_data;
   reg [63:0]   held_link_wr_mac;
   reg          held_link_wr_last;
-  reg          held_line_ready;
   reg          held_result_valid;
   reg [5:0]    held_result_slot;
   reg          held_result_pass;
@@ -99,7 +97,6 @@ module write_selects_harness (
       held_link_wr_data <= link_wr_data;
       held_link_wr_mac <= link_wr_mac;
       held_link_wr_last <= link_wr_last;
-      held_line_ready <= line_ready;
       held_result_valid <= result_valid;
       held_result_slot <= result_slot;
       held_result_pass <= result_pass;
@@ -133,7 +130,6 @@ module write_selects_harness (
     .link_wr_data       (held_link_wr_data),
     .link_wr_mac        (held_link_wr_mac),
     .link_wr_last       (held_link_wr_last),
-    .line_ready         (held_line_ready),
     .result_valid       (held_result_valid),
     .result_slot        (held_result_slot),
     .result_pass        (held_result_pass),

@@ -25,7 +25,6 @@ module write_selects_miter
   input  logic [255:0]  link_wr_data,
   input  logic [63:0]   link_wr_mac,
   input  logic          link_wr_last,
-  input  logic          line_ready,
   input  logic          result_valid,
   input  logic [5:0]    result_slot,
   input  logic          result_pass,
@@ -110,6 +109,12 @@ module write_selects_miter
 
   // Wire the new module
   // Tie test_enable low, because test mode forces every gate open and leaves the function undefined
+  // Tie line_ready low in both copies, so that the engine feed never starts.
+  // Since RTL change 23 the feed reads the shared metadata and the MAC a cycle
+  // after feed_start, and the write-out word and retry notices yield to it in
+  // that cycle, so with a feed running the two files differ at their ports.
+  // Nothing here covers the feed, line_key, line_address, line_mac or that
+  // yield, which make unit-write-feed proves on the new file alone.
   // Tie port_reset to reset, so that the port flops reset with the unit as in the reference
   write_buffer u_new (
     .clk                (clk),
@@ -148,7 +153,7 @@ module write_selects_miter
     .framing_valid      (new_framing_valid),
     .framing_record     (new_framing_record),
     .line_valid         (new_line_valid),
-    .line_ready         (line_ready),
+    .line_ready         (1'b0),
     .line_slot          (new_line_slot),
     .line_key           (new_line_key),
     .line_address       (new_line_address),
@@ -213,7 +218,7 @@ module write_selects_miter
     .framing_valid      (old_framing_valid),
     .framing_record     (old_framing_record),
     .line_valid         (old_line_valid),
-    .line_ready         (line_ready),
+    .line_ready         (1'b0),
     .line_slot          (old_line_slot),
     .line_key           (old_line_key),
     .line_address       (old_line_address),
@@ -323,7 +328,7 @@ module write_selects_miter
                           | (u_new.stage_write0 != u_old.stage_write0) | (u_new.stage_write1 != u_old.stage_write1)
                           | (u_new.line_slot != u_old.line_slot) | (u_new.line_key != u_old.line_key)
                           | (u_new.line_address != u_old.line_address)
-                          | (u_new.feed_state != u_old.feed_state)
+                          | (u_new.feed_state != u_old.feed_state) | u_new.feed_fetch
                           | (u_new.feed_need0 != u_old.feed_need0) | (u_new.feed_need1 != u_old.feed_need1)
                           | (u_new.leave_valid != u_old.leave_valid) | (u_new.leave_pick != u_old.leave_pick)
                           | (u_new.leave_drop != u_old.leave_drop) | (u_new.leave_poison != u_old.leave_poison)
