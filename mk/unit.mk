@@ -93,6 +93,11 @@ unit-write-selects:
 unit-write-reads:
 	@$(PYTHON) tests/unit/change_equivalence.py --check write-reads --work build/unit/write_reads
 
+# Prove the write buffer's engine feed and shared read on the file alone
+.PHONY: unit-write-feed
+unit-write-feed:
+	@$(PYTHON) tests/unit/change_equivalence.py --check write-feed --work build/unit/write_feed
+
 # Check the egress queue's split write_left against commit 734cb9d
 .PHONY: unit-egress-offer
 unit-egress-offer:

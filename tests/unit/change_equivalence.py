@@ -510,11 +510,82 @@ MERGE_WAIT = {
     "proof": {"base": 60, "depth": 12},
 }
 
+# The write buffer alone, with the engine feed running, proved by induction
+# on the properties and invariants of write_feed_miter.sv. The half memories
+# are cut and read free data, and the MAC register file keeps one watched
+# address (feed_memories.sv). A planted fault shows once a line is offered,
+# about eight cycles after reset, or once a slot that passed or failed its
+# check meets a fetch, about twelve cycles after reset, so the planted faults
+# are searched for 15 cycles against the properties alone. The proof's base
+# case stops at ten cycles, which covers the induction's depth several times,
+# because each further cycle took about four times as long as the one before.
+WRITE_FEED = {
+    "modules": ["write_buffer"],
+    "miter": "write_feed_miter",
+    "harness": "write_feed_harness",
+    "reference": False,
+    "sources": ["rtl/guard_pkg.sv", "rtl/clock_gate.sv", "rtl/sram_64x256.sv", "rtl/regfile_64x64.sv",
+                "tests/unit/feed_memories.sv"],
+    "memories": True,
+    "frames": 30,
+    "runs": [
+        {
+            "name": "mutant_start_select",
+            "what": "the shared read selects with feed_start while the line loads under feed_fetch",
+            "source": "  assign meta_index = feed_fetch ? line_slot : meta_slot;\n",
+            "mutant": "  assign meta_index = feed_start ? feed_pick : meta_slot;\n",
+            "expect": "differ",
+        },
+        {
+            "name": "mutant_write_no_yield",
+            "what": "write_valid no longer yields to feed_fetch",
+            "source": "  assign write_valid = (out_state == OUT_WORD) & !feed_fetch;\n",
+            "mutant": "  assign write_valid = out_state == OUT_WORD;\n",
+            "expect": "differ",
+        },
+        {
+            "name": "mutant_mac_pick",
+            "what": "the MAC register file reads at feed_pick in the feed_fetch cycle",
+            "source": "    .read_address  (line_slot),\n",
+            "mutant": "    .read_address  (feed_pick),\n",
+            "expect": "differ",
+        },
+        {
+            "name": "mutant_notice_start",
+            "what": "the retry notice yields to feed_start in place of feed_fetch",
+            "source": "  assign notice_push = notice_waiting & notice_room & !feed_fetch & (out_state != OUT_WORD)\n",
+            "mutant": "  assign notice_push = notice_waiting & notice_room & !feed_start & (out_state != OUT_WORD)\n",
+            "expect": "differ",
+        },
+        {
+            "name": "mutant_serial_halves",
+            "what": "the feed reads half 1 only after half 0",
+            "source": "  assign feed_read1 = (feed_state == FEED_GATHER) & feed_need1 & !reserve1;\n",
+            "mutant": "  assign feed_read1 = (feed_state == FEED_GATHER) & feed_need1 & !reserve1 & !feed_need0;\n",
+            "expect": "differ",
+        },
+        {
+            "name": "feed_fetch",
+            "what": "the file in the worktree",
+            "method": "proof",
+            "expect": "equal",
+        },
+    ],
+    "proof": {
+        "base": 20,
+        "depth": 6,
+        "sources": ["rtl/guard_pkg.sv", "rtl/clock_gate.sv", "rtl/sram_64x256.sv", "rtl/regfile_64x64.sv",
+                    "tests/unit/feed_memories.sv"],
+        "cells": ["t:fakeram7_64x256"],
+        "shared": [],
+    },
+}
+
 CHECKS = {"egress-offer": EGRESS_OFFER, "error-input": ERROR_INPUT, "fabric-egress": FABRIC_EGRESS,
           "link-response": LINK_RESPONSE, "mac-select": MAC_SELECT, "merge-ready": MERGE_READY,
           "merge-wait": MERGE_WAIT,
-          "request-gate": REQUEST_GATE, "reset-copies": RESET_COPIES, "write-reads": WRITE_READS,
-          "write-selects": WRITE_SELECTS}
+          "request-gate": REQUEST_GATE, "reset-copies": RESET_COPIES, "write-feed": WRITE_FEED,
+          "write-reads": WRITE_READS, "write-selects": WRITE_SELECTS}
 
 SCRIPT = """\
 read_slang {blackboxes}{sources} --top {miter}{parameters}
@@ -661,7 +732,7 @@ def search(check, setup, case, designs, references, work):
     sources = [ROOT / source for source in model_sources(setup)] + designs + references
     sources += [HERE / f"{setup['miter']}.sv"]
     parameters = miter_parameters(setup, case)
-    memory = f"memory\nsetundef -zero -init {setup['tables']}\n" if "tables" in setup else ""
+    memory = memory_step(setup)
     cut = memory_cut(setup)
     script = folder / "miter.ys"
     script.write_text(SCRIPT.format(blackboxes="--empty-blackboxes " if cut else "",
@@ -706,6 +777,13 @@ def model_sources(setup):
     return setup.get("proof", {}).get("sources", setup["sources"])
 
 
+# Map the memories to flops, starting at zero where the check lists its tables
+def memory_step(setup):
+    if "tables" in setup:
+        return f"memory\nsetundef -zero -init {setup['tables']}\n"
+    return "memory\n" if setup.get("memories") else ""
+
+
 # Cut both copies' memory models and give the old copy the new one's read data
 def memory_cut(setup):
     proof = setup.get("proof", {})
@@ -728,7 +806,7 @@ def prove(check, setup, case, designs, references, work):
     sources = [ROOT / source for source in model_sources(setup)] + designs + references
     sources += [HERE / f"{setup['miter']}.sv"]
     cut = memory_cut(setup)
-    memory = f"memory\nsetundef -zero -init {setup['tables']}\n" if "tables" in setup else ""
+    memory = memory_step(setup)
     script = folder / "proof.ys"
     script.write_text(PROOF_SCRIPT.format(sources=" ".join(str(source) for source in sources), miter=setup["miter"],
                                           parameters=miter_parameters(setup, case), cut=cut, memory=memory, harness=HERE / f"{setup['harness']}.sv",
@@ -787,10 +865,13 @@ def main():
     check = Check(f"unit-{args.check}")
     work = (ROOT / args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    commit = setup.get("commit", REFERENCE_COMMIT)
-    references = [reference_copy(check, module, commit, work) for module in setup["modules"]]
-    for module in setup["modules"]:
-        check.say(f"reference is rtl/{module}.sv at commit {commit}")
+    # Take the reference copies, unless the check proves properties of the worktree's file alone
+    references = []
+    if setup.get("reference", True):
+        commit = setup.get("commit", REFERENCE_COMMIT)
+        references = [reference_copy(check, module, commit, work) for module in setup["modules"]]
+        for module in setup["modules"]:
+            check.say(f"reference is rtl/{module}.sv at commit {commit}")
 
     # Run the mutants first, so the miter is seen to fail before it passes
     caught = 0
