@@ -1279,7 +1279,8 @@ pass for the merge and the egress queue (``make unit-merge-ready``,
 ``make unit-egress-offer``). ``make unit-write-selects`` proves by induction
 that the write buffer of this change equals commit 734cb9d at its ports, with
 the memory models cut and every register matched, while no write is pushed
-into a full order queue (31 min 33 s, three planted faults caught). After a
+into a full order queue and ``line_ready`` is held low, so that the engine
+feed stays idle (three planted faults caught). After a
 push into a full queue the two files differ. The new port ready sums the
 order count at 32 bits, where the old one wraps it at three bits, so a push
 at a count of seven sets ``link_wr_ready`` in the new file and clears it in
@@ -1307,8 +1308,8 @@ Synthesis gives 99,495 cells and 18,902.4 um2, 85.8 um2 more than before. A
 first form with separate reads for the write-out and the notices cost
 515.3 um2, more than the slice's outline leaves, and was replaced. ``make
 unit-write-reads`` proves by induction that the write buffer equals commit
-f9733ef at its ports while no write is pushed into a full order queue, with
-one planted fault caught. The ``feed_state`` paths keep most of their depth
+f9733ef at its ports while no write is pushed into a full order queue and
+the engine feed stays idle, with one planted fault caught. The ``feed_state`` paths keep most of their depth
 (14 cells against 17 in the synthesized netlist), and the change has not yet
 been placed.
 
