@@ -98,7 +98,10 @@ for that address holds for every slot. The properties are:
 * ``feed_state`` stays in ``FEED_GATHER`` for at most two cycles, so the line
   is offered by the third cycle after ``feed_start``. No staged beat can
   block it longer, because a staged write takes half 0 and half 1 in
-  alternate cycles.
+  alternate cycles;
+* ``feed_fetch`` is never high within two cycles of its last cycle, so the
+  write-out word and a retry notice wait for the feed in at most one cycle
+  in three.
 
 The induction carries invariants of the order queue, the staged write, the
 registered picks, the fed slot and ``meta_slot`` (listed in
@@ -108,14 +111,15 @@ property.
 
 .. code-block:: text
 
-   unit-write-feed: mutant_start_select: outputs differ at step 17 (cycle 8), 1 s
-   unit-write-feed: mutant_write_no_yield: outputs differ at step 25 (cycle 12), 100 s
-   unit-write-feed: mutant_mac_pick: outputs differ at step 19 (cycle 9), 9 s
-   unit-write-feed: mutant_notice_start: outputs differ at step 23 (cycle 11), 57 s
-   unit-write-feed: mutant_serial_halves: outputs differ at step 19 (cycle 9), 2 s
-   unit-write-feed: feed_fetch: base case holds for 20 steps, 88 s
-   unit-write-feed: feed_fetch: induction step holds at depth 4, 157 s
-   PASS unit-write-feed (proved by induction, 5 mutants caught)
+   unit-write-feed: mutant_start_select: outputs differ at step 17 (cycle 8), 2 s
+   unit-write-feed: mutant_write_no_yield: outputs differ at step 25 (cycle 12), 96 s
+   unit-write-feed: mutant_mac_pick: outputs differ at step 19 (cycle 9), 11 s
+   unit-write-feed: mutant_notice_start: outputs differ at step 23 (cycle 11), 67 s
+   unit-write-feed: mutant_serial_halves: outputs differ at step 19 (cycle 9), 3 s
+   unit-write-feed: mutant_long_fetch: outputs differ at step 17 (cycle 8), 2 s
+   unit-write-feed: feed_fetch: base case holds for 20 steps, 83 s
+   unit-write-feed: feed_fetch: induction step holds at depth 4, 119 s
+   PASS unit-write-feed (proved by induction, 6 mutants caught)
 
 ============================ ================================================================ ==========
 Planted fault                What it changes                                                  Caught at
@@ -126,9 +130,10 @@ Planted fault                What it changes                                    
 ``mutant_mac_pick``          the MAC register file reads at ``feed_pick``                     cycle 9
 ``mutant_notice_start``      the retry notice yields to ``feed_start``                        cycle 11
 ``mutant_serial_halves``     the feed reads half 1 only after half 0                          cycle 9
+``mutant_long_fetch``        ``feed_fetch`` stays set while both halves are still needed      cycle 8
 ============================ ================================================================ ==========
 
-The target took 498 s. A first base case of 30 steps did not end within its
+The target took 501 s. A first base case of 30 steps did not end within its
 900 s limit, while 16 steps took 4.5 s and each further cycle about four
 times as long as the one before, so the base case was set to 20 steps.
 
@@ -141,10 +146,8 @@ waiting slot, only an allocated or refilled write stores its beats, an order
 is pushed only with room, and a result comes only for a slot under check.
 These rules are not proved here. ``test_enable`` is held low. The contents
 of ``line_half0`` and ``line_half1`` are not checked, since the half
-memories are cut. The proof does not show that the write-out word or a retry
-notice is never starved by the feed. ``feed_fetch`` is high for one cycle a
-feed and a feed takes at least three cycles, so this follows from the RTL,
-but it was not made a property. No check compares the held-back word or
-notice with the parent's timing. The bench, synthesis and layout of this
+memories are cut. The yield to the feed is bounded, but a retry notice also
+waits for the write-out, and that wait is not proved bounded here. No check
+compares the held-back word or notice with the parent's timing. The bench, synthesis and layout of this
 change were not run here. The global-route figures above come from the
 route that led to the change and were not reproduced.

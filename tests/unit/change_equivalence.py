@@ -565,6 +565,13 @@ WRITE_FEED = {
             "expect": "differ",
         },
         {
+            "name": "mutant_long_fetch",
+            "what": "feed_fetch stays set while both halves are still needed",
+            "source": "      feed_fetch <= feed_start;\n",
+            "mutant": "      feed_fetch <= feed_start | (feed_fetch & feed_need0 & feed_need1);\n",
+            "expect": "differ",
+        },
+        {
             "name": "feed_fetch",
             "what": "the file in the worktree",
             "method": "proof",

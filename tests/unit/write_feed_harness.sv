@@ -52,7 +52,7 @@ module write_feed_harness (
   reg          held_write_left;
   reg          held_beat_free;
   reg          held_notice_room;
-  wire [4:0]   broken;
+  wire [5:0]   broken;
   wire         state_differs;
 
   // Toggle the clock every solver step, so a cycle is a low step then a high step
@@ -118,7 +118,7 @@ module write_feed_harness (
   );
 
   // Flag a broken property and a broken invariant out of reset
-  assign differ = (clk | started) & !held_reset & (broken != 5'd0);
+  assign differ = (clk | started) & !held_reset & (broken != 6'd0);
   assign unmatched = (clk | started) & !held_reset & state_differs;
   assign failed = differ | unmatched;
 

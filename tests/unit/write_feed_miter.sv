@@ -26,7 +26,7 @@ module write_feed_miter
   input  logic          write_left,
   input  logic          beat_free,
   input  logic          notice_room,
-  output logic [4:0]    broken,
+  output logic [5:0]    broken,
   output logic          state_differs
 );
 
@@ -168,6 +168,21 @@ module write_feed_miter
   // Flag a third cycle of gathering, so that the line is offered by the third cycle after feed_start
   assign broken[4] = (u_buffer.feed_state == FEED_GATHER) & (gather_cycles >= 2'd2);
 
+  // Flag a fetch within two cycles of the last one
+  // The write-out word and a retry notice yield the shared read only to
+  // feed_fetch, so they then wait at most one cycle in three for the feed.
+  logic [1:0] fetch_history;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_history <= '0;
+    end else begin
+      fetch_history <= {fetch_history[0], u_buffer.feed_fetch};
+    end
+  end
+
+  assign broken[5] = u_buffer.feed_fetch & (fetch_history != 2'd0);
+
   // Hold the invariants that make the properties inductive
   // Every live order that stores its beats names a slot in SLOT_FILL, no two
   // of them the same slot, and neither the slot whose second beat is staged.
@@ -238,6 +253,7 @@ module write_feed_miter
   assign fetched = (u_buffer.feed_state == FEED_OFFER)
                  | ((u_buffer.feed_state == FEED_GATHER) & !u_buffer.feed_fetch);
   assign feed_broken = (u_buffer.feed_state == 2'd3)
+                     | (fetch_history[0] & (u_buffer.feed_state == FEED_IDLE))
                      | ((u_buffer.feed_state != FEED_IDLE) & (u_buffer.state[line_slot] != SLOT_READY))
                      | (u_buffer.feed_fetch != ((u_buffer.feed_state == FEED_GATHER) & (gather_cycles == 2'd0)))
                      | (u_buffer.feed_fetch & !(u_buffer.feed_need0 & u_buffer.feed_need1))
