@@ -76,7 +76,12 @@ Check                       Before (records of changes 18 and 19)      This chan
 ``unit-write-reads``        PASS, depth 3, 1 fault caught, 694 s       PASS, depth 3, 1 fault caught, 345 s
 =========================== ========================================== ==========================================
 
-The two checks ran side by side, each on one thread.
+The two checks ran side by side, each on one thread. After the framework
+gained the feed proof, ``make -j3 unit-late-selects`` passed in 855 s
+(``unit-write-selects`` as above, base case 150 s and induction step 30 s at
+depth 2, ``unit-merge-ready`` 3 faults caught and no difference in 12
+cycles, ``unit-egress-offer`` 1 fault caught and no difference in 12
+cycles), and ``make unit-write-reads`` passed again in 298 s beside it.
 
 Feed proof
 ----------
