@@ -170,7 +170,6 @@ module write_buffer
   logic                  feed_hold0;
   logic                  feed_hold1;
   logic                  feed_accept;
-  logic                  feed_clk;
   logic                  feed_fetch;
   logic                  fetch_clk;
 
@@ -493,16 +492,12 @@ module write_buffer
   assign line_valid = feed_state == FEED_OFFER;
   assign feed_accept = line_valid & line_ready;
 
-  clock_gate u_feed_gate (
-    .clk         (clk),
-    .enable      (feed_start),
-    .reset       (reset),
-    .test_enable (test_enable),
-    .gated_clk   (feed_clk)
-  );
-
-  always_ff @(posedge feed_clk) begin
-    line_slot <= feed_pick;
+  // Load line_slot on the free clock. It selects the 64-way read in the fetch
+  // cycle, and behind a clock gate it launched about 100 ps late.
+  always_ff @(posedge clk) begin
+    if (feed_start) begin
+      line_slot <= feed_pick;
+    end
   end
 
   always_ff @(posedge clk) begin
