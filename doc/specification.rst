@@ -1374,6 +1374,29 @@ unit's reset. With the testbench's reset edges set to the documented ones,
 every run passes and every figure is unchanged. The change has not been
 synthesized.
 
+The twenty-third takes ``feed_start`` off the front of the write buffer's
+slot metadata read (run record RTL change: write buffer feed fetch). At
+global route of the slice with the twenty-first and twenty-second changes
+(commit e76babc), a probe at SS found 277 endpoints that missed setup, worst
+-44.9 ps. They started at the MAC engine's reset copy, passed ``line_ready``
+into ``feed_start`` and ended in the egress queue's words, ``line_address``
+and ``poison_word``, because ``feed_start`` selected the read's index through
+one buffer of 82 loads. ``feed_start`` now loads ``line_slot`` and a flop,
+``feed_fetch``. In the next cycle ``feed_fetch`` selects ``line_slot`` for
+the read, loads ``line_key`` and ``line_address`` through a clock gate of its
+own and reads the MAC register file. The write-out word and retry notices
+yield the read to ``feed_fetch``, so they wait one cycle later than before,
+and at most one cycle in three. The line is still offered two cycles after
+``feed_start`` at the earliest, and every bench figure is unchanged.
+``line_slot`` loads on the free clock, because behind the feed's clock gate
+it launched the read about 100 ps late at global route of the first form
+(commit 4bcbb02). ``make unit-write-feed`` proves by induction that the words
+that the line, the write-out and the retry notices carry are those of their
+own slots, and that a line is offered by the third cycle after
+``feed_start``. ``make unit-write-selects`` and ``make unit-write-reads``
+hold the feed idle, since the file no longer equals their references at the
+ports while a feed runs.
+
 These candidates are known from the pass and are not made yet:
 
 ================================================= ================================================= =============================
