@@ -153,6 +153,19 @@ These rules are not proved here. ``test_enable`` is held low. The contents
 of ``line_half0`` and ``line_half1`` are not checked, since the half
 memories are cut. The yield to the feed is bounded, but a retry notice also
 waits for the write-out, and that wait is not proved bounded here. No check
-compares the held-back word or notice with the parent's timing. The bench, synthesis and layout of this
-change were not run here. The global-route figures above come from the
-route that led to the change and were not reproduced.
+compares the held-back word or notice with the parent's timing. The
+global-route figures above come from the slice of commit e76babc (record:
+Slice at global route with RTL changes 19 to 22).
+
+Second form
+-----------
+
+At global route of commit 4bcbb02, ``line_slot`` behind the feed's clock
+gate launched the 64-way read about 100 ps after the flops that capture it
+(record: Slice layout with the write buffer feed fetch). Commit 97aad1a loads
+``line_slot`` on the free clock under ``feed_start`` and removes the feed's
+gate, so every register keeps its value in every cycle. On that commit
+``make unit-write-feed`` passed again (base case 20 steps in 92 s, induction
+step at depth 4 in 177 s, six planted faults caught), and ``make bench``
+passed all 13 runs in 29.1 s with every figure as before, as it had on
+4bcbb02 (26.1 s).
