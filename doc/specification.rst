@@ -1279,7 +1279,8 @@ pass for the merge and the egress queue (``make unit-merge-ready``,
 ``make unit-egress-offer``). ``make unit-write-selects`` proves by induction
 that the write buffer of this change equals commit 734cb9d at its ports, with
 the memory models cut and every register matched, while no write is pushed
-into a full order queue (31 min 33 s, three planted faults caught). After a
+into a full order queue and ``line_ready`` is held low, so that the engine
+feed stays idle (three planted faults caught). After a
 push into a full queue the two files differ. The new port ready sums the
 order count at 32 bits, where the old one wraps it at three bits, so a push
 at a count of seven sets ``link_wr_ready`` in the new file and clears it in
@@ -1307,8 +1308,8 @@ Synthesis gives 99,495 cells and 18,902.4 um2, 85.8 um2 more than before. A
 first form with separate reads for the write-out and the notices cost
 515.3 um2, more than the slice's outline leaves, and was replaced. ``make
 unit-write-reads`` proves by induction that the write buffer equals commit
-f9733ef at its ports while no write is pushed into a full order queue, with
-one planted fault caught. The ``feed_state`` paths keep most of their depth
+f9733ef at its ports while no write is pushed into a full order queue and
+the engine feed stays idle, with one planted fault caught. The ``feed_state`` paths keep most of their depth
 (14 cells against 17 in the synthesized netlist), and the change has not yet
 been placed.
 
@@ -1372,6 +1373,29 @@ stage of the reference file, and the other unit comparisons tie it to the
 unit's reset. With the testbench's reset edges set to the documented ones,
 every run passes and every figure is unchanged. The change has not been
 synthesized.
+
+The twenty-third takes ``feed_start`` off the front of the write buffer's
+slot metadata read (run record RTL change: write buffer feed fetch). At
+global route of the slice with the twenty-first and twenty-second changes
+(commit e76babc), a probe at SS found 277 endpoints that missed setup, worst
+-44.9 ps. They started at the MAC engine's reset copy, passed ``line_ready``
+into ``feed_start`` and ended in the egress queue's words, ``line_address``
+and ``poison_word``, because ``feed_start`` selected the read's index through
+one buffer of 82 loads. ``feed_start`` now loads ``line_slot`` and a flop,
+``feed_fetch``. In the next cycle ``feed_fetch`` selects ``line_slot`` for
+the read, loads ``line_key`` and ``line_address`` through a clock gate of its
+own and reads the MAC register file. The write-out word and retry notices
+yield the read to ``feed_fetch``, so they wait one cycle later than before,
+and at most one cycle in three. The line is still offered two cycles after
+``feed_start`` at the earliest, and every bench figure is unchanged.
+``line_slot`` loads on the free clock, because behind the feed's clock gate
+it launched the read about 100 ps late at global route of the first form
+(commit 4bcbb02). ``make unit-write-feed`` proves by induction that the words
+that the line, the write-out and the retry notices carry are those of their
+own slots, and that a line is offered by the third cycle after
+``feed_start``. ``make unit-write-selects`` and ``make unit-write-reads``
+hold the feed idle, since the file no longer equals their references at the
+ports while a feed runs.
 
 These candidates are known from the pass and are not made yet:
 
