@@ -102,3 +102,4 @@ slice_grt_main_9853934,guard_slice,"global route of main with RTL changes 19 and
 slice_grt_mend_e76babc,guard_slice,"global route with RTL changes 21 and 22 added (one-corner probe at SS): feed_start select of 82 loads on one buffer into the egress queue words, not routed in detail",-44.9,-5447.9,1.0,0,,22273,109253,,54.3,slice_grt_changes_19_to_22.rst
 slice_grt_feed_fetch_4bcbb02,guard_slice,"global route with RTL change 23 in its first form, line_slot behind the feed clock gate (one-corner probe at SS); routed in detail, ECO stopped",-16.8,-91.1,9.4,0,,22041,,,54,slice_route_feed_fetch.rst
 slice_grt_feed_fetch_97aad1a,guard_slice,"global route with RTL change 23, line_slot on the free clock (one-corner probe at SS)",-1.6,-6.8,9.5,0,,22092,,,54,slice_route_feed_fetch.rst
+slice_route_97aad1a,guard_slice,"routed 97aad1a slice after its ECO stage (sign-off run, SS setup; hold met at every corner)",-40.2,-3702.7,4.6,0,,,,,,slice_route_feed_fetch.rst

@@ -53,3 +53,97 @@ placed: eight passes to zero violations in 1 h 7 min on eight threads, with a
 peak of 40.9 GB. Its ECO stage was stopped during extraction once the second
 form's probe had been read, and no figure of the routed 4bcbb02 slice is
 kept.
+
+Detailed route and ECO of 97aad1a
+---------------------------------
+
+The 97aad1a slice went on from its global route with the repository's own
+target on eight threads:
+
+.. code-block:: text
+
+   make route-slice FLOW_CORES=8 ECO_CORES=8
+
+The router cleared the layout in eight passes, in 1 h 1 min with a peak of
+40.5 GB (34,446 violations after the first pass). The ECO stage took
+41.1 minutes, 34.1 of them in detailed route:
+
+.. code-block:: text
+
+   eco: 252 cells added, 14 resized, 43 swapped to another threshold voltage, 0 removed
+   eco: detailed route took 34.1 minutes, 0 violations, 0 antenna nets
+   eco: corner check   worst before   worst after   total before   total after   failing before   failing after (ps)
+   eco: slow   setup         -44.7         -40.2        -5717.2       -3702.7              481             308
+   eco: slow   hold           20.2          23.8            0.0           0.0                0               0
+   eco: fast   setup         102.8         101.3            0.0           0.0                0               0
+   eco: fast   hold           -2.4           4.6           -2.4           0.0                1               0
+
+Routing therefore cost the read paths about 43 ps against the global-route
+probe (-1.6 ps), as it cost the select paths of the a40f2ad slice about
+38 ps. The probe's estimate is no guide to these paths.
+
+The failing endpoints of the final database at SS, read in OpenROAD with
+the final SPEF and grouped by start and end:
+
+=========================================================================== ===== ========
+Start and end                                                               Ends  Worst
+=========================================================================== ===== ========
+``u_mac_engine.pass[*][1]`` to the key schedule's ``held_key0``              33   -40.2 ps
+``u_write_buffer.feed_fetch`` to the egress queue's entries                 180   -24.9 ps
+``u_write_buffer.feed_fetch`` to ``line_address``                            25   -21.7 ps
+``u_write_buffer.feed_fetch`` to the merge's local entries                   12   -15.4 ps
+``u_write_buffer.feed_fetch`` to ``poison_word``                             13   -15.2 ps
+``link_rsp_ready`` to the output register's gate copies                      32    -9.8 ps
+``u_request_check.s4_same_next`` to the tracker's gate copies                11    -5.6 ps
+others                                                                        2
+=========================================================================== ===== ========
+
+The worst family runs from the MAC engine's pass count through a compare and
+an ``AO32`` chain into a select of 56 loads, then an ``OR2x6`` (164 ps on
+its wire) and a ``BUFx3`` of 33 loads (108 ps slew) into the key schedule's
+held key, with its launch clock 56 ps after the capture clock. It did not
+fail at global route (-1.2 ps). No change for it has been made yet.
+
+Every ``feed_fetch`` path has the same form. The flop drives a buffer of 14
+loads, the select of each index bit (``NAND2``, ``OA21``) and then a buffer
+tree of 9, 14 and 74 loads, 267 ps from the clock pin to the first cell of
+the 64-way read. The read's six levels then take about 440 ps::
+
+   u_write_buffer.feed_fetch_reg/QN    445.8
+   _089011_/Y  OA21x2   6 loads        557.5
+   place17802/Y  BUFx10  74 loads      712.9
+   ...  64-way read, six levels       1065.4
+   place14468/Y  BUFx3                1155.0
+
+The next change therefore loads the read's index register with
+``feed_pick`` under ``feed_start`` and reads from that register alone, so
+that the index flops drive the tree with no select in front of it.
+
+Sign-off
+--------
+
+``signoff run signoff/guard_slice.toml -j 6`` on the final database of
+97aad1a:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed (91311 of the 192000 cells planned)
+   PASS  structure    6 of 6 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.0402 ns (at least 0), u_mac_engine.pass[0][1]_reg/QN to
+         u_mac_engine.g_stage[0].g_inject.u_schedule.held_key0[4]_reg/D; 308 of 44...
+   PASS  corners      11 of 11 items passed
+   PASS  coverage     3 of 3 items passed
+
+Hold passes at every corner and mode. The picture shows the final database:
+
+.. image:: ../doc/images/guard_slice_97aad1a.png
