@@ -1397,6 +1397,19 @@ own slots, and that a line is offered by the third cycle after
 hold the feed idle, since the file no longer equals their references at the
 ports while a feed runs.
 
+The twenty-fourth takes the last select off the read's index (run record
+Slice layout with the write buffer feed fetch). On the routed slice of
+commit 97aad1a, 230 of the 308 endpoints that missed setup at SS ran from
+``feed_fetch`` through the index select and a buffer tree of 74 loads into
+the 64-way read, worst -24.9 ps, where the global-route probe had read
+-1.6 ps. ``meta_slot`` now loads ``feed_pick`` under ``feed_start`` as well,
+so it equals ``line_slot`` in the fetch cycle, and the read takes its index
+from ``meta_slot`` alone. ``feed_start`` selects only at these six flops.
+Every register and port keeps its value in every cycle. ``make
+unit-write-feed`` holds ``meta_slot`` to the fed slot in the fetch cycle,
+and its planted fault for the select now keeps ``meta_slot`` in the
+``feed_start`` cycle.
+
 These candidates are known from the pass and are not made yet:
 
 ================================================= ================================================= =============================

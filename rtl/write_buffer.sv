@@ -334,16 +334,19 @@ module write_buffer
     assign slot_epoch[i] = stored_epoch;
   end
 
-  // Register the write-out or notice slot a cycle ahead
-  // Only the feed_fetch flop then selects in front of the 64-way read, where a
-  // decode of out_state, and later feed_start, set the slice's worst setup
-  // paths into the queues. meta_slot
-  // equals out_slot in OUT_WORD and notice_pick in every other state, reset
+  // Register the read slot a cycle ahead
+  // meta_slot is the index of the 64-way read, with no select in front of it.
+  // At global route the feed_fetch select ahead of the read looked free, but
+  // after detailed routing its buffer tree of 74 loads put the slice's worst
+  // setup paths into the queues. meta_slot equals line_slot in the fetch
+  // cycle, out_slot in OUT_WORD and notice_pick in every other state, reset
   // included. out_next decides OUT_WORD alone, since write_left moves only
-  // OUT_WAIT.
+  // OUT_WAIT. feed_start selects only at these six flops.
   always_ff @(posedge clk) begin
     if (reset) begin
       meta_slot <= '0;
+    end else if (feed_start) begin
+      meta_slot <= feed_pick;
     end else if (out_next == OUT_WORD) begin
       meta_slot <= out_start ? leave_pick : out_slot;
     end else begin
@@ -352,11 +355,7 @@ module write_buffer
   end
 
   // Read one slot's metadata, the engine feed first
-  // The feed reads its slot's metadata in the cycle after feed_start, from
-  // line_slot, so that line_ready, which the MAC engine forms from its reset
-  // and its stage, reaches only the feed's own flops and clock gate and not
-  // the select of the 64-way read with its 82 loads.
-  assign meta_index = feed_fetch ? line_slot : meta_slot;
+  assign meta_index = meta_slot;
   assign meta_word = {slot_tag[meta_index], OP_WRITE, slot_key[meta_index], slot_line[meta_index]};
 
   // Queue decided writes for their beats

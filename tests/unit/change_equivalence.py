@@ -531,9 +531,9 @@ WRITE_FEED = {
     "runs": [
         {
             "name": "mutant_start_select",
-            "what": "the shared read selects with feed_start while the line loads under feed_fetch",
-            "source": "  assign meta_index = feed_fetch ? line_slot : meta_slot;\n",
-            "mutant": "  assign meta_index = feed_start ? feed_pick : meta_slot;\n",
+            "what": "the read's index loads the fed slot a cycle early, in the feed_start cycle",
+            "source": "    end else if (feed_start) begin\n      meta_slot <= feed_pick;\n",
+            "mutant": "    end else if (feed_start) begin\n      meta_slot <= meta_slot;\n",
             "expect": "differ",
         },
         {

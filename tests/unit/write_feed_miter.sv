@@ -266,9 +266,10 @@ module write_feed_miter
                                    | (line_address != u_buffer.slot_line[line_slot])))
                      | (fetched & watched_line & (u_buffer.u_macs.read_data != u_buffer.u_macs.u_ram.watched_word));
 
-  // Hold the shared read's registered slot to the write-out or notice slot
-  assign meta_broken = u_buffer.meta_slot != ((u_buffer.out_state == OUT_WORD) ? u_buffer.out_slot
-                                                                                : u_buffer.notice_pick);
+  // Hold the shared read's registered slot to the fed, write-out or notice slot
+  assign meta_broken = u_buffer.meta_slot != (u_buffer.feed_fetch ? u_buffer.line_slot
+                                              : (u_buffer.out_state == OUT_WORD) ? u_buffer.out_slot
+                                              : u_buffer.notice_pick);
 
   assign state_differs = order_broken | stage_broken | pick_broken | feed_broken | meta_broken;
 
