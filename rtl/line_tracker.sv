@@ -53,6 +53,10 @@ module line_tracker
   logic [TRACKER_ENTRIES-1:0] write_ready;
   logic [TRACKER_ENTRIES-1:0] read_first;
   logic [TRACKER_ENTRIES-1:0] write_first;
+  logic [TRACKER_ENTRIES-1:0] read_later;
+  logic [TRACKER_ENTRIES-1:0] write_later;
+  logic [TRACKER_ENTRIES-1:0] read_above;
+  logic [TRACKER_ENTRIES-1:0] write_above;
   logic [TRACKER_ENTRIES-1:0] free_first;
   logic [TRACKER_ENTRIES-1:0] ready;
   logic [TRACKER_ENTRIES-1:0] keep_clear;
@@ -73,6 +77,14 @@ module line_tracker
       first[e] = vector[e] & !(|(vector & ((TRACKER_ENTRIES'(1) << e) - 1'b1)));
     end
     return first;
+  endfunction
+
+  function automatic logic [TRACKER_ENTRIES-1:0] above(input logic [TRACKER_ENTRIES-1:0] first);
+    logic [TRACKER_ENTRIES-1:0] mask;
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      mask[e] = |(first & ((TRACKER_ENTRIES'(1) << e) - 1'b1));
+    end
+    return mask;
   endfunction
 
   function automatic logic [TRACKER_BITS-1:0] encode(input logic [TRACKER_ENTRIES-1:0] vector);
@@ -134,8 +146,28 @@ module line_tracker
       read_ready[e] = ready[e] & !is_write[e];
       write_ready[e] = ready[e] & is_write[e];
     end
-    read_first = lowest(read_ready);
-    write_first = lowest(write_ready);
+    read_later = read_ready & read_above;
+    write_later = write_ready & write_above;
+    read_first = (|read_later) ? lowest(read_later) : lowest(read_ready);
+    write_first = (|write_later) ? lowest(write_later) : lowest(write_ready);
+  end
+
+  // Release round robin, from above the entry released last
+  // A lowest-first release let refilled low entries pass a ready one for as
+  // long as traffic lasted. The masks of the entries above the last release
+  // are kept in flops, so that the pick starts from registers.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_above <= '0;
+      write_above <= '0;
+    end else begin
+      if (read_grant && read_valid) begin
+        read_above <= above(read_first);
+      end
+      if (write_release) begin
+        write_above <= above(write_first);
+      end
+    end
   end
 
   // Select the released entries with one-hot AND-OR muxes

@@ -194,6 +194,7 @@ module write_buffer
 
   // Notices
   logic [SLOT_BITS-1:0]  notice_pick;
+  logic [SLOT_BITS-1:0]  notice_last;
   logic [SLOTS-1:0]      notice_candidates;
   logic                  notice_waiting;
   logic [SLOTS-1:0]      free_candidates;
@@ -246,6 +247,19 @@ module write_buffer
     return {|any, group, low[group], marked[group]};
   endfunction
 
+  // Pick round robin, the first candidate above the last slot taken
+  // A lowest-first pick let a few refilled low slots pass the others for as
+  // long as traffic lasted, so every pick that a slot can wait on starts
+  // above the slot that its action took last and wraps to slot 0.
+  function automatic logic [7:0] pick_after(input logic [63:0] vector, input logic [63:0] mark,
+                                            input logic [SLOT_BITS-1:0] last);
+    logic [63:0] later;
+    for (int i = 0; i < SLOTS; i++) begin
+      later[i] = vector[i] & (SLOT_BITS'(i) > last);
+    end
+    return (|later) ? pick64(later, mark) : pick64(vector, mark);
+  endfunction
+
   // Slot vectors
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -274,14 +288,14 @@ module write_buffer
     feed_candidates = ready_vector;
     notice_candidates = notice_vector;
     free_all = pick64(free_candidates, '0);
-    feed_all = pick64(feed_candidates, '0);
-    notice_all = pick64(notice_candidates, '0);
+    feed_all = pick_after(feed_candidates, '0, line_slot);
+    notice_all = pick_after(notice_candidates, '0, notice_last);
     free_candidates[free_index] = 1'b0;
     feed_candidates[line_slot] = 1'b0;
     notice_candidates[notice_pick] = 1'b0;
     free_rest = pick64(free_candidates, '0);
-    feed_rest = pick64(feed_candidates, '0);
-    notice_rest = pick64(notice_candidates, '0);
+    feed_rest = pick_after(feed_candidates, '0, line_slot);
+    notice_rest = pick_after(notice_candidates, '0, notice_pick);
   end
 
   assign notice_next = notice_push ? notice_rest[6:1] : notice_all[6:1];
@@ -299,6 +313,14 @@ module write_buffer
       feed_pick <= feed_accept ? feed_rest[6:1] : feed_all[6:1];
       notice_waiting <= notice_push ? notice_rest[7] : notice_all[7];
       notice_pick <= notice_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      notice_last <= '0;
+    end else if (notice_push) begin
+      notice_last <= notice_pick;
     end
   end
   assign key_in_slots = |key_hit;
@@ -494,7 +516,9 @@ module write_buffer
   // Load line_slot on the free clock. It selects the 64-way read in the fetch
   // cycle, and behind a clock gate it launched about 100 ps late.
   always_ff @(posedge clk) begin
-    if (feed_start) begin
+    if (reset) begin
+      line_slot <= '0;
+    end else if (feed_start) begin
       line_slot <= feed_pick;
     end
   end
@@ -560,11 +584,11 @@ module write_buffer
   // the end of the cycle. A picked slot stays ready to leave until taken.
   always_comb begin
     leave_candidates = leave_vector;
-    leave_all = pick64(leave_candidates, poisoned_vector);
-    leave_drop_all = pick64(leave_candidates, dropped_vector);
+    leave_all = pick_after(leave_candidates, poisoned_vector, out_slot);
+    leave_drop_all = pick_after(leave_candidates, dropped_vector, out_slot);
     leave_candidates[leave_pick] = 1'b0;
-    leave_rest = pick64(leave_candidates, poisoned_vector);
-    leave_drop_rest = pick64(leave_candidates, dropped_vector);
+    leave_rest = pick_after(leave_candidates, poisoned_vector, leave_pick);
+    leave_drop_rest = pick_after(leave_candidates, dropped_vector, leave_pick);
   end
 
   always_ff @(posedge clk) begin
@@ -659,8 +683,15 @@ module write_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (out_start) begin
+    if (reset) begin
+      out_slot <= '0;
+    end else if (out_start) begin
       out_slot <= leave_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_start) begin
       out_poison <= leave_poison;
     end
     if (write_valid && write_grant) begin
