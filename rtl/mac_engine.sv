@@ -72,6 +72,8 @@ module mac_engine #(
   logic                 finishing;
   logic [ROUNDS-1:0]    valid;
   logic [PASS_BITS-1:0] pass [ROUNDS];
+  logic [ROUNDS-1:0]    valid_next;
+  logic [PASS_BITS-1:0] pass_next [ROUNDS];
   logic [SLOT_BITS-1:0] slot [ROUNDS];
   logic [LANE_BITS-1:0] lane [ROUNDS];
   logic [ROUNDS-1:0]    half;
@@ -292,24 +294,34 @@ module mac_engine #(
     end
   end
 
+  // Form the next pass counts, which the key schedules look up a cycle ahead
+  always_comb begin
+    valid_next[0] = fresh | (valid[ROUNDS-1] & !finishing);
+    pass_next[0] = (fresh || finishing) ? '0 : pass[ROUNDS-1] + 1'b1;
+    for (int k = 1; k < ROUNDS; k++) begin
+      valid_next[k] = valid[k-1];
+      pass_next[k] = pass[k-1];
+    end
+    if (reset) begin
+      valid_next = '0;
+      for (int k = 0; k < ROUNDS; k++) begin
+        pass_next[k] = '0;
+      end
+    end
+  end
+
   // Advance the ring control
   always_ff @(posedge loop_clk) begin
     if (reset) begin
       phase <= '0;
       entering <= 1'b0;
-      valid <= '0;
-      for (int k = 0; k < ROUNDS; k++) begin
-        pass[k] <= '0;
-      end
     end else begin
       phase <= phase + 1'b1;
       entering <= enter_half0;
-      valid[0] <= fresh | (valid[ROUNDS-1] & !finishing);
-      pass[0] <= (fresh || finishing) ? '0 : pass[ROUNDS-1] + 1'b1;
-      for (int k = 1; k < ROUNDS; k++) begin
-        valid[k] <= valid[k-1];
-        pass[k] <= pass[k-1];
-      end
+    end
+    valid <= valid_next;
+    for (int k = 0; k < ROUNDS; k++) begin
+      pass[k] <= pass_next[k];
     end
   end
 
@@ -353,15 +365,16 @@ module mac_engine #(
       logic [63:0]  subkey_word3;
       logic [63:0]  subkey_sum23;
 
-      // Find the round that the block two stages back runs here
-      // Its subkey words are selected now and added in the next cycle, when
-      // the block is one stage back.
+      // Find the round that the block two stages back will run here
+      // The schedule registers the word rotation from the next pass count,
+      // selects the words in the next cycle, and adds them in the cycle after,
+      // when the block is one stage back.
       if (EARLIER >= k) begin : g_wrap
-        assign next_round = 7'((int'(pass[EARLIER]) + 1) * ROUNDS + k);
-        assign due = valid[EARLIER] & (pass[EARLIER] != PASS_BITS'(PASSES - 1)) & (next_round[1:0] == 2'd0);
+        assign next_round = 7'((int'(pass_next[EARLIER]) + 1) * ROUNDS + k);
+        assign due = valid_next[EARLIER] & (pass_next[EARLIER] != PASS_BITS'(PASSES - 1)) & (next_round[1:0] == 2'd0);
       end else begin : g_inner
-        assign next_round = 7'(int'(pass[EARLIER]) * ROUNDS + k);
-        assign due = valid[EARLIER] & (next_round[1:0] == 2'd0);
+        assign next_round = 7'(int'(pass_next[EARLIER]) * ROUNDS + k);
+        assign due = valid_next[EARLIER] & (next_round[1:0] == 2'd0);
       end
 
       mac_key_schedule u_schedule (
@@ -370,8 +383,8 @@ module mac_engine #(
         .key_words    (lane_key[lane[EARLIER]]),
         .line_address (lane_address[lane[EARLIER]]),
         .half         (half[EARLIER]),
-        .subkey_index (next_round[6:2]),
-        .enable       (due),
+        .next_index   (next_round[6:2]),
+        .next_enable  (due),
         .subkey_word1 (next_word1),
         .subkey_sum01 (next_sum01),
         .subkey_word3 (next_word3),

@@ -6,8 +6,8 @@ module mac_key_schedule (
   input  logic [319:0] key_words,
   input  logic [39:0]  line_address,
   input  logic         half,
-  input  logic [4:0]   subkey_index,
-  input  logic         enable,
+  input  logic [4:0]   next_index,
+  input  logic         next_enable,
   output logic [63:0]  subkey_word1,
   output logic [63:0]  subkey_sum01,
   output logic [63:0]  subkey_word3,
@@ -18,12 +18,13 @@ module mac_key_schedule (
 
   logic [63:0] key [5];
   logic [63:0] tweak [3];
-  logic [2:0]  select0;
-  logic [2:0]  select1;
-  logic [2:0]  select2;
-  logic [2:0]  select3;
-  logic [1:0]  tweak_select0;
-  logic [1:0]  tweak_select1;
+  logic [4:0]  select0;
+  logic [4:0]  select1;
+  logic [4:0]  select2;
+  logic [4:0]  select3;
+  logic [2:0]  tweak_select0;
+  logic [2:0]  tweak_select1;
+  logic [4:0]  index;
   logic [63:0] key0;
   logic [63:0] key1;
   logic [63:0] key2;
@@ -53,34 +54,52 @@ module mac_key_schedule (
     tweak[2] = {24'd0, line_address[39:1], line_address[0] ^ half};
   end
 
-  // Look up the word rotation of subkey s
-  always_comb begin
-    select0 = 3'd0;
-    select1 = 3'd0;
-    select2 = 3'd0;
-    select3 = 3'd0;
-    tweak_select0 = 2'd0;
-    tweak_select1 = 2'd0;
+  // Register the word rotation of the next subkey as one-hot selects
+  // The index came from the pass count through a compare chain, and its
+  // select fanned out to every bit of the held words, so the rotation is
+  // looked up a cycle ahead from the engine's next pass count. No select bit
+  // is set while no subkey is due, and the held words then load zero.
+  always_ff @(posedge clk) begin
+    select0 <= '0;
+    select1 <= '0;
+    select2 <= '0;
+    select3 <= '0;
+    tweak_select0 <= '0;
+    tweak_select1 <= '0;
+    index <= '0;
     for (int s = 0; s < SUBKEYS; s++) begin
-      if (subkey_index == 5'(s)) begin
-        select0 = 3'(s % 5);
-        select1 = 3'((s + 1) % 5);
-        select2 = 3'((s + 2) % 5);
-        select3 = 3'((s + 3) % 5);
-        tweak_select0 = 2'(s % 3);
-        tweak_select1 = 2'((s + 1) % 3);
+      if (next_enable && next_index == 5'(s)) begin
+        select0[s % 5] <= 1'b1;
+        select1[(s + 1) % 5] <= 1'b1;
+        select2[(s + 2) % 5] <= 1'b1;
+        select3[(s + 3) % 5] <= 1'b1;
+        tweak_select0[s % 3] <= 1'b1;
+        tweak_select1[(s + 1) % 3] <= 1'b1;
+        index <= 5'(s);
       end
     end
   end
 
-  // Zero the words when no subkey is due
-  assign key0 = enable ? key[select0] : 64'd0;
-  assign key1 = enable ? key[select1] : 64'd0;
-  assign key2 = enable ? key[select2] : 64'd0;
-  assign key3 = enable ? key[select3] : 64'd0;
-  assign tweak0 = enable ? tweak[tweak_select0] : 64'd0;
-  assign tweak1 = enable ? tweak[tweak_select1] : 64'd0;
-  assign count = enable ? subkey_index : 5'd0;
+  // Select the words with AND-OR muxes
+  always_comb begin
+    key0 = '0;
+    key1 = '0;
+    key2 = '0;
+    key3 = '0;
+    tweak0 = '0;
+    tweak1 = '0;
+    for (int i = 0; i < 5; i++) begin
+      key0 = key0 | ({64{select0[i]}} & key[i]);
+      key1 = key1 | ({64{select1[i]}} & key[i]);
+      key2 = key2 | ({64{select2[i]}} & key[i]);
+      key3 = key3 | ({64{select3[i]}} & key[i]);
+    end
+    for (int i = 0; i < 3; i++) begin
+      tweak0 = tweak0 | ({64{tweak_select0[i]}} & tweak[i]);
+      tweak1 = tweak1 | ({64{tweak_select1[i]}} & tweak[i]);
+    end
+  end
+  assign count = index;
 
   // Register the selected words, so that no add follows the wide selects
   always_ff @(posedge clk) begin
