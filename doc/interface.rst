@@ -217,7 +217,17 @@ Throughput
 
 The engine checks one line every 144 / ``ROUNDS`` cycles when writes arrive
 back to back. ``ROUNDS`` is 2, set from the first synthesis count, so a slice
-checks one line every 72 cycles. The request pipeline takes one request
+checks one line every 72 cycles.
+
+Lines are checked and written out in round-robin order of their slots. The
+engine takes the first ready line in a slot above the one that it took last,
+and wraps to slot 0. Checked writes leave for the fabric in the same way,
+starting above the slot that left last, and retry notices after a failed check
+are sent in the same way. A line whose second beat has been taken is therefore
+checked after at most 63 other lines, and a checked write leaves after at most
+63 other writes. While the fabric takes writes at once and the lines
+share a key, every write is answered within 64 x 144 / ``ROUNDS`` + 20 cycles
+of its second beat (4,628 at ``ROUNDS`` 2). The request pipeline takes one request
 a cycle when the fabric and the response channel are ready. Sustained, writes
 pass at one every two cycles, the rate of their two beats on ``link_wr``. The response
 channel carries one beat a cycle, so a slice sustains about one read every two
@@ -244,9 +254,10 @@ Holding
 
 A request (read or write) whose line has an earlier request is held in the
 tracker (16 entries). A held write still takes its slot and its data, and its
-MAC may be checked, but it does not leave until it is released. Held requests
-are released in the order that they were taken, each once its line has no
-earlier write left and no earlier held request. When the decision stage holds
+MAC may be checked, but it does not leave until it is released. A held request
+is free to go once its line has no earlier write left and no earlier held
+request. The tracker releases free requests in round-robin order of its
+entries, so a free request waits for at most 15 others. When the decision stage holds
 a request, every request to the same line behind it in the pipeline is held
 as well (or retried when the tracker is full). Released reads and writes go to the fabric; the slice does
 not check a held request again.

@@ -297,6 +297,15 @@ the edge that writes its second half and its MAC, and the engine reads it two
 cycles later at the earliest, so it never reads a line before the line's last
 beat has landed.
 
+The engine feed, the write-out and the retry notices each pick their next slot
+a cycle ahead, round robin: the first candidate above the slot that the same
+action took last (``line_slot``, ``out_slot`` and ``notice_last``), else the
+lowest. With a lowest-first pick, writes that refill the few low slots kept
+passing the others for as long as traffic lasted. A new write takes the lowest
+free slot, since no request waits for a particular one. The tracker releases
+its held reads and writes round robin as well, from above the entry released
+last.
+
 MAC
 ---
 
