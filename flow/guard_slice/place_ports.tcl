@@ -163,3 +163,10 @@ if {[llength $shared]} {
   puts "place_ports: [llength $shared] outputs on registers that also feed logic, not held: [lrange [lsort $shared] 0 9]"
 }
 set ::guard_held_outputs [lsort -unique $::guard_held_outputs]
+
+# Free the scan enable driver that scan_keep held through the floorplan
+# Its input net can be shared with functional logic, and timing-driven
+# placement then stops on the held load (RSZ-3006). The enable net itself
+# stays held until the chains are stitched.
+unset_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets $::env(SCAN_ENABLE_NET)] -filter "direction == output"]]
+puts "place_ports: freed the driver of $::env(SCAN_ENABLE_NET)"
