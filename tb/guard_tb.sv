@@ -44,6 +44,16 @@ module guard_tb;
   localparam int FABRIC_WAIT_BOUND = 8;
   localparam int LOAD_LIMIT = 4000;
 
+  // Write wait round. A line whose second beat has been taken is checked after at most 63 other lines, and a
+  // checked write leaves after at most 63 other writes. With the fabric taking writes at once, write done
+  // follows the second beat within 64 line checks of 144/ROUNDS cycles (ROUNDS is 2) and a fixed latency.
+  localparam int LINE_CHECK_CYCLES = 72;
+  localparam int WRITE_DONE_LATENCY = 64;
+  localparam int WRITE_WAIT_BOUND = 64 * LINE_CHECK_CYCLES + WRITE_DONE_LATENCY;
+  localparam int WRITE_PASS_BOUND = 63 + 63;
+  localparam int WRITE_WAIT_CYCLES = 6000;
+  localparam int WRITE_WAIT_DRAIN = 8000;
+
   // resend delay that stops a stream's resends, used to end a round whose load never completes
   localparam int RESEND_HOLD = 1000000;
 
@@ -234,6 +244,9 @@ module guard_tb;
     logic [63:0] bad_mac;
     int resend_delay = -1;
     longint fabric_offer_cycle = -1;
+    longint last_beat_cycle = -1;
+    int answered_at_beat;
+    bit [1:0] wait_reported;
 
     function logic [63:0] word();
       return {tag, opcode, key, line};
@@ -402,6 +415,26 @@ module guard_tb;
   logic [7:0] last_fabric_wr_last;
 
   int case_slice = 0;
+
+  // per-slice fabric ready for the write wait round: a percentage for fabric_req_ready (-1 takes
+  // fabric_ready_pct) and fabric_wr_ready high one cycle in N at random (0 takes fabric_ready_pct)
+  int fabric_req_pct [SLICES];
+  int fabric_wr_one_in [SLICES];
+
+  // write wait round: each slice's case, its writes in the order of their second beats, the writes that it
+  // has answered, the writes found over a bound and the longest wait and most writes passed seen
+  localparam int WAIT_WRITES = 0;
+  localparam int WAIT_SLOW_OUT = 1;
+  localparam int WAIT_SLOWER_OUT = 2;
+  localparam int WAIT_MIXED = 3;
+  bit wait_watch = 1'b0;
+  int wait_case [SLICES];
+  Request wait_beats [SLICES][$];
+  int wait_answered [SLICES];
+  int wait_over_time [SLICES];
+  int wait_over_order [SLICES];
+  longint wait_most [SLICES];
+  int pass_most [SLICES];
 
   // fabric read data wait bound checked by the monitor, zero for none, and the longest wait seen under it
   int fabric_wait_limit = 0;
@@ -797,6 +830,7 @@ module guard_tb;
         if (!r.departed)
           fail($sformatf("slice %0d tag %0h line %0h: write done before the write left for the fabric", s, tag, r.line));
       end
+      on_wait_done(r);
       close_request(r);
     endfunction
 
@@ -1032,6 +1066,78 @@ module guard_tb;
       end
       generated[s]++;
       send(r);
+    endfunction
+
+    // Write wait request: a write to a new line, or in the mixed case four reads for every write
+    function automatic void generate_wait_request(int s);
+      Request r;
+      int n = workload_serial[s]++;
+      logic [26:0] upper = 27'((32'(n) * 32'h9E37_79B1 + 32'(s) * 32'h85EB_CA6B) >> 5);
+      if (wait_case[s] == WAIT_MIXED && chance(80))
+        r = make_read(s, {1'b1, upper, 12'(n)}, 6'd1);
+      else
+        r = make_write(s, {1'b0, upper, 12'(n)}, 6'd1);
+      generated[s]++;
+      send(r);
+    endfunction
+
+    // Note the second beat of a write in the write wait round
+    function automatic void on_last_beat(Request r);
+      if (!wait_watch || r.opcode != 4'h2)
+        return;
+      r.last_beat_cycle = cycle;
+      r.answered_at_beat = wait_answered[r.slice];
+      wait_beats[r.slice].push_back(r);
+    endfunction
+
+    // Hold a write's wait to the time bound, where the fabric takes writes at once, and to the order bound
+    function automatic void check_write_wait(Request r, longint waited, int passed, bit answered);
+      int s = r.slice;
+      string state = answered ? "answered" : "still open";
+      if (wait_case[s] == WAIT_WRITES && waited > longint'(WRITE_WAIT_BOUND) && !r.wait_reported[0]) begin
+        r.wait_reported[0] = 1'b1;
+        if (wait_over_time[s] < 3)
+          fail($sformatf("write_wait: slice %0d tag %0h line %0h %s %0d cycles after its second beat, bound %0d (%0d other writes answered)",
+                         s, r.tag, r.line, state, waited, WRITE_WAIT_BOUND, passed));
+        wait_over_time[s]++;
+      end
+      if (passed > WRITE_PASS_BOUND && !r.wait_reported[1]) begin
+        r.wait_reported[1] = 1'b1;
+        if (wait_over_order[s] < 3)
+          fail($sformatf("write_wait: slice %0d tag %0h line %0h %s after %0d other writes were answered since its second beat, bound %0d (%0d cycles)",
+                         s, r.tag, r.line, state, passed, WRITE_PASS_BOUND, waited));
+        wait_over_order[s]++;
+      end
+    endfunction
+
+    // Check a write's wait at its write done
+    function automatic void on_wait_done(Request r);
+      int s = r.slice;
+      longint waited;
+      int passed;
+      if (!wait_watch)
+        return;
+      if (r.last_beat_cycle >= 0) begin
+        waited = cycle - r.last_beat_cycle;
+        passed = wait_answered[s] - r.answered_at_beat;
+        if (waited > wait_most[s])
+          wait_most[s] = waited;
+        if (passed > pass_most[s])
+          pass_most[s] = passed;
+        check_write_wait(r, waited, passed, 1'b1);
+      end
+      wait_answered[s]++;
+    endfunction
+
+    // Check the oldest open write every cycle, so that a write passed over fails before the drain
+    function automatic void watch_oldest_write(int s);
+      Request r;
+      while (wait_beats[s].size() > 0 && wait_beats[s][0].closed)
+        void'(wait_beats[s].pop_front());
+      if (wait_beats[s].size() == 0)
+        return;
+      r = wait_beats[s][0];
+      check_write_wait(r, cycle - r.last_beat_cycle, wait_answered[s] - r.answered_at_beat, 1'b0);
     endfunction
 
     // Wait a number of guard cycles
@@ -1751,6 +1857,107 @@ module guard_tb;
       if (interval > 1.0)
         fail($sformatf("request interval %0.2f cycles over a burst of 32 reads, the interface allows 1", interval));
       drain(1000);
+
+      // writes under sustained load, from a fresh reset
+      reset_all();
+      run_write_wait();
+    endtask
+
+    // Print each slice's answered writes and the wait of its oldest open write
+    function automatic void report_write_wait(string phase);
+      string answered = "";
+      string oldest = "";
+      for (int s = 0; s < SLICES; s++) begin
+        longint waited = 0;
+        foreach (wait_beats[s][i])
+          if (!wait_beats[s][i].closed) begin
+            waited = cycle - wait_beats[s][i].last_beat_cycle;
+            break;
+          end
+        answered = {answered, $sformatf(" %0d", wait_answered[s])};
+        oldest = {oldest, $sformatf(" %0d", waited)};
+      end
+      $display("write_wait: %s, writes answered by slice%s, oldest open write waiting%s cycles", phase, answered, oldest);
+    endfunction
+
+    // Sustained writes with every write answered within its bound
+    task automatic run_write_wait();
+      string labels [4];
+      int spent = 0;
+      bit busy;
+      labels[WAIT_WRITES] = "writes, fabric ready";
+      labels[WAIT_SLOW_OUT] = "writes, fabric_wr_ready one cycle in 20";
+      labels[WAIT_SLOWER_OUT] = "writes, fabric_wr_ready one cycle in 40";
+      labels[WAIT_MIXED] = "80% reads, fabric_req_ready half the time";
+      check_cipher();
+      load_key(1, make_key(1), 28'h07);
+      stage_range(0, 40'h0, 40'hFF_FFFF_FFFF, 6'd1, 1'b1);
+      commit_ranges();
+
+      // set each slice's case
+      request_idle_pct = 0;
+      write_idle_pct = 0;
+      response_ready_pct = 100;
+      fabric_ready_pct = 100;
+      fabric_latency_min = 2;
+      fabric_latency_max = 2;
+      for (int s = 0; s < SLICES; s++) begin
+        wait_case[s] = s % 4;
+        fabric_req_pct[s] = (wait_case[s] == WAIT_MIXED) ? 50 : -1;
+        fabric_wr_one_in[s] = (wait_case[s] == WAIT_SLOW_OUT) ? 20 : (wait_case[s] == WAIT_SLOWER_OUT) ? 40 : 0;
+        wait_beats[s].delete();
+        wait_answered[s] = 0;
+        wait_over_time[s] = 0;
+        wait_over_order[s] = 0;
+        wait_most[s] = 0;
+        pass_most[s] = 0;
+        $display("write_wait: slice %0d: %s", s, labels[wait_case[s]]);
+      end
+
+      // offer a request whenever fewer than 64 are open
+      wait_watch = 1'b1;
+      generator_mode = 2;
+      start_random(1000000, 0);
+      for (int step = 1; step <= WRITE_WAIT_CYCLES / 1000; step++) begin
+        guard_cycles(1000);
+        report_write_wait($sformatf("%0d cycles of load", 1000 * step));
+      end
+
+      // stop offering and let every slice empty
+      for (int s = 0; s < SLICES; s++)
+        generator_on[s] = 1'b0;
+      do begin
+        guard_cycles(1000);
+        spent += 1000;
+        busy = 1'b0;
+        for (int s = 0; s < SLICES; s++)
+          if (open_count[s] > 0 || new_queue[s].size() > 0)
+            busy = 1'b1;
+        report_write_wait($sformatf("%0d cycles of drain", spent));
+      end while (busy && spent < WRITE_WAIT_DRAIN);
+      drain(1000);
+      wait_watch = 1'b0;
+
+      // summarize each slice
+      for (int s = 0; s < SLICES; s++) begin
+        $display("write_wait: slice %0d (%s): %0d writes answered, longest wait %0d cycles, most other writes answered during a wait %0d",
+                 s, labels[wait_case[s]], wait_answered[s], wait_most[s], pass_most[s]);
+        if (wait_over_time[s] > 3)
+          fail($sformatf("write_wait: slice %0d: %0d writes waited more than %0d cycles", s, wait_over_time[s], WRITE_WAIT_BOUND));
+        if (wait_over_order[s] > 3)
+          fail($sformatf("write_wait: slice %0d: %0d writes waited while more than %0d other writes were answered",
+                         s, wait_over_order[s], WRITE_PASS_BOUND));
+      end
+      $display("write_wait: time bound %0d cycles on slices 0 and 4, order bound %0d writes on every slice",
+               WRITE_WAIT_BOUND, WRITE_PASS_BOUND);
+
+      // put back the fabric's defaults
+      for (int s = 0; s < SLICES; s++) begin
+        fabric_req_pct[s] = -1;
+        fabric_wr_one_in[s] = 0;
+      end
+      generator_mode = 0;
+      check_error_log();
     endtask
 
     // Ownership failures and the error log
@@ -3949,6 +4156,7 @@ module guard_tb;
         end
         if (!link_direct && link_wr_valid[s] && link_wr_ready[s]) begin
           if (write_beat[s] == 1) begin
+            bench.on_last_beat(write_queue[s][0].request);
             void'(write_queue[s].pop_front());
             write_beat[s] = 0;
           end else begin
@@ -3961,11 +4169,15 @@ module guard_tb;
                            link_rsp_poison[s], link_rsp_last[s]);
 
         bench.fabric_commit(s);
+        if (wait_watch)
+          bench.watch_oldest_write(s);
 
         // random traffic
         if (generator_on[s] && new_queue[s].size() == 0 && generated[s] < generate_limit) begin
           if (generator_mode == 1)
             bench.generate_workload(s);
+          else if (generator_mode == 2)
+            bench.generate_wait_request(s);
           else
             bench.generate_request(s);
         end
@@ -4015,8 +4227,14 @@ module guard_tb;
         // a stalled slice takes responses only in the first stall_open cycles of each period
         next_link_rsp_ready[s] = bench.chance(response_ready_pct) &&
                                  !(s == stall_slice && int'(cycle % longint'(stall_period)) >= stall_open);
-        next_fabric_req_ready[s] = bench.chance(fabric_ready_pct) && fabric_req_budget[s] != 0;
-        next_fabric_wr_ready[s] = bench.chance(fabric_ready_pct);
+        if (fabric_req_pct[s] >= 0)
+          next_fabric_req_ready[s] = bench.chance(fabric_req_pct[s]) && fabric_req_budget[s] != 0;
+        else
+          next_fabric_req_ready[s] = bench.chance(fabric_ready_pct) && fabric_req_budget[s] != 0;
+        if (fabric_wr_one_in[s] > 0)
+          next_fabric_wr_ready[s] = bench.random32() % 32'(fabric_wr_one_in[s]) == 0;
+        else
+          next_fabric_wr_ready[s] = bench.chance(fabric_ready_pct);
       end
 
       last_link_rsp_valid <= link_rsp_valid;
@@ -4187,6 +4405,9 @@ module guard_tb;
       fabric_hold[s] = 1'b0;
       write_hold[s] = 1'b0;
       fabric_req_budget[s] = -1;
+      fabric_req_pct[s] = -1;
+      fabric_wr_one_in[s] = 0;
+      wait_case[s] = WAIT_WRITES;
     end
     for (int k = 0; k < 64; k++) begin
       key_attr[k] = '0;
@@ -4207,6 +4428,7 @@ module guard_tb;
       "reset_fabric": bench.run_reset_fabric();
       "reset_min": bench.run_reset_min();
       "key_resend": bench.run_key_resend();
+      "write_wait": bench.run_write_wait();
       "random": bench.run_random();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
