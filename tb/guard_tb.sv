@@ -51,7 +51,7 @@ module guard_tb;
   localparam int WRITE_DONE_LATENCY = 64;
   localparam int WRITE_WAIT_BOUND = 64 * LINE_CHECK_CYCLES + WRITE_DONE_LATENCY;
   localparam int WRITE_PASS_BOUND = 63 + 63;
-  localparam int WRITE_WAIT_CYCLES = 6000;
+  localparam int WRITE_WAIT_CYCLES = 7000;
   localparam int WRITE_WAIT_DRAIN = 8000;
 
   // resend delay that stops a stream's resends, used to end a round whose load never completes
@@ -1887,7 +1887,7 @@ module guard_tb;
       bit busy;
       labels[WAIT_WRITES] = "writes, fabric ready";
       labels[WAIT_SLOW_OUT] = "writes, fabric_wr_ready one cycle in 20";
-      labels[WAIT_SLOWER_OUT] = "writes, fabric_wr_ready one cycle in 40";
+      labels[WAIT_SLOWER_OUT] = "writes, fabric_wr_ready one cycle in 35";
       labels[WAIT_MIXED] = "80% reads, fabric_req_ready half the time";
       check_cipher();
       load_key(1, make_key(1), 28'h07);
@@ -1895,6 +1895,10 @@ module guard_tb;
       commit_ranges();
 
       // set each slice's case
+      // A line is checked every 72 cycles, so with fabric_wr_ready one cycle in 20 writes still leave faster
+      // than they are checked. Slices 2 and 6 take one in 35 (about 90 cycles a write), so that checked writes
+      // queue for the write-out, and the load lasts long enough for a write passed over there to see more
+      // than 126 others answered.
       request_idle_pct = 0;
       write_idle_pct = 0;
       response_ready_pct = 100;
@@ -1904,7 +1908,7 @@ module guard_tb;
       for (int s = 0; s < SLICES; s++) begin
         wait_case[s] = s % 4;
         fabric_req_pct[s] = (wait_case[s] == WAIT_MIXED) ? 50 : -1;
-        fabric_wr_one_in[s] = (wait_case[s] == WAIT_SLOW_OUT) ? 20 : (wait_case[s] == WAIT_SLOWER_OUT) ? 40 : 0;
+        fabric_wr_one_in[s] = (wait_case[s] == WAIT_SLOW_OUT) ? 20 : (wait_case[s] == WAIT_SLOWER_OUT) ? 35 : 0;
         wait_beats[s].delete();
         wait_answered[s] = 0;
         wait_over_time[s] = 0;
