@@ -45,10 +45,10 @@ module guard_tb;
   localparam int LOAD_LIMIT = 4000;
 
   // Write wait round. A line whose second beat has been taken is checked after at most 63 other lines, and a
-  // checked write leaves after at most 63 other writes. With the fabric taking writes at once, write done
-  // follows the second beat within 64 line checks of 144/ROUNDS cycles (ROUNDS is 2) and a fixed latency.
+  // checked write leaves after at most 63 other writes. With the fabric taking writes at once and one key,
+  // write done follows the second beat within 64 line checks of 144/ROUNDS cycles (ROUNDS is 2) and 20 more.
   localparam int LINE_CHECK_CYCLES = 72;
-  localparam int WRITE_DONE_LATENCY = 64;
+  localparam int WRITE_DONE_LATENCY = 20;
   localparam int WRITE_WAIT_BOUND = 64 * LINE_CHECK_CYCLES + WRITE_DONE_LATENCY;
   localparam int WRITE_PASS_BOUND = 63 + 63;
   localparam int WRITE_WAIT_CYCLES = 7000;
