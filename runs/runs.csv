@@ -103,3 +103,4 @@ slice_grt_mend_e76babc,guard_slice,"global route with RTL changes 21 and 22 adde
 slice_grt_feed_fetch_4bcbb02,guard_slice,"global route with RTL change 23 in its first form, line_slot behind the feed clock gate (one-corner probe at SS); routed in detail, ECO stopped",-16.8,-91.1,9.4,0,,22041,,,54,slice_route_feed_fetch.rst
 slice_grt_feed_fetch_97aad1a,guard_slice,"global route with RTL change 23, line_slot on the free clock (one-corner probe at SS)",-1.6,-6.8,9.5,0,,22092,,,54,slice_route_feed_fetch.rst
 slice_route_97aad1a,guard_slice,"routed 97aad1a slice after its ECO stage (sign-off run, SS setup; hold met at every corner)",-40.2,-3702.7,4.6,0,,,,,,slice_route_feed_fetch.rst
+bench_write_starvation,guard_top,"bench round write_wait at the end of latency, sustained writes with four fabric mixes and each write held to 4,628 cycles from its second beat where the fabric is ready and to 126 other writes answered: the RTL of c54e7a2 fails it with 40 checks (a write passed over for 11,491 cycles), the round-robin RTL passes with 4,601 cycles and 63, make bench 13 of 13 and sign-off design and bench pass at both levels on the merge",,,,,,,,,,bench_write_starvation.rst
