@@ -966,7 +966,10 @@ The self-checking testbench drives the top at its ports with thirteen runs:
 ``workload``, ``latency``, ``ownership``, ``mac_failure``, ``tracker``,
 ``order_full``, ``config``, ``ahb``, ``reset_guard``, ``reset_fabric``, ``reset_min`` and
 ``random`` with seeds 1 and 2. ``config`` ends with the key load rounds under
-prompt resends, which ``make bench-one TEST=key_resend`` also runs alone. The
+prompt resends, which ``make bench-one TEST=key_resend`` also runs alone.
+``latency`` ends with sustained writes on every slice, which check each write's
+wait against the bound in the interface's Throughput section and ``make
+bench-one TEST=write_wait`` also runs alone. The
 Top-level testbench notes give what each run
 does, the scoreboard rules and the method of each figure, and the design review
 names the run that covers each case.
