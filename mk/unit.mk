@@ -111,3 +111,8 @@ unit-late-selects: unit-merge-ready unit-write-selects unit-egress-offer
 .PHONY: unit-mac-select
 unit-mac-select:
 	@$(PYTHON) tests/unit/change_equivalence.py --check mac-select --work build/unit/mac_select
+
+# Check the MAC key schedule's registered rotation against commit 9113808 at the engine's ports
+.PHONY: unit-mac-schedule
+unit-mac-schedule:
+	@$(PYTHON) tests/unit/change_equivalence.py --check mac-schedule --work build/unit/mac_schedule

@@ -300,10 +300,13 @@ MERGE_READY = {
 # room, as the request check does, since the two files differ after a push into
 # the full queue. It also holds line_ready low in both copies, so the engine
 # feed never starts and the check says nothing of the feed or of the yield of
-# the shared read to it.
+# the shared read to it. The design is taken from commit bf3657e, the last
+# before the round-robin picks, which change the order of write-outs and
+# notices at the ports and so end the equality that this check proves.
 WRITE_SELECTS = {
     "modules": ["write_buffer"],
     "commit": "734cb9d",
+    "design_commit": "bf3657e",
     "miter": "write_selects_miter",
     "harness": "write_selects_harness",
     "sources": ["rtl/guard_pkg.sv", "rtl/clock_gate.sv", "rtl/sram_64x256.sv", "rtl/regfile_64x64.sv",
@@ -335,7 +338,7 @@ WRITE_SELECTS = {
         },
         {
             "name": "late_selects",
-            "what": "the file in the worktree",
+            "what": "the file at commit bf3657e",
             "method": "proof",
             "expect": "equal",
         },
@@ -360,9 +363,11 @@ WRITE_SELECTS = {
 # case, since a slot can fail its check in the first cycle after reset, is
 # picked in the next and sends its notice in the one after. With line_ready
 # held low the select is compared only on its write-out and notice side.
+# The design is taken from commit bf3657e, as in WRITE_SELECTS.
 WRITE_READS = {
     "modules": ["write_buffer"],
     "commit": "f9733ef",
+    "design_commit": "bf3657e",
     "miter": "write_selects_miter",
     "harness": "write_selects_harness",
     "sources": WRITE_SELECTS["sources"],
@@ -379,7 +384,7 @@ WRITE_READS = {
         },
         {
             "name": "registered_slot",
-            "what": "the file in the worktree",
+            "what": "the file at commit bf3657e",
             "method": "proof",
             "expect": "equal",
         },
@@ -416,20 +421,23 @@ EGRESS_OFFER = {
 # in the next two, and its half 0 enters in the cycle after, so the early
 # select first decides an entry about five cycles after the start, and a wrong
 # one shows at line_ready within two more. Twelve cycles leave a few in hand.
-# The results take 72 cycles a line, far past any search, so the file in the
-# worktree is proved by induction on the two copies' registers, which match one
+# The results take 72 cycles a line, far past any search, so the file is
+# proved by induction on the two copies' registers, which match one
 # for one, with the new select flops matched to the old combinational select.
 # The key SRAM, both Threefish rounds, the key schedule and the four adders are
 # cut out of both copies, and the old copy reads the new copy's outputs, as the
 # write buffer's memories are in WRITE_SELECTS. The miter compares the inputs
-# of every cut block at every step.
+# of every cut block at every step. The design is taken from commit 9113808,
+# the last before RTL change 25 moved the schedule's word selects into
+# registers and renamed its index ports, which MAC_SCHEDULE proves.
 MAC_SELECT = {
     "modules": ["mac_engine"],
     "commit": "f9733ef",
+    "design_commit": "9113808",
     "miter": "mac_select_miter",
     "harness": "mac_select_harness",
     "sources": ["tests/unit/clock_gate_model.sv", "rtl/sram_64x256.sv", "tests/unit/memory_ports.sv",
-                "tests/unit/mac_ports.sv"],
+                "tests/unit/mac_ports.sv", "tests/unit/schedule_ports.sv"],
     "tables": "w:*",
     "frames": 24,
     "runs": [
@@ -450,7 +458,7 @@ MAC_SELECT = {
         },
         {
             "name": "early_select",
-            "what": "the file in the worktree",
+            "what": "the file at commit 9113808",
             "method": "proof",
             "expect": "equal",
         },
@@ -460,12 +468,76 @@ MAC_SELECT = {
         "depth": 6,
         "scorr": True,
         "sources": ["tests/unit/clock_gate_model.sv", "rtl/sram_64x256.sv", "tests/unit/memory_ports.sv",
-                    "tests/unit/mac_ports.sv"],
+                    "tests/unit/mac_ports.sv", "tests/unit/schedule_ports.sv"],
         "cells": ["t:fakeram7_64x256", "t:threefish_round", "t:mac_key_schedule", "t:mac_adder"],
         "shared": ["u_keys.ram_data", "round_out", "g_stage[0].g_inject.next_word1",
                    "g_stage[0].g_inject.next_sum01", "g_stage[0].g_inject.next_word3",
                    "g_stage[0].g_inject.next_sum23", "fresh_sum01_next", "fresh_word1_next", "fresh_sum23_next",
                    "final_word"],
+    },
+}
+
+# The engine and key schedule of RTL change 25 against the pair at commit
+# 9113808, proved by induction on a match of the two copies' registers as in
+# MAC_SELECT, with the new select registers matched to the old combinational
+# decode of the index and enable. The schedules stay in and only their adders
+# are cut. A valid block's pass count is held in range, because the two
+# decodes differ only for an index past the last subkey. With the rounds cut
+# the ports no longer depend on the subkeys, so a wrong word shows only in the
+# register match. The first subkey that the schedule forms (subkey 1) is held
+# about ten cycles after reset, so the base case runs 15 cycles.
+MAC_SCHEDULE = {
+    "modules": ["mac_engine", "mac_key_schedule"],
+    "commit": "9113808",
+    "miter": "mac_schedule_miter",
+    "harness": "mac_schedule_harness",
+    "sources": ["tests/unit/clock_gate_model.sv", "rtl/sram_64x256.sv", "tests/unit/memory_ports.sv",
+                "tests/unit/mac_ports.sv"],
+    "tables": "w:*",
+    "runs": [
+        {
+            "name": "mutant_rotation_entry",
+            "what": "word 3 of subkey 1 is taken from key word 0",
+            "module": "mac_key_schedule",
+            "source": "        select3[(s + 3) % 5] <= 1'b1;\n",
+            "mutant": "        select3[(s == 1) ? 0 : (s + 3) % 5] <= 1'b1;\n",
+            "method": "proof",
+            "expect": "differ",
+        },
+        {
+            "name": "mutant_current_index",
+            "what": "the select registers load the index of the current pass count",
+            "source": "        assign next_round = 7'((int'(pass_next[EARLIER]) + 1) * ROUNDS + k);\n",
+            "mutant": "        assign next_round = 7'((int'(pass[EARLIER]) + 1) * ROUNDS + k);\n",
+            "method": "proof",
+            "expect": "differ",
+        },
+        {
+            "name": "mutant_enable_ignored",
+            "what": "the select registers load while no subkey is due",
+            "module": "mac_key_schedule",
+            "source": "      if (next_enable && next_index == 5'(s)) begin\n",
+            "mutant": "      if (next_index == 5'(s)) begin\n",
+            "method": "proof",
+            "expect": "differ",
+        },
+        {
+            "name": "registered_rotation",
+            "what": "the files in the worktree",
+            "method": "proof",
+            "expect": "equal",
+        },
+    ],
+    "proof": {
+        "base": 30,
+        "depth": 6,
+        "scorr": True,
+        "sources": ["tests/unit/clock_gate_model.sv", "rtl/sram_64x256.sv", "tests/unit/memory_ports.sv",
+                    "tests/unit/mac_ports.sv"],
+        "cells": ["t:fakeram7_64x256", "t:threefish_round", "t:mac_adder"],
+        "shared": ["u_keys.ram_data", "round_out", "g_stage[0].g_inject.next_word1",
+                   "g_stage[0].g_inject.next_sum01", "g_stage[0].g_inject.next_sum23", "fresh_sum01_next",
+                   "fresh_word1_next", "fresh_sum23_next", "final_word"],
     },
 }
 
@@ -589,7 +661,8 @@ WRITE_FEED = {
 }
 
 CHECKS = {"egress-offer": EGRESS_OFFER, "error-input": ERROR_INPUT, "fabric-egress": FABRIC_EGRESS,
-          "link-response": LINK_RESPONSE, "mac-select": MAC_SELECT, "merge-ready": MERGE_READY,
+          "link-response": LINK_RESPONSE, "mac-schedule": MAC_SCHEDULE, "mac-select": MAC_SELECT,
+          "merge-ready": MERGE_READY,
           "merge-wait": MERGE_WAIT,
           "request-gate": REQUEST_GATE, "reset-copies": RESET_COPIES, "write-feed": WRITE_FEED,
           "write-reads": WRITE_READS, "write-selects": WRITE_SELECTS}
@@ -688,30 +761,53 @@ def resident_kb(pid):
     return int(found.group(1)) if found else 0
 
 
-def reference_copy(check, module, commit, work):
+def committed_text(check, module, commit, work):
     result = check.run(["git", "show", f"{commit}:rtl/{module}.sv"], work / "git_show.log", 60)
     if result.returncode:
         check.fail(f"no rtl/{module}.sv at commit {commit} (a shallow clone?)")
-    text, count = re.subn(rf"^module {module}\b", f"module {module}_frozen", result.stdout, flags=re.MULTILINE)
+    return result.stdout
+
+
+# Rename the module and its instances of the other checked modules, so that
+# a frozen parent instantiates the frozen child
+def reference_copy(check, setup, module, commit, work):
+    text, count = re.subn(rf"^module {module}\b", f"module {module}_frozen",
+                          committed_text(check, module, commit, work), flags=re.MULTILINE)
     if count != 1:
         check.fail(f"found {count} module lines to rename in the reference copy, expected 1")
+    for other in setup["modules"]:
+        if other != module:
+            text = re.sub(rf"^(\s+){other}\b", rf"\g<1>{other}_frozen", text, flags=re.MULTILINE)
     path = work / f"{module}_frozen.sv"
     path.write_text(text)
     return path
+
+
+# Take the design from the worktree, or from the commit that the check names
+def design_text(check, setup, module, work):
+    commit = setup.get("design_commit")
+    if commit:
+        return committed_text(check, module, commit, work)
+    return (ROOT / f"rtl/{module}.sv").read_text()
 
 
 def design_copies(check, setup, case, work):
     designs = []
     for module in setup["modules"]:
         if "mutant" in case and case.get("module", setup["modules"][0]) == module:
-            designs.append(mutant_copy(check, case, module, work))
+            designs.append(mutant_copy(check, setup, case, module, work))
+        elif "design_commit" in setup:
+            path = work / "design" / f"{module}.sv"
+            path.parent.mkdir(parents=True, exist_ok=True)
+            path.write_text(design_text(check, setup, module, work))
+            designs.append(path)
         else:
             designs.append(ROOT / f"rtl/{module}.sv")
     return designs
 
 
-def mutant_copy(check, case, module, work):
-    text = (ROOT / f"rtl/{module}.sv").read_text()
+def mutant_copy(check, setup, case, module, work):
+    text = design_text(check, setup, module, work)
     edits = [(case["source"], case["mutant"])]
     if "declare" in case:
         anchor, declaration = case["declare"]
@@ -876,9 +972,12 @@ def main():
     references = []
     if setup.get("reference", True):
         commit = setup.get("commit", REFERENCE_COMMIT)
-        references = [reference_copy(check, module, commit, work) for module in setup["modules"]]
+        references = [reference_copy(check, setup, module, commit, work) for module in setup["modules"]]
         for module in setup["modules"]:
             check.say(f"reference is rtl/{module}.sv at commit {commit}")
+    for module in setup["modules"]:
+        where = f"at commit {setup['design_commit']}" if "design_commit" in setup else "in the worktree"
+        check.say(f"design is rtl/{module}.sv {where}")
 
     # Run the mutants first, so the miter is seen to fail before it passes
     caught = 0
