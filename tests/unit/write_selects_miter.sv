@@ -259,7 +259,11 @@ module write_selects_miter
   assign mismatch[9] = new_framing_valid != old_framing_valid;
   assign mismatch[10] = new_framing_record != old_framing_record;
   assign mismatch[11] = new_line_valid != old_line_valid;
-  assign mismatch[12] = new_line_slot != old_line_slot;
+  // Compare line_slot only under line_valid, which qualifies it at the port
+  // Since line_slot loads on the free clock under feed_start alone, a reset
+  // no longer loads it with feed_pick as the gated flop of the reference did.
+  // With the feed held idle it is therefore not compared at all.
+  assign mismatch[12] = new_line_valid & (new_line_slot != old_line_slot);
   assign mismatch[13] = new_line_key != old_line_key;
   assign mismatch[14] = new_line_address != old_line_address;
   assign mismatch[15] = new_line_half0 != old_line_half0;
@@ -284,12 +288,15 @@ module write_selects_miter
   // Each register is compared with its namesake where the old copy has one.
   // The new copy's meta_slot, where the old one has none, is compared with
   // the slot that the old copy selects after the feed: out_slot in OUT_WORD,
-  // else notice_pick. The memory models are cut out of both copies and their
+  // else notice_pick. line_slot is left out, and the feed is held idle with
+  // feed_fetch low, since with the feed idle line_slot reaches nothing but
+  // its own port. The memory models are cut out of both copies and their
   // read data shared, so their input pins are matched here instead. The order
   // read pointer is held to the six entries, because a read past them is
   // undefined and each copy would get a value of its own. The order count is
   // held to six and the beat ready to a nonzero count, as from reset, since
   // the two files form the port ready differently at a count of seven.
+  localparam logic [1:0] FEED_IDLE = 2'd0;
   localparam logic [2:0] OUT_WORD = 3'd1;
 
   logic [63:0] slot_differs;
@@ -326,9 +333,10 @@ module write_selects_miter
                           | (u_new.stage_data != u_old.stage_data) | (u_new.stage_mac != u_old.stage_mac)
                           | (u_new.stage_slot != u_old.stage_slot)
                           | (u_new.stage_write0 != u_old.stage_write0) | (u_new.stage_write1 != u_old.stage_write1)
-                          | (u_new.line_slot != u_old.line_slot) | (u_new.line_key != u_old.line_key)
+                          | (u_new.line_key != u_old.line_key)
                           | (u_new.line_address != u_old.line_address)
-                          | (u_new.feed_state != u_old.feed_state) | u_new.feed_fetch
+                          | (u_new.feed_state != u_old.feed_state) | (u_new.feed_state != FEED_IDLE)
+                          | u_new.feed_fetch
                           | (u_new.feed_need0 != u_old.feed_need0) | (u_new.feed_need1 != u_old.feed_need1)
                           | (u_new.leave_valid != u_old.leave_valid) | (u_new.leave_pick != u_old.leave_pick)
                           | (u_new.leave_drop != u_old.leave_drop) | (u_new.leave_poison != u_old.leave_poison)
