@@ -116,3 +116,8 @@ unit-mac-select:
 .PHONY: unit-mac-schedule
 unit-mac-schedule:
 	@$(PYTHON) tests/unit/change_equivalence.py --check mac-schedule --work build/unit/mac_schedule
+
+# Prove that the write buffer's feed and write-out pass over a waiting slot at most 63 times
+.PHONY: unit-write-turns
+unit-write-turns:
+	@$(PYTHON) tests/unit/change_equivalence.py --check write-turns --work build/unit/write_turns

@@ -660,12 +660,61 @@ WRITE_FEED = {
     },
 }
 
+# The write buffer alone, with the environment of WRITE_FEED, proved by
+# induction on the pick order of write_turns_miter.sv for one watched slot,
+# which may be any slot. Every feed_start or out_start that passes over the
+# watched slot while it was already waiting must take a slot that comes
+# before it in round-robin order from the last slot taken, and a count of the
+# passes, held with the slots still ahead of it to 63 in all, must never pass
+# 63. A lowest-first pick shows once two slots wait together, at cycle 9 for
+# the feed and at cycle 14 for the write-out, so the planted faults are
+# searched for 22 cycles. A 64th pass lies far past any search and is proved
+# only by the induction.
+WRITE_TURNS = {
+    "modules": ["write_buffer"],
+    "miter": "write_turns_miter",
+    "harness": "write_turns_harness",
+    "reference": False,
+    "sources": WRITE_FEED["sources"],
+    "memories": True,
+    "frames": 44,
+    "runs": [
+        {
+            "name": "mutant_lowest_feed",
+            "what": "the engine feed picks the lowest ready slot",
+            "source": "    feed_all = pick_after(feed_candidates, '0, line_slot);\n",
+            "mutant": "    feed_all = pick64(feed_candidates, '0);\n",
+            "expect": "differ",
+        },
+        {
+            "name": "mutant_lowest_leave",
+            "what": "the write-out picks the lowest slot ready to leave",
+            "source": "    leave_all = pick_after(leave_candidates, poisoned_vector, out_slot);\n",
+            "mutant": "    leave_all = pick64(leave_candidates, poisoned_vector);\n",
+            "expect": "differ",
+        },
+        {
+            "name": "round_robin",
+            "what": "the file in the worktree",
+            "method": "proof",
+            "expect": "equal",
+        },
+    ],
+    "proof": {
+        "base": 20,
+        "depth": 6,
+        "sources": WRITE_FEED["proof"]["sources"],
+        "cells": ["t:fakeram7_64x256"],
+        "shared": [],
+    },
+}
+
 CHECKS = {"egress-offer": EGRESS_OFFER, "error-input": ERROR_INPUT, "fabric-egress": FABRIC_EGRESS,
           "link-response": LINK_RESPONSE, "mac-schedule": MAC_SCHEDULE, "mac-select": MAC_SELECT,
           "merge-ready": MERGE_READY,
           "merge-wait": MERGE_WAIT,
           "request-gate": REQUEST_GATE, "reset-copies": RESET_COPIES, "write-feed": WRITE_FEED,
-          "write-reads": WRITE_READS, "write-selects": WRITE_SELECTS}
+          "write-reads": WRITE_READS, "write-selects": WRITE_SELECTS, "write-turns": WRITE_TURNS}
 
 SCRIPT = """\
 read_slang {blackboxes}{sources} --top {miter}{parameters}
