@@ -1064,10 +1064,11 @@ written. The sign-off record of that slice says whether its netlist matches
 the frozen RTL.
 
 Every later RTL change needs a reason from a report, a review finding or a
-failing test, and a record in ``runs/`` that names it. Twenty-two changes have
-been made since the freeze, four in the top, sixteen in the slice, one in the
+failing test, and a record in ``runs/`` that names it. Twenty-five changes have
+been made since the freeze, four in the top, nineteen in the slice, one in the
 reset synchronizer that both use, and one in that synchronizer and the slice's
-port flops. The top now
+port flops. The slice's picks were also made round robin, which changes the
+order at its ports, as described after the twenty-fourth change. The top now
 wires chains 0 to 15 through the slices and their lockup latches in its RTL,
 and holds every ``scan_out`` bit low outside test mode (commit 71548af, ``runs/rtl_change_scan_chains.rst``), because the
 top's sign-off run found 112 slice scan inputs that differed from the
@@ -1408,7 +1409,50 @@ from ``meta_slot`` alone. ``feed_start`` selects only at these six flops.
 Every register and port keeps its value in every cycle. ``make
 unit-write-feed`` holds ``meta_slot`` to the fed slot in the fetch cycle,
 and its planted fault for the select now keeps ``meta_slot`` in the
-``feed_start`` cycle.
+``feed_start`` cycle. ``make unit-write-selects`` and ``make
+unit-write-reads`` prove the eighteenth and nineteenth changes on the file
+of this change (commit bf3657e). They compare ``line_slot`` only under
+``line_valid``, which qualifies it at the port. Since ``line_slot`` moved to
+the free clock it loads only under ``feed_start``, while the gated flop of
+their references also loaded ``feed_pick`` in every reset cycle, so after a
+reset in mid-traffic the files differ there while ``line_valid`` is low.
+
+The picks that a waiting slot or held request depends on are now round robin
+(commit 9113808, run record RTL changes: round-robin picks and key schedule
+selects). With lowest-first picks, a few low slots that were refilled again
+and again could pass the others for as long as traffic lasted. In the write
+buffer, the engine feed, the write-out and the retry notices take the first
+candidate above the slot that they took last and wrap to slot 0.
+``line_slot``, ``out_slot`` and a new register, ``notice_last``, hold those
+slots and reset to slot 0. The tracker releases reads and writes from above
+the entry released last, through the mask flops ``read_above`` and
+``write_above``. New writes still take the lowest free slot, because no
+request waits for a particular slot. Unlike the numbered changes, this one
+changes the order in which slots leave, notices are sent and held requests
+are released at the ports. ``make unit-write-turns`` proves by induction
+that the feed and the write-out pass over a waiting slot at most 63 times,
+and ``make unit-write-feed`` proves its properties on the file with these
+picks. The tracker's picks have no unit proof. ``make unit-write-selects``
+and ``make unit-write-reads`` take the write buffer from commit bf3657e,
+because with these picks it no longer equals their references at the ports.
+
+The twenty-fifth registers the key schedule's word rotation (run record RTL
+changes: round-robin picks and key schedule selects). On the routed slice of
+commit 97aad1a, the worst setup group at SS was 33 endpoints from the MAC
+engine's ``pass`` into the schedule's ``held_key0``, worst -40.2 ps (run
+record Slice layout with the write buffer feed fetch). The subkey index came
+from the pass count through a compare chain, and its select fanned out to
+every bit of the held words. The engine now forms the next pass counts and
+valid bits (``pass_next``, ``valid_next``, zero in reset) and gives the
+schedule the index and enable of the next cycle. The schedule registers the
+rotation as one-hot selects, five bits for each key word and three for each
+tweak word, together with the index, and selects the words with AND-OR
+muxes. No select bit is set while no subkey is due, so the held words load
+zero as before. ``make unit-mac-schedule`` proves by induction against
+commit 9113808 that every other register and every port of the engine keeps
+its value in every cycle at ROUNDS = 2, with the select registers matched to
+the old decode. ``make unit-mac-select`` takes the engine from commit
+9113808, since the schedule's ports changed.
 
 These candidates are known from the pass and are not made yet:
 

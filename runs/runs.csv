@@ -103,3 +103,4 @@ slice_grt_mend_e76babc,guard_slice,"global route with RTL changes 21 and 22 adde
 slice_grt_feed_fetch_4bcbb02,guard_slice,"global route with RTL change 23 in its first form, line_slot behind the feed clock gate (one-corner probe at SS); routed in detail, ECO stopped",-16.8,-91.1,9.4,0,,22041,,,54,slice_route_feed_fetch.rst
 slice_grt_feed_fetch_97aad1a,guard_slice,"global route with RTL change 23, line_slot on the free clock (one-corner probe at SS)",-1.6,-6.8,9.5,0,,22092,,,54,slice_route_feed_fetch.rst
 slice_route_97aad1a,guard_slice,"routed 97aad1a slice after its ECO stage (sign-off run, SS setup; hold met at every corner)",-40.2,-3702.7,4.6,0,,,,,,slice_route_feed_fetch.rst
+rtl_change_picks_and_schedule,guard_slice,"unit proofs of RTL changes 24 and 25 and the round-robin picks: unit-write-feed PASS (6 of 6 planted faults caught), new unit-write-turns PASS (2 of 2), unit-write-selects and unit-write-reads PASS on bf3657e once line_slot is compared only under line_valid, unit-mac-select PASS on 9113808, new unit-mac-schedule PASS at ROUNDS 2 (3 of 3)",,,,,,,,,,rtl_change_picks_and_schedule.rst

@@ -603,7 +603,7 @@ WRITE_FEED = {
     "runs": [
         {
             "name": "mutant_start_select",
-            "what": "the read's index loads the fed slot a cycle early, in the feed_start cycle",
+            "what": "the read's index keeps its slot in the feed_start cycle, so the fetch reads another slot",
             "source": "    end else if (feed_start) begin\n      meta_slot <= feed_pick;\n",
             "mutant": "    end else if (feed_start) begin\n      meta_slot <= meta_slot;\n",
             "expect": "differ",
