@@ -484,8 +484,8 @@ MAC_SELECT = {
 # are cut. A valid block's pass count is held in range, because the two
 # decodes differ only for an index past the last subkey. With the rounds cut
 # the ports no longer depend on the subkeys, so a wrong word shows only in the
-# register match. The first subkey that the schedule forms (subkey 1) is held
-# about ten cycles after reset, so the base case runs 15 cycles.
+# register match. The schedule first looks up subkey 1 about seven cycles
+# after reset, where a wrong rotation shows, so the base case runs 15 cycles.
 MAC_SCHEDULE = {
     "modules": ["mac_engine", "mac_key_schedule"],
     "commit": "9113808",
