@@ -24,6 +24,14 @@ Check                    Design against reference        Result                 
 ``unit-mac-schedule``    worktree against 9113808        PASS, base 30 steps, depth 2  3 of 3   4 min 53 s
 ======================== =============================== ============================= ======== ===========
 
+The table gives each check's first passing run. All six were run again
+together on commit 50d6e24, which holds every check file of this record,
+with the same verdicts, depths and planted faults caught and, under the
+heavier load, these times: ``unit-write-feed`` 15 min 30 s,
+``unit-write-selects`` 15 min 28 s, ``unit-write-reads`` 8 min 5 s,
+``unit-write-turns`` 1 min 35 s, ``unit-mac-select`` 2 min 49 s and
+``unit-mac-schedule`` 6 min 12 s.
+
 Engine feed with the new picks
 ------------------------------
 
@@ -154,6 +162,15 @@ from the current pass count, and load the selects while no subkey is due.
 The last is caught by the select match in the first reset cycle, before any
 held word differs.
 
+Bench and MAC unit test
+-----------------------
+
+On the branch's RTL (e4a43f9, which this work leaves unchanged) ``make
+bench`` passed all 13 runs in 35.3 s with the figures as before
+(``line_check_cycles`` 72.00, request and response latency 5 and 2 cycles,
+request interval 1.00), and ``make unit-mac`` passed at ROUNDS 2, 4 and 8
+with 72, 36 and 18 cycles a line.
+
 Not covered
 -----------
 
@@ -162,5 +179,4 @@ Not covered
   new select registers among them) is not checked from a random power-up
   state.
 * The tracker's round-robin releases have no unit proof.
-* The bench, synthesis and layout of these commits are not part of this
-  record.
+* Synthesis and layout of these commits are not part of this record.
