@@ -15,6 +15,40 @@ proc report_routed_state {label} {
 estimate_parasitics -global_routing
 report_routed_state "before repair"
 
+# Take the buffers off the trees of the ports in REBUFFER_PORTS
+# On the slice of commit cf12e0c the placement repair had chained the
+# link_rsp_ready tree 250 um north to the merge's ready flops and back to the
+# output gate's enable beside the pin (-51.7 ps on 32 gate copies), and no
+# later repair took the chain apart. repair_design below buffers each tree
+# again from the loads where they now stand.
+if {[info exists ::env(REBUFFER_PORTS)]} {
+  foreach port $::env(REBUFFER_PORTS) {
+    set buffers {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE"
+            && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend buffers [$inst getName]
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    if {[llength $buffers]} {
+      remove_buffers {*}$buffers
+    }
+    puts "post_global_route: took [llength $buffers] buffers off the tree of $port"
+  }
+  estimate_parasitics -global_routing
+}
+
 # Repair slew and capacitance on the global routes. The earlier repairs work
 # on placement estimates, which read well under the routed wires of this grid.
 # The ports in REPAIR_CONSTANT_PORTS are released from case analysis for it,

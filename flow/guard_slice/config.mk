@@ -112,6 +112,8 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_global_route.tcl
 export GRT_SLEW_MARGIN ?= 30
 # The flow's constraints hold test_mode at 0, and that repair must still buffer its nets
 export REPAIR_CONSTANT_PORTS = test_mode
+# Buffer the tree of link_rsp_ready again on the global routes
+export REBUFFER_PORTS = link_rsp_ready
 
 # Final report and GDS. The fakeram and fakeregfile macros have no layout.
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/guard_slice/final_report.tcl
