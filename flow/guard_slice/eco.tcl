@@ -209,6 +209,21 @@ report_wires "setup repair"
 # included. repair_design skips a net that case analysis holds constant, and
 # sign-off checks its slew in both modes.
 global_route -start_incremental
+
+# Feed the loads beside each port in ECO_PORT_LOADS from the pin itself
+# On the slice of commit d56e6da the repairs reached the output gate's enable
+# beside link_rsp_ready through four buffers on a detour of 400 um to the
+# merge's ready flops in the north (-75.8 ps at global route), and neither
+# the placement, global-route nor routed repair took the detour apart. The
+# edit runs inside this incremental route: in one of its own before the
+# repairs, the nets that the repairs added were left without guides.
+if {[info exists ::env(ECO_PORT_LOADS)]} {
+  source $::env(PROJECT_ROOT)/flow/guard_slice/port_loads.tcl
+  foreach {port reach} $::env(ECO_PORT_LOADS) {
+    puts "eco: [feed_port_loads $port $reach] loads within $reach um of $port fed from its pin"
+  }
+}
+
 puts "eco: repairing slew and capacitance"
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
