@@ -121,3 +121,8 @@ unit-mac-schedule:
 .PHONY: unit-write-turns
 unit-write-turns:
 	@$(PYTHON) tests/unit/change_equivalence.py --check write-turns --work build/unit/write_turns
+
+# Prove that the tracker's releases pass over a ready entry at most 15 times
+.PHONY: unit-tracker-turns
+unit-tracker-turns:
+	@$(PYTHON) tests/unit/change_equivalence.py --check tracker-turns --work build/unit/tracker_turns

@@ -709,12 +709,64 @@ WRITE_TURNS = {
     },
 }
 
+# The tracker alone, proved by induction on the release order of
+# tracker_turns_miter.sv for one watched entry, which may be any entry. Every
+# read grant or write release that passes over a ready entry must take one
+# ready entry that comes before it in round-robin order from the entry that
+# the same kind of release took last, and a count of the passes, held with the
+# entries still ahead of it to 15 in all, must never pass 15. The miter keeps
+# its own record of the last entry taken and matches the design's masks to
+# it. A lowest-first pick shows once a low entry is refilled behind a
+# release. The mask fault of the third case changes the order only after a
+# write release from entry 11 or above, which needs entries 0 to 10 filled
+# first, so the planted faults are searched for 22 cycles.
+TRACKER_TURNS = {
+    "modules": ["line_tracker"],
+    "miter": "tracker_turns_miter",
+    "harness": "tracker_turns_harness",
+    "reference": False,
+    "sources": ["rtl/guard_pkg.sv", "rtl/clock_gate.sv"],
+    "memories": True,
+    "frames": 44,
+    "runs": [
+        {
+            "name": "mutant_lowest_read",
+            "what": "the read release picks the lowest ready entry",
+            "source": "    read_first = (|read_later) ? lowest(read_later) : lowest(read_ready);\n",
+            "mutant": "    read_first = lowest(read_ready);\n",
+            "expect": "differ",
+        },
+        {
+            "name": "mutant_lowest_write",
+            "what": "the write release picks the lowest ready entry",
+            "source": "    write_first = (|write_later) ? lowest(write_later) : lowest(write_ready);\n",
+            "mutant": "    write_first = lowest(write_ready);\n",
+            "expect": "differ",
+        },
+        {
+            "name": "mutant_write_above_bit10",
+            "what": "write_above is loaded with bit 10 of write_first stuck at 1",
+            "source": "        write_above <= above(write_first);\n",
+            "mutant": "        write_above <= above(write_first | TRACKER_ENTRIES'(1 << 10));\n",
+            "expect": "differ",
+        },
+        {
+            "name": "round_robin",
+            "what": "the file in the worktree",
+            "method": "proof",
+            "expect": "equal",
+        },
+    ],
+    "proof": {"base": 20, "depth": 6},
+}
+
 CHECKS = {"egress-offer": EGRESS_OFFER, "error-input": ERROR_INPUT, "fabric-egress": FABRIC_EGRESS,
           "link-response": LINK_RESPONSE, "mac-schedule": MAC_SCHEDULE, "mac-select": MAC_SELECT,
           "merge-ready": MERGE_READY,
           "merge-wait": MERGE_WAIT,
           "request-gate": REQUEST_GATE, "reset-copies": RESET_COPIES, "write-feed": WRITE_FEED,
-          "write-reads": WRITE_READS, "write-selects": WRITE_SELECTS, "write-turns": WRITE_TURNS}
+          "tracker-turns": TRACKER_TURNS, "write-reads": WRITE_READS, "write-selects": WRITE_SELECTS,
+          "write-turns": WRITE_TURNS}
 
 SCRIPT = """\
 read_slang {blackboxes}{sources} --top {miter}{parameters}
