@@ -1432,19 +1432,15 @@ reset in mid-traffic the files differ there while ``line_valid`` is low.
 The picks that a waiting slot or held request depends on are now round robin
 (commit 9113808, run record RTL changes: round-robin picks and key schedule
 selects). With lowest-first picks, a few low slots that were refilled again
-and again could pass the others for as long as traffic lasted. In the write
-buffer, the engine feed, the write-out and the retry notices take the first
-candidate above the slot that they took last and wrap to slot 0.
-``line_slot``, ``out_slot`` and a new register, ``notice_last``, hold those
-slots and reset to slot 0. The tracker releases reads and writes from above
-the entry released last, through the mask flops ``read_above`` and
-``write_above``. New writes still take the lowest free slot, because no
-request waits for a particular slot. Unlike the numbered changes, this one
+and again could pass the others for as long as traffic lasted. The write buffer
+paragraphs under Memories describe them. Unlike the numbered changes, this one
 changes the order in which slots leave, notices are sent and held requests
 are released at the ports. ``make unit-write-turns`` proves by induction
 that the feed and the write-out pass over a waiting slot at most 63 times,
 and ``make unit-write-feed`` proves its properties on the file with these
-picks. The tracker's picks have no unit proof. ``make unit-write-selects``
+picks. ``make unit-tracker-turns`` proves by induction that the tracker's
+read grants and write releases pass over a ready entry at most 15 times, each
+taking an entry ahead of it in round-robin order. ``make unit-write-selects``
 and ``make unit-write-reads`` take the write buffer from commit bf3657e,
 because with these picks it no longer equals their references at the ports.
 

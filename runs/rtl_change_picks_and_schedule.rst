@@ -86,8 +86,67 @@ one is at most 63. The count clears when the watched slot is taken.
 
 The planted faults put the lowest-first pick back into ``feed_all`` and
 ``leave_all``. Both fail the order property. No bounded search reaches a
-64th pass, so the count property rests on the induction alone. The retry
-notices and the tracker's releases are not covered.
+64th pass, so the count property rests on the induction alone.
+
+Tracker releases
+----------------
+
+``make unit-tracker-turns`` proves the same two properties for the
+tracker's releases, on ``rtl/line_tracker.sv`` as of 9113808 and alone.
+Sign-off's mutant run had left a survivor there that the port-level
+testbench cannot reach in a short run, bit 10 of ``write_first`` stuck at 1
+in the ``above()`` mask that loads ``write_above``. It changes the order
+only after a write release from entry 11 or above, so entries 0 to 10 must
+be held first.
+
+One watched entry is chosen freely at the start. A pass is a read grant or a
+write release that takes another entry while the watched one is ready of
+the same kind (``read_ready`` or ``write_ready``). Every release must take
+exactly one ready entry, every pass must take an entry that comes before the
+watched one in round-robin order from the entry that the same kind of
+release took last, and the count of passes must never exceed 15 while the
+entry stays ready. The miter records the last entry of each kind itself,
+starting at entry 15, and does not read it from ``read_above`` or
+``write_above``. The inputs are driven as the slice drives them: a read
+grant comes only while ``read_valid`` is high, as in the egress queue, and
+an allocation only while ``full`` is low, as in the request check. The
+masks, the leaving slots, the request word and reset are free.
+
+The induction holds two invariants: each mask flop holds exactly the entries
+above the miter's last entry of its kind, and the passes so far plus the
+entries still ahead of the watched one make at most 15. The pick is formed
+in the cycle of the release from registers alone, so every pass is held to
+the order, with no exception for an entry that became ready late.
+
+.. code-block:: text
+
+   unit-tracker-turns: mutant_lowest_read: outputs differ at step 9 (cycle 4), 1 s
+   unit-tracker-turns: mutant_lowest_write: outputs differ at step 9 (cycle 4), 1 s
+   unit-tracker-turns: mutant_write_above_bit10: outputs differ at step 31 (cycle 15), 2 s
+   unit-tracker-turns: round_robin: base case holds for 20 steps, 1 s
+   unit-tracker-turns: round_robin: induction step holds at depth 3, 1 s
+   PASS unit-tracker-turns (proved by induction, 3 mutants caught)
+
+The whole check took 21 s on db507cc, with no tool process above 110 MB.
+The proof model has 2,950 latches and 19,213 AND gates.
+
+The planted faults are the lowest-first read pick, the lowest-first write
+pick and the surviving mutant. Each was also searched with only the order
+terms or only the count terms left in the miter, by a local edit that was
+not committed. Both properties fail all three faults on their own:
+
+================================ =================== ===================
+Planted fault                    Order, 44 steps     Count, 70 steps
+================================ =================== ===================
+lowest-first read pick           step 9 (cycle 4)    step 41 (cycle 20)
+lowest-first write pick          step 9 (cycle 4)    step 41 (cycle 20)
+``write_above`` bit 10 stuck     step 31 (cycle 15)  step 61 (cycle 30)
+================================ =================== ===================
+
+Unlike the write buffer's 64th pass, a 16th pass over a tracker entry lies
+within a bounded search, so the count property is seen to fail on a fault
+and does not rest on the induction alone. The check's own search keeps both
+properties and stops at 44 steps.
 
 Port comparisons at their own commit
 ------------------------------------
@@ -178,5 +237,8 @@ Not covered
 * Every proof starts with all flops at zero, so a flop without reset (the
   new select registers among them) is not checked from a random power-up
   state.
-* The tracker's round-robin releases have no unit proof.
+* The retry notices' round-robin pick has no unit proof.
+* ``unit-tracker-turns`` bounds the passes over a ready entry, not the
+  cycles that it waits. A ready read also waits for as long as the egress
+  queue gives no grant.
 * Synthesis and layout of these commits are not part of this record.
