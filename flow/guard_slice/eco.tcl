@@ -224,9 +224,39 @@ if {[info exists ::env(ECO_PORT_LOADS)]} {
   }
 }
 
+# The resizer builds each net's buffer tree from its global route. On the
+# routed slice of commit 0e644ee that route reached only one of the two loads
+# of the scan net _017019_ (RSZ-0074), before and after the net was routed
+# globally again, and the error stopped the stage. A net that the resizer
+# reports so is held from this repair and named in the log, and the repair
+# runs again, at most ten times; the slew check after the route still reads
+# every net.
 puts "eco: repairing slew and capacitance"
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
+set held_back {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {repair_design -slew_margin $::env(GRT_SLEW_MARGIN)} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set net_name ""
+  if {![string match *RSZ-0074* $message] || ![regexp {and net '([^']+)'} $output -> net_name]} {
+    error $message
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || $attempt == 10} {
+    utl::error FLW 956 "eco: RSZ-0074 on net '$net_name', attempt $attempt"
+  }
+  puts "eco: net $net_name held from the slew repair, its global route reaches not every load (RSZ-0074)"
+  $net setDoNotTouch 1
+  lappend held_back $net
+}
+foreach net $held_back {
+  $net setDoNotTouch 0
+}
+puts "eco: [llength $held_back] nets held from the slew repair"
 set_case_analysis 0 [get_ports test_mode]
 report_wires "slew repair"
 
