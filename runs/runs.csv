@@ -107,4 +107,4 @@ bench_write_starvation,guard_top,"bench round write_wait at the end of latency, 
 rtl_change_picks_and_schedule,guard_slice,"unit proofs of RTL changes 24 and 25 and the round-robin picks: unit-write-feed PASS (6 of 6 planted faults caught), new unit-write-turns PASS (2 of 2), unit-write-selects and unit-write-reads PASS on bf3657e once line_slot is compared only under line_valid, unit-mac-select PASS on 9113808, new unit-mac-schedule PASS at ROUNDS 2 (3 of 3)",,,,,,,,,,rtl_change_picks_and_schedule.rst
 slice_grt_picks_9113808,guard_slice,"global route with RTL changes 24 and 25 and the round-robin picks, flow of cf12e0c (one-corner probe at SS)",-51.7,-1489.2,-1.7,0,,22435,,,55,slice_route_round_robin.rst
 slice_grt_picks_rebuffer,guard_slice,"the same global route again with the link_rsp_ready tree taken apart and buffered anew (flow of d56e6da; one-corner probe at SS)",-75.8,-2230.0,-1.7,0,,22435,,,55,slice_route_round_robin.rst
-slice_grt_picks_port_loads,guard_slice,"that global route with the loads beside link_rsp_ready fed from its pin, as the ECO of 9cc115a does (one-corner probe at SS, edited net estimated)",-30.8,,,,,,,,,slice_route_round_robin.rst
+slice_grt_picks_port_loads,guard_slice,"that global route with the loads beside link_rsp_ready fed from its pin, as the ECO of 4426016 does (one-corner probe at SS, edited net estimated)",-30.8,,,,,,,,,slice_route_round_robin.rst

@@ -143,6 +143,28 @@ Sign-off
          u_mac_engine.g_stage[0].g_inject.u_schedule.held_key0[4]_reg/D; 308 of 44...
    PASS  corners      11 of 11 items passed
    PASS  coverage     3 of 3 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  power        3 of 3 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   FAIL  record       10 of 19 items passed
+   SIGNOFF FAIL guard_slice (not signed off): 26 passed; failed: record; open: slack;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The run took 61 minutes on six jobs. ``record`` failed because
+``runs/signoff.csv`` still held the figures of an earlier slice, and the run
+was not repeated with ``--record``. ``lock`` was not applicable because the
+run read a copy of the checkout in a folder without the specification's
+lock beside it.
 
 Hold passes at every corner and mode. The picture shows the final database:
 

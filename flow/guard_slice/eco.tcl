@@ -328,6 +328,56 @@ foreach net [$block getNets] {
 puts "eco: wires removed from $touched changed nets ($clock_touched clock nets), $unrouted changed nets had none"
 report_wires "wire removal"
 
+# Remove the wires of the signal nets of every cell that abuts a new or
+# resized cell in its row, clock nets left out. The router's pin access of
+# such a cell changes beside its new neighbour while its old wires stay: on
+# the slice with RTL change 25 it stopped with DRT-1231 at
+# u_retry_list.g_entry[5].stored_line[3]_reg/D, beside a hold buffer, eight
+# minutes into its second pass.
+set kept [dict create]
+foreach inst $locked {
+  dict set kept [$inst getName] 1
+}
+set rows [dict create]
+set moved {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  dict lappend rows [lindex [$inst getLocation] 1] $inst
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $kept [$inst getName]]} {
+    lappend moved $inst
+  }
+}
+set gap [expr {[$block getDbUnitsPerMicron] / 10}]
+set neighbours [dict create]
+foreach inst $moved {
+  set box [$inst getBBox]
+  foreach other [dict get $rows [lindex [$inst getLocation] 1]] {
+    if {$other eq $inst || ![dict exists $kept [$other getName]]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMax] + $gap < [$box xMin] || [$other_box xMin] - $gap > [$box xMax]} {
+      continue
+    }
+    dict set neighbours [$other getName] $other
+  }
+}
+set neighbour_nets 0
+dict for {name other} $neighbours {
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr neighbour_nets
+  }
+}
+puts "eco: wires removed from $neighbour_nets nets of [dict size $neighbours] cells beside [llength $moved] new or resized cells"
+report_wires "neighbour wire removal"
+
 # Check that every net without wires has guides. Repair also destroys the
 # wires of some nets whose pins end up unchanged, so those are counted apart.
 set unguided {}
@@ -401,8 +451,13 @@ for {set attempt 1} {1} {incr attempt} {
     error $message
   }
   foreach {match pin} $pins {
-    set pin [string map {\\ {}} $pin]
+    # The router prints the name as the database keeps it, with its brackets
+    # escaped; the escapes were once taken off here, and the pin then went
+    # unfound
     set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
     set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       orfs_write_db $::env(RESULTS_DIR)/5_2_eco-failed.odb
