@@ -328,54 +328,78 @@ foreach net [$block getNets] {
 puts "eco: wires removed from $touched changed nets ($clock_touched clock nets), $unrouted changed nets had none"
 report_wires "wire removal"
 
-# Remove the wires of the signal nets of every cell that abuts a new or
-# resized cell in its row, clock nets left out. The router's pin access of
-# such a cell changes beside its new neighbour while its old wires stay: on
-# the slice with RTL change 25 it stopped with DRT-1231 at
-# u_retry_list.g_entry[5].stored_line[3]_reg/D, beside a hold buffer, eight
-# minutes into its second pass.
+# Remove the wires of the signal nets of every cell within ECO_NEIGHBOUR_UM
+# of a new or resized cell, clock nets left out. The router's access points
+# of such a cell change beside its new neighbours while its kept wires reach
+# the old ones. On the slice with RTL change 25 the router stopped with
+# DRT-1231 on three pins of u_retry_list registers, one after another, with
+# only the cells abutting in the same row cleared.
+proc neighbour_cells {block cells reach kept bins bin} {
+  set found [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins $bx,$by]} {
+          continue
+        }
+        foreach other [dict get $bins $bx,$by] {
+          if {![dict exists $kept [$other getName]]} {
+            continue
+          }
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
+              [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+            continue
+          }
+          dict set found [$other getName] $other
+        }
+      }
+    }
+  }
+  return $found
+}
+proc clear_cell_nets {cells} {
+  set cleared 0
+  dict for {name inst} $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" ||
+          [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
 set kept [dict create]
 foreach inst $locked {
   dict set kept [$inst getName] 1
 }
-set rows [dict create]
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {5 * $dbu}]
+set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
+set bins [dict create]
 set moved {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
     continue
   }
-  dict lappend rows [lindex [$inst getLocation] 1] $inst
+  lassign [$inst getLocation] x y
+  dict lappend bins [expr {$x / $bin}],[expr {$y / $bin}] $inst
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $kept [$inst getName]]} {
     lappend moved $inst
   }
 }
-set gap [expr {[$block getDbUnitsPerMicron] / 10}]
-set neighbours [dict create]
-foreach inst $moved {
-  set box [$inst getBBox]
-  foreach other [dict get $rows [lindex [$inst getLocation] 1]] {
-    if {$other eq $inst || ![dict exists $kept [$other getName]]} {
-      continue
-    }
-    set other_box [$other getBBox]
-    if {[$other_box xMax] + $gap < [$box xMin] || [$other_box xMin] - $gap > [$box xMax]} {
-      continue
-    }
-    dict set neighbours [$other getName] $other
-  }
-}
-set neighbour_nets 0
-dict for {name other} $neighbours {
-  foreach iterm [$other getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr neighbour_nets
-  }
-}
-puts "eco: wires removed from $neighbour_nets nets of [dict size $neighbours] cells beside [llength $moved] new or resized cells"
+set neighbours [neighbour_cells $block $moved $reach $kept $bins $bin]
+set neighbour_nets [clear_cell_nets $neighbours]
+puts "eco: wires removed from $neighbour_nets nets of [dict size $neighbours] cells within $::env(ECO_NEIGHBOUR_UM) um of [llength $moved] new or resized cells"
 report_wires "neighbour wire removal"
 
 # Check that every net without wires has guides. Repair also destroys the
@@ -458,13 +482,16 @@ for {set attempt 1} {1} {incr attempt} {
     if {$iterm eq "NULL"} {
       set iterm [$block findITerm [string map {\\ {}} $pin]]
     }
-    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    if {$iterm eq "NULL"} {
       orfs_write_db $::env(RESULTS_DIR)/5_2_eco-failed.odb
-      utl::error FLW 953 "eco: DRT-1231 on $pin, which has no wires to remove"
+      utl::error FLW 953 "eco: DRT-1231 on $pin, which is not in the database"
     }
-    puts "eco: DRT-1231 on $pin, removing the wires of [$net getName]"
-    odb::dbWire_destroy [$net getWire]
+    # Clear the cell's own nets and those of the cells around it
+    set inst [$iterm getInst]
+    dict set kept [$inst getName] 1
+    set around [neighbour_cells $block [list $inst] $reach $kept $bins $bin]
+    set cleared [clear_cell_nets $around]
+    puts "eco: DRT-1231 on $pin, wires removed from $cleared nets of [dict size $around] cells around it"
   }
 }
 set routed_minutes [expr {([clock seconds] - $routed_start) / 60.0}]
