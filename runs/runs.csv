@@ -108,3 +108,7 @@ rtl_change_picks_and_schedule,guard_slice,"unit proofs of RTL changes 24 and 25 
 slice_grt_picks_9113808,guard_slice,"global route with RTL changes 24 and 25 and the round-robin picks, flow of cf12e0c (one-corner probe at SS)",-51.7,-1489.2,-1.7,0,,22435,,,55,slice_route_round_robin.rst
 slice_grt_picks_rebuffer,guard_slice,"the same global route again with the link_rsp_ready tree taken apart and buffered anew (flow of d56e6da; one-corner probe at SS)",-75.8,-2230.0,-1.7,0,,22435,,,55,slice_route_round_robin.rst
 slice_grt_picks_port_loads,guard_slice,"that global route with the loads beside link_rsp_ready fed from its pin, as the ECO of 4426016 does (one-corner probe at SS, edited net estimated)",-30.8,,,,,,,,,slice_route_round_robin.rst
+slice_route_3995891,guard_slice,"detailed route of the rebuffered global route with RTL changes 21 to 25 and the round-robin picks, 1 h 6 min on eight threads, 41.4 GB; the ECO stage's own extraction before repair",-108.1,-4333.4,-8.7,0,0,,,,55,slice_route_round_robin.rst
+slice_eco_3995891,guard_slice,"ECO stage, five runs: FLW-0951 (edit window), RSZ-0074 (scan net _017019_), DRT-1231 twice (pin name, then three stops on kept u_retry_list registers), DRT-1231 again and the last attempt stopped; no result",,,,,,,,,,slice_route_round_robin.rst
+slice_final_3995891,guard_slice,"the routed slice finished without the ECO stage; signoff run --only size,placement,parasitics,slack,electrical,corners (setup SS, hold FF; 3 slew pins over)",-117.4,-4660,-8.7,0,0,17313,92051,,55,slice_route_round_robin.rst
+top_grt_3995891,guard_top,"top tree and global route on the 97aad1a slice's views with the flow of 3995891 (one-corner probe at SS; 5,464 hold buffers at the tree)",-11.2,-14.6,-7.1,0,,,,,78,slice_route_round_robin.rst
