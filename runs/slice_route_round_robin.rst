@@ -143,9 +143,10 @@ Finished without the ECO
 
 The routed database without the ECO (``5_2_route.odb`` of the detailed
 route above) was filled, reported and written to GDS with the flow's own
-steps (``do-5_3_fillcell do-5_route do-finish`` and
-``flow/common/rename_objects.tcl``, as ``make finish-slice`` runs them),
-on eight threads.
+steps (``do-5_3_fillcell do-5_route do-finish``,
+``flow/common/rename_objects.tcl`` and ``do-gds``, as ``make finish-slice``
+runs them), on eight threads. ``do-finish`` alone writes no GDS, so the GDS
+was merged afterwards and the first ``lvs`` below ran before it existed.
 
 The flow's final report, with the parasitics read for each corner:
 
@@ -184,12 +185,28 @@ database, from the checkout at 3995891, took 6 minutes:
    PASS  corners      11 of 11 items passed
    figures: synth_cells=1.0118e+05 cell_area_um2=17313 setup_slack_ns=-0.11736 hold_slack_ns=-0.008719
 
+A second part run, ``--only structure,crossings,lvs,grid,equiv,clocks,sdc,
+constrained,exceptions,macros,power -j 8``, and ``--only lvs`` once the GDS
+was written:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed (scan_en = 0, test_mode = 0)
+   PASS  grid         7 of 7 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  lvs          7 of 7 items passed (metal and vias traced to the cells' pins)
+
+Its clocks, sdc, constrained, exceptions and power checks had not ended
+after 24 minutes, behind the gate-level activity run that power needs, and
+the run was stopped; they have no result on this slice.
+
 The worst setup paths are the ``link_rsp_ready`` detour that the ECO's
 port-load edit removes; the hold misses and slew pins are of the kind that
 the ECO's hold and slew repairs mend. The other checks of a whole run
-(function, equivalence, rtl, structure, crossings, lvs, drc, grid, ir,
-routing, clocks, constraints, gate-level simulation, power, macros, goals
-and record) were not run on this slice. The function checks passed in CI's
+(function, rtl, drc, ir, routing, clocks, constraints, gate-level
+simulation, power, goals and record) have no result on this slice. The function checks passed in CI's
 recipe at the same commit (bench 13 of 13, coverage 99.8% and 99.2%,
 mutants 27 of 30 and 18 of 20). The slice's timing views were not written
 again, so ``build/views`` still holds those of the 97aad1a slice.
