@@ -116,9 +116,6 @@ export REPAIR_CONSTANT_PORTS = test_mode
 export REBUFFER_PORTS = link_rsp_ready
 # Feed the output gate's enable logic beside link_rsp_ready from the pin in the ECO
 export ECO_PORT_LOADS = link_rsp_ready 40
-# Reach around each new or resized cell within which the ECO routes every
-# signal net again
-export ECO_NEIGHBOUR_UM ?= 2.5
 
 # Final report and GDS. The fakeram and fakeregfile macros have no layout.
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/guard_slice/final_report.tcl

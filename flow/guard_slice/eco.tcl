@@ -261,7 +261,7 @@ set_case_analysis 0 [get_ports test_mode]
 report_wires "slew repair"
 
 # Lock every cell that kept its footprint, so that only new and resized
-# cells move and their neighbours' wires stay valid
+# cells move and the kept cells stay where their global routes reach them
 set db [ord::get_db]
 set locked {}
 set added 0
@@ -302,10 +302,9 @@ check_placement -verbose
 global_connect
 report_wires legalization
 
-# Remove the wires of every net whose pins changed or moved
-set touched 0
-set clock_touched 0
-set unrouted 0
+# Count the nets whose pins changed or moved
+set changed 0
+set clock_changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -314,135 +313,55 @@ foreach net [$block getNets] {
   if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    incr unrouted
-    continue
-  }
-  odb::dbWire_destroy $wire
-  incr touched
+  incr changed
   if {[$net getSigType] eq "CLOCK"} {
-    incr clock_touched
+    incr clock_changed
   }
 }
-puts "eco: wires removed from $touched changed nets ($clock_touched clock nets), $unrouted changed nets had none"
-report_wires "wire removal"
+puts "eco: $changed nets changed or moved ($clock_changed clock nets)"
 
-# Remove the wires of the signal nets of every cell within ECO_NEIGHBOUR_UM
-# of a new or resized cell, clock nets left out. The router's access points
-# of such a cell change beside its new neighbours while its kept wires reach
-# the old ones. On the slice with RTL change 25 the router stopped with
-# DRT-1231 on three pins of u_retry_list registers, one after another, with
-# only the cells abutting in the same row cleared.
-proc neighbour_cells {block cells reach kept bins bin} {
-  set found [dict create]
-  foreach inst $cells {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-        if {![dict exists $bins $bx,$by]} {
-          continue
-        }
-        foreach other [dict get $bins $bx,$by] {
-          if {![dict exists $kept [$other getName]]} {
-            continue
-          }
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
-              [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-            continue
-          }
-          dict set found [$other getName] $other
-        }
-      }
-    }
-  }
-  return $found
-}
-proc clear_cell_nets {cells} {
-  set cleared 0
-  dict for {name inst} $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" ||
-          [$net getWire] eq "NULL"} {
-        continue
-      }
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  return $cleared
-}
-set kept [dict create]
-foreach inst $locked {
-  dict set kept [$inst getName] 1
-}
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {5 * $dbu}]
-set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
-set bins [dict create]
-set moved {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  dict lappend bins [expr {$x / $bin}],[expr {$y / $bin}] $inst
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $kept [$inst getName]]} {
-    lappend moved $inst
-  }
-}
-set neighbours [neighbour_cells $block $moved $reach $kept $bins $bin]
-set neighbour_nets [clear_cell_nets $neighbours]
-puts "eco: wires removed from $neighbour_nets nets of [dict size $neighbours] cells within $::env(ECO_NEIGHBOUR_UM) um of [llength $moved] new or resized cells"
-report_wires "neighbour wire removal"
-
-# Check that every net without wires has guides. Repair also destroys the
-# wires of some nets whose pins end up unchanged, so those are counted apart.
+# Check that every net to route has guides
 set unguided {}
-set bare 0
-set bare_clocks 0
-set bare_unchanged 0
+set nets 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+  if {[$net isSpecial]} {
     continue
   }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
-  incr bare
-  if {[$net getSigType] eq "CLOCK"} {
-    incr bare_clocks
-  }
-  set name [$net getName]
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
-    incr bare_unchanged
-  }
+  incr nets
   if {![llength [$net getGuides]]} {
-    lappend unguided $name
+    lappend unguided [$net getName]
   }
 }
-puts "eco: $bare nets to route ($bare_clocks clock nets, $bare_unchanged with unchanged pins), [llength $unguided] of them without guides"
+puts "eco: $nets nets to route, [llength $unguided] of them without guides"
 if {[llength $unguided]} {
   utl::error FLW 951 "eco: nets without guides: [lrange $unguided 0 9]"
 }
+
+# Remove the wires of every net, the clock tree's included, and keep every
+# guide, so that the router lays the whole slice out again from its global
+# route as the flow's own route does. A kept wire ends on the access point
+# that the first route chose, and the router computes the access points of
+# the cells beside a new or moved cell again: where the two differ, the
+# route stops with DRT-1231 or cannot clear its markers around the kept
+# wires in its passes.
+set removed_wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr removed_wires
+}
+puts "eco: wires removed from all $removed_wires routed nets; every net keeps its guides"
+report_wires "wire removal"
 
 # Release the clock tree
 foreach object $held {
   $object setDoNotTouch 0
 }
-
-# Leave every net its guides. The router keeps the wires of routed nets in
-# its first passes and may then move them where a changed net cannot get
-# through. With the guides of routed nets taken away, it could not: on a
-# small test block its markers stopped falling after the third pass, while
-# with all guides the route was clean after the fourth (run record:
-# Post-route timing ECO of the slice, third run).
 
 # Set up the detailed route as the flow's own
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
@@ -456,43 +375,13 @@ append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set_propagated_clock [all_clocks]
 
-# Route in detail. The router can stop with DRT-1231 on a pin beside a moved
-# cell whose net kept its old wires. That net's wires are removed and the
-# route is started again, at most three times.
+# Route in detail
 set routed_start [clock seconds]
 set_thread_count $::env(NUM_CORES)
-for {set attempt 1} {1} {incr attempt} {
-  puts "eco: detailed route, attempt $attempt"
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$arguments} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt == 3} {
-    orfs_write_db $::env(RESULTS_DIR)/5_2_eco-failed.odb
-    error $message
-  }
-  foreach {match pin} $pins {
-    # The router prints the name as the database keeps it, with its brackets
-    # escaped; the escapes were once taken off here, and the pin then went
-    # unfound
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-    }
-    if {$iterm eq "NULL"} {
-      orfs_write_db $::env(RESULTS_DIR)/5_2_eco-failed.odb
-      utl::error FLW 953 "eco: DRT-1231 on $pin, which is not in the database"
-    }
-    # Clear the cell's own nets and those of the cells around it
-    set inst [$iterm getInst]
-    dict set kept [$inst getName] 1
-    set around [neighbour_cells $block [list $inst] $reach $kept $bins $bin]
-    set cleared [clear_cell_nets $around]
-    puts "eco: DRT-1231 on $pin, wires removed from $cleared nets of [dict size $around] cells around it"
-  }
+puts "eco: detailed route of every net"
+if {[catch {detailed_route {*}$arguments} message]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco-failed.odb
+  error $message
 }
 set routed_minutes [expr {([clock seconds] - $routed_start) / 60.0}]
 set_thread_count [expr {min(4, $::env(NUM_CORES))}]
