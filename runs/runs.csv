@@ -112,3 +112,6 @@ slice_route_3995891,guard_slice,"detailed route of the rebuffered global route w
 slice_eco_3995891,guard_slice,"ECO stage, five runs: FLW-0951 (edit window), RSZ-0074 (scan net _017019_), DRT-1231 twice (pin name, then three stops on kept u_retry_list registers), DRT-1231 again and the last attempt stopped; no result",,,,,,,,,,slice_route_round_robin.rst
 slice_final_3995891,guard_slice,"the routed slice finished without the ECO stage; signoff run --only size,placement,parasitics,slack,electrical,corners (setup SS, hold FF; 3 slew pins over)",-117.4,-4660,-8.7,0,0,17313,92051,,55,slice_route_round_robin.rst
 top_grt_3995891,guard_top,"top tree and global route on the 97aad1a slice's views with the flow of 3995891 (one-corner probe at SS; 5,464 hold buffers at the tree)",-11.2,-14.6,-7.1,0,,,,,78,slice_route_round_robin.rst
+signoff_chain_d8e0abc_slice_route,guard_slice,"make signoff at d8e0abc from a clean checkout: first detailed route, 1 h 9 min on eight threads, 41.8 GB; the ECO stage's own extraction before repair",-108.1,-4333.4,-8.7,0,0,,,,55,signoff_sixth.rst
+signoff_chain_d8e0abc_slice_eco,guard_slice,"ECO stage: repairs (475 cells added, 7 resized), wires of all 111,213 nets removed and routed again from the guides, 63.7 min, clean; signoff run --only parasitics,slack,electrical,corners,clocks (setup SS; hold FF; 17 slew pins over at FF and port_buffers on link_rsp_ready)",-21.0,-652.4,3.8,0,0,22477,,,55,signoff_sixth.rst
+signoff_chain_d8e0abc_top_route,guard_top,"make signoff at d8e0abc: top on the slice's views, global route after repair (flow report) and detailed route, 41.4 min on eight threads, 13.5 GB, 11 violations after seven passes",-27.0,-32.7,-12.1,0,11,,,,78,signoff_sixth.rst
