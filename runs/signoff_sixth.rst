@@ -29,11 +29,11 @@ The chain's summary when this record was written:
    build  views-slice            exit 0       4 min
    build  place-top              exit 0      10 min
    build  cts-top                exit 0       7 min
+   build  route-top              exit 0      66 min
 
 The started time is the chain's first line, written before its synthesis;
-the slice's builds took 3 h 56 min. The slice's sign-off run, the top's
-``route-top`` step and everything after them were still running when this
-record was written, so the chain has no result, its summary no verdict, and
+the slice's builds took 3 h 56 min. The slice's sign-off run was still running
+when this record was written, and nothing after it had started, so the chain has no result, its summary no verdict, and
 ``runs/signoff.csv`` still holds the figures of commit 2a01b7f.
 
 The checkout lies outside the project's folder, so sign-off's ``lock`` check
@@ -82,7 +82,7 @@ Slice sign-off
 The chain's own run of the slice (``signoff run signoff/guard_slice.toml
 -j 2 --out build/signoff/guard_slice --record``) started once the views were
 written, beside the top's build. When this record was written it had run
-for 66 minutes, and these checks had ended:
+for 84 minutes, and these checks had ended:
 
 .. code-block:: text
 
@@ -100,9 +100,10 @@ for 66 minutes, and these checks had ended:
    PASS  corners      11 of 11 items passed, 3841 s
    OPEN  slack        35 of 36 items passed, 3842 s
    PASS  power        3 of 3 items passed, 3963 s
+   PASS  ir           2 of 2 items passed, 4715 s
 
 Lock, rebuilt, frozen and antenna read N/A. Drc, routing, rtl, gatesim,
-bench, mutants, macros, ir, clocks, sdc, constrained, exceptions, goals,
+bench, mutants, macros, clocks, sdc, constrained, exceptions, goals,
 function, faults, levels and record had not ended, so they have no result
 here, and the run's ``--record`` had not written ``runs/signoff.csv``.
 
@@ -147,12 +148,15 @@ place-top, cts-top                         10 and 7 minutes
 global route                               14.6 min, no overflow after the repairs, 0 slew pins
 global route after repair (flow report)    setup -27.0 ps at SS (TNS -32.7 ps), hold -12.1 ps (TNS -28.7 ps)
 detailed route                             11 violations after the seventh pass (DETAILED_ROUTE_END_ITERATION = 6): 5 shorts on M2, 3 shorts and 3 metal spacing on M3; 41.4 min on eight threads, 13.5 GB
-final report                               78% utilization, drop 1.84% VDD and 1.85% VSS
+final report                               setup -30.3 ps at SS (u_slice0_err_stage.log_data[38]_reg to u_error_log.record_data[38]_reg), 78% utilization, drop 1.84% VDD and 1.85% VSS
+route-top                                  66 minutes
 ========================================== ==========================================
 
-When this record was written the top's final report was being written, and
-the rest of ``route-top`` (the merge with the slice's GDS and the renamed
-SPEF) had not ended. The top's sign-off run waits for the slice's, so it had
-not started; neither had the chain's own checks (flat timing, grid
+.. image:: ../doc/images/guard_top_signoff_d8e0abc.png
+
+``route-top`` ended with exit 0 after 66 minutes (the chain's summary); the
+router's 11 markers do not stop the step, and sign-off's ``routing`` check
+judges them. The top's sign-off run waits for the slice's, so it had not
+started when this record was written; neither had the chain's own checks (flat timing, grid
 analysis, measure, scan and four-state simulation of the top) or the
 hand-off.
