@@ -1,5 +1,5 @@
 make signoff at commit d8e0abc from a clean checkout
-===================================================
+====================================================
 
 The chain ran on a clean checkout of commit d8e0abc, in a work tree of its
 own outside the project's folder, with its build folder empty:
