@@ -82,7 +82,7 @@ Slice sign-off
 The chain's own run of the slice (``signoff run signoff/guard_slice.toml
 -j 2 --out build/signoff/guard_slice --record``) started once the views were
 written, beside the top's build. When this record was written it had run
-for 84 minutes, and these checks had ended:
+for 98 minutes, and these checks had ended:
 
 .. code-block:: text
 
@@ -101,10 +101,14 @@ for 84 minutes, and these checks had ended:
    OPEN  slack        35 of 36 items passed, 3842 s
    PASS  power        3 of 3 items passed, 3963 s
    PASS  ir           2 of 2 items passed, 4715 s
+   PASS  macros       15 of 15 items passed, 5313 s
+   PASS  bench        15 of 15 items passed, 5472 s
+   PASS  exceptions   3 of 3 items passed, 5877 s
+   PASS  clocks       10 of 10 items passed, 5878 s
+   PASS  constrained  19 of 19 items passed, 5878 s
+   PASS  sdc          20 of 20 items passed, 5879 s
 
-Lock, rebuilt, frozen and antenna read N/A. Drc, routing, rtl, gatesim,
-bench, mutants, macros, clocks, sdc, constrained, exceptions, goals,
-function, faults, levels and record had not ended, so they have no result
+Lock, rebuilt, frozen and antenna read N/A. Drc, routing, rtl, gatesim, mutants, goals, function, faults, levels and record had not ended, so they have no result
 here, and the run's ``--record`` had not written ``runs/signoff.csv``.
 
 A part run beside it, ``signoff run signoff/guard_slice.toml --only
@@ -125,7 +129,7 @@ build/so-slice-timing``, gave the same figures for slack and electrical:
 
 Setup at TT and FF and hold at every corner pass; the worst hold endpoint is
 the scan hop into ``u_response_output.link_rsp_data[20]_reg`` at FF
-(+3.8 ps). Its clocks check had not ended when this was written.
+(+3.8 ps). Clocks passes in both runs.
 
 The ``port_buffers`` miss is new with the ECO stage: its port-load edit
 (``flow/guard_slice/port_loads.tcl``, ``ECO_PORT_LOADS = link_rsp_ready
