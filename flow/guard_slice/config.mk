@@ -114,8 +114,10 @@ export GRT_SLEW_MARGIN ?= 30
 export REPAIR_CONSTANT_PORTS = test_mode
 # Buffer the tree of link_rsp_ready again on the global routes
 export REBUFFER_PORTS = link_rsp_ready
-# Feed the output gate's enable logic beside link_rsp_ready from the pin in the ECO
+# Feed the output gate's enable logic beside link_rsp_ready from a buffer at
+# the pin in the ECO
 export ECO_PORT_LOADS = link_rsp_ready 40
+export ECO_PORT_BUFFER = BUFx4f_ASAP7_75t_SL
 
 # Final report and GDS. The fakeram and fakeregfile macros have no layout.
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/guard_slice/final_report.tcl

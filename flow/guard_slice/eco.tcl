@@ -144,9 +144,7 @@ report_wires "reading the parasitics"
 
 # Hold the clock nets and the buffers that drive them. The clock gates are
 # left free: their enables are data, and the setup repair must be able to
-# buffer an enable net. With the gates held, it stopped the stage on the
-# routed dd46c32 slice with ODB-0370 (disconnect ENA of a dont_touch
-# instance) at u_response_output.u_gate.u_icg_copy19.
+# buffer an enable net, which it cannot do on a held gate (ODB-0370).
 set held {}
 set free_gates 0
 foreach net [$block getNets] {
@@ -210,27 +208,22 @@ report_wires "setup repair"
 # sign-off checks its slew in both modes.
 global_route -start_incremental
 
-# Feed the loads beside each port in ECO_PORT_LOADS from the pin itself
-# On the slice of commit d56e6da the repairs reached the output gate's enable
-# beside link_rsp_ready through four buffers on a detour of 400 um to the
-# merge's ready flops in the north (-75.8 ps at global route), and neither
-# the placement, global-route nor routed repair took the detour apart. The
-# edit runs inside this incremental route: in one of its own before the
-# repairs, the nets that the repairs added were left without guides.
+# Feed the loads beside each port in ECO_PORT_LOADS from a buffer of
+# ECO_PORT_BUFFER at its pin, in place of the long buffer tree that the
+# repairs give the port, which neither the placement, global-route nor
+# routed repair takes apart. The edit runs inside this incremental route, so
+# that the nets that it and the repairs add get guides.
 if {[info exists ::env(ECO_PORT_LOADS)]} {
   source $::env(PROJECT_ROOT)/flow/guard_slice/port_loads.tcl
   foreach {port reach} $::env(ECO_PORT_LOADS) {
-    puts "eco: [feed_port_loads $port $reach] loads within $reach um of $port fed from its pin"
+    puts "eco: [feed_port_loads $port $reach $::env(ECO_PORT_BUFFER)] loads within $reach um of $port fed from a buffer at its pin"
   }
 }
 
-# The resizer builds each net's buffer tree from its global route. On the
-# routed slice of commit 0e644ee that route reached only one of the two loads
-# of the scan net _017019_ (RSZ-0074), before and after the net was routed
-# globally again, and the error stopped the stage. A net that the resizer
-# reports so is held from this repair and named in the log, and the repair
-# runs again, at most ten times; the slew check after the route still reads
-# every net.
+# The resizer builds each net's buffer tree from its global route, and stops
+# with RSZ-0074 on a net whose route reaches not every load. Such a net is
+# held from this repair and named in the log, and the repair runs again, at
+# most ten times; the slew check after the route still reads every net.
 puts "eco: repairing slew and capacitance"
 unset_case_analysis [get_ports test_mode]
 set held_back {}
