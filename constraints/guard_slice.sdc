@@ -1,7 +1,7 @@
 # Guard slice constraints
 
-# The flow reads this file with scan_en and test_mode free, so that shift paths
-# get hold repair too. The signoff modes set guard_mode first (func or shift).
+# The flow reads this file with scan_en free, so that shift paths get hold
+# repair too. The signoff modes set guard_mode first (func or shift).
 if {![info exists ::guard_mode]} {
   set ::guard_mode flow
 }
@@ -42,9 +42,9 @@ if {$::guard_mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
 } else {
   # Flow mode: test mode is off as in functional mode. test_mode is static
-  # within a test, so neither sign-off mode times a path from it, and timed
-  # free at the guard period its reset bypass put 335 endpoints of the
-  # placed slice under repair (u_fabric_egress queue words, -12.3 ps).
+  # within a test, so neither sign-off mode times a path from it. Timed free
+  # at the guard period, its reset bypass would put hundreds of endpoints of
+  # the placed slice under repair (u_fabric_egress queue words).
   set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -90,7 +90,7 @@ set_input_delay {*}$outside -min 0 $band_inputs
 set_output_delay {*}$outside -max 515 $band_outputs
 set_output_delay {*}$outside -min 0 $band_outputs
 
-# Give the flow's free test ports and scan enables the shift clock's timing.
+# Give scan_en, free in the flow, and the scan enables the shift clock's timing.
 # make scan-exceptions traces what these cover on the netlists, and the
 # benches' scan_timing_check stops any stimulus that breaks the budget.
 if {$::guard_mode eq "flow"} {

@@ -53,9 +53,9 @@ module error_queue
   // Register the records of one cycle before queueing them
   // The sources decide late in their cycle, so every record enters the queue
   // one cycle after it is raised, in the same order. The words load on every
-  // edge and are read only behind their held valid. A clock gate here took
-  // its enable from the link ports against its own early clock and missed
-  // setup by up to 143 ps after the tree.
+  // edge and are read only behind their held valid. They have no clock gate,
+  // because its enable would come from the link ports and arrive too late for
+  // the gate's early clock.
   always_ff @(posedge clk) begin
     request_word <= request_record;
     poison_word <= poison_record;

@@ -153,8 +153,8 @@ module line_tracker
   end
 
   // Release round robin, from above the entry released last
-  // A lowest-first release let refilled low entries pass a ready one for as
-  // long as traffic lasted. The masks of the entries above the last release
+  // A lowest-first release would let refilled low entries pass a ready one for
+  // as long as traffic lasts. The masks of the entries above the last release
   // are kept in flops, so that the pick starts from registers.
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -55,10 +55,10 @@ module mac_key_schedule (
   end
 
   // Register the word rotation of the next subkey as one-hot selects
-  // The index came from the pass count through a compare chain, and its
-  // select fanned out to every bit of the held words, so the rotation is
-  // looked up a cycle ahead from the engine's next pass count. No select bit
-  // is set while no subkey is due, and the held words then load zero.
+  // The rotation is looked up a cycle ahead from the engine's next pass count,
+  // so that no compare chain on the pass count lies in front of a select that
+  // fans out to every bit of the held words. No select bit is set while no
+  // subkey is due, and the held words then load zero.
   always_ff @(posedge clk) begin
     select0 <= '0;
     select1 <= '0;

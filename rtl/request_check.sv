@@ -229,8 +229,8 @@ module request_check
   // The gate's enable has a ready flop of its own, gate_ready, whose only
   // load is this AND, so that the enable's cells feed nothing but the gate
   // copies and can be placed beside them at the south edge. Formed from
-  // request_ready, they also fed s1_valid and the in-flight count, and
-  // link_req_valid ran 170 um north to them and back to the copies.
+  // request_ready, they would also feed s1_valid and the in-flight count and
+  // draw link_req_valid north to them and back to the copies.
   assign gate_enable = link_req_valid & gate_ready;
 
   clock_gate u_s1_gate (

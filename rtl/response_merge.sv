@@ -272,10 +272,10 @@ module response_merge
                           & ((!local_waiting & !local_stays) | !fabric_rsp_last);
 
   // Resolve fabric_take and the reset ahead of both port inputs
-  // Synthesis folded the selects of one expression back into the count logic,
-  // and the valid passed six cells placed beside the merge, 50 um from its pin
-  // and from the ready flop. Keep these nets, so that only the two port
-  // inputs remain to be selected beside the flop. The port reset leaves reset
+  // Keep these nets, so that only the two port inputs remain to be selected
+  // beside the flop. Written as one expression, the selects are folded back
+  // into the count logic, and the port valid then passes several cells placed
+  // away from its pin and from the ready flop. The port reset leaves reset
   // one edge ahead of the merge, so that the ready is already high in the
   // merge's first cycle out of reset.
   assign ready_valid_open = !port_reset & (fabric_rsp_ready ? ready_taken : ready_idle_due);

@@ -54,9 +54,9 @@ module response_output (
   // full_near is always equal to full, but it has a flop of its own that
   // drives only the gate's enable, gate_load, whose only loads are the gate
   // copies at the south edge. full also feeds the skid entry's state beside
-  // the merge, which pulled it and the enable's gates to the north edge, so
-  // that link_rsp_ready crossed the slice twice on its way to the gate. The
-  // state flops take their enable from load, formed beside them.
+  // the merge, which would pull the enable's gates to the north edge and make
+  // link_rsp_ready cross the slice twice on its way to the gate. The state
+  // flops take their enable from load, formed beside them.
   assign load = !full | link_rsp_ready;
   assign gate_load = !full_near | link_rsp_ready;
 
@@ -147,10 +147,10 @@ module response_output (
   // offered on link_rsp, as one in the skid entry has not. The beat is held
   // when !link_rsp_ready & local_stays. local_stays comes from registers
   // only, and the merge forms its ready for both values of link_rsp_ready,
-  // which only selects beside the ready flop: as one signal formed here, the
-  // held flag carried link_rsp_ready from the south edge through the skid
-  // logic to the merge in the north (-69.1 ps at SS at global route of the
-  // 376c2ea slice).
+  // which only selects beside the ready flop. A held flag formed here as one
+  // signal would carry link_rsp_ready from the south edge through the skid
+  // logic to the merge in the north, and that path of wire and logic does
+  // not fit in the cycle.
   assign local_stays = (skid_valid | (head_valid & full)) & (skid_valid ? skid_local : head_local);
 
   // Count a fabric read as returned when its last beat leaves the port

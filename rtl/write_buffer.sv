@@ -248,8 +248,8 @@ module write_buffer
   endfunction
 
   // Pick round robin, the first candidate above the last slot taken
-  // A lowest-first pick let a few refilled low slots pass the others for as
-  // long as traffic lasted, so every pick that a slot can wait on starts
+  // A lowest-first pick would let a few refilled low slots pass the others for
+  // as long as traffic lasts, so every pick that a slot can wait on starts
   // above the slot that its action took last and wraps to slot 0.
   function automatic logic [7:0] pick_after(input logic [63:0] vector, input logic [63:0] mark,
                                             input logic [SLOT_BITS-1:0] last);
@@ -358,12 +358,12 @@ module write_buffer
 
   // Register the read slot a cycle ahead
   // meta_slot is the index of the 64-way read, with no select in front of it.
-  // At global route the feed_fetch select ahead of the read looked free, but
-  // after detailed routing its buffer tree of 74 loads put the slice's worst
-  // setup paths into the queues. meta_slot equals line_slot in the fetch
-  // cycle, out_slot in OUT_WORD and notice_pick in every other state, reset
-  // included. out_next decides OUT_WORD alone, since write_left moves only
-  // OUT_WAIT. feed_start selects only at these six flops.
+  // A feed_fetch select there looks free at global route, but after detailed
+  // routing its buffer tree of 74 loads puts the slice's worst setup paths
+  // into the queues. meta_slot equals line_slot in the fetch cycle, out_slot
+  // in OUT_WORD and notice_pick in every other state, reset included.
+  // out_next decides OUT_WORD alone, since write_left moves only OUT_WAIT.
+  // feed_start selects only at these six flops.
   always_ff @(posedge clk) begin
     if (reset) begin
       meta_slot <= '0;
@@ -437,9 +437,9 @@ module write_buffer
   end
 
   // Form the port copy's next value with and without a beat
-  // Folded into one count, link_wr_valid passed eight cells placed 117 um
-  // from its pin and from this flop. Keep both values, with the port reset, so
-  // that the valid alone selects at the flop. The select is AND-OR, because
+  // Keep both values, with the port reset, so that the valid alone selects at
+  // the flop. Folded into one count, link_wr_valid would pass several cells
+  // placed away from its pin and from this flop. The select is AND-OR, because
   // Yosys's coarse passes push a mux of two AND cells back past the kept nets.
   assign ready_taking = !port_reset & ((order_count + 3'(order_push) - 3'(beat_ready & beat)) != 0);
   assign ready_waiting = !port_reset & ((order_count + 3'(order_push)) != 0);
@@ -502,9 +502,9 @@ module write_buffer
   // are written. feed_start takes the slot into line_slot. In the next cycle,
   // the first of FEED_GATHER, feed_fetch reads the slot's key, line and MAC
   // from line_slot, so they are loaded by the first cycle of FEED_OFFER, and
-  // the halves are read from that cycle on, as before. The slot stays ready
-  // until feed_accept, so neither its metadata nor its MAC is written before
-  // the fetch.
+  // the halves are read from that cycle on. The slot stays ready until
+  // feed_accept, so neither its metadata nor its MAC is written before the
+  // fetch.
   assign feed_start = (feed_state == FEED_IDLE) & line_ready & feed_waiting;
   assign feed_read0 = (feed_state == FEED_GATHER) & feed_need0 & !reserve0;
   assign feed_read1 = (feed_state == FEED_GATHER) & feed_need1 & !reserve1;
@@ -514,7 +514,7 @@ module write_buffer
   assign feed_accept = line_valid & line_ready;
 
   // Load line_slot on the free clock. It selects the 64-way read in the fetch
-  // cycle, and behind a clock gate it launched about 100 ps late.
+  // cycle, and behind a clock gate it would launch about 100 ps late.
   always_ff @(posedge clk) begin
     if (reset) begin
       line_slot <= '0;
@@ -626,12 +626,12 @@ module write_buffer
   assign done_leave = out_done & beat_free;
 
   // Leave OUT_WAIT on write_left alone, and let write_left select last.
-  // It comes from fabric_req_ready at the north edge late in the cycle, and
-  // folded into the whole next-state logic it passed six cells after a
-  // 170 um wire. OUT_WAIT and OUT_READ0 differ only in bit 0, so the next
-  // state is formed here with write_left low, and write_left sets bit 0 in
-  // one cell at the flop. Only bit 0 is kept, because ABC rebuilds the other
-  // bits' inputs and a kept copy is left without loads.
+  // It comes from fabric_req_ready at the north edge late in the cycle, after
+  // a 170 um wire, too late to pass the whole next-state logic. OUT_WAIT and
+  // OUT_READ0 differ only in bit 0, so the next state is formed here with
+  // write_left low, and write_left sets bit 0 in one cell at the flop. Only
+  // bit 0 is kept, because ABC rebuilds the other bits' inputs and a kept
+  // copy is left without loads.
   always_comb begin
     out_next = out_state;
     if (reset) begin

@@ -14,7 +14,7 @@ proc ci_result {passed message} {
   }
 }
 
-# Check the flow's constraints, with scan_en and test_mode free. The mode
+# Check the flow's constraints, with scan_en free. The mode
 # files hold test_mode at 1 in shift, where OpenSTA passes no clock through a
 # clock gate whose SE is held high, so their endpoints are judged by signoff.
 read_sdc $::env(GUARD_SDC)

@@ -2,9 +2,9 @@
 
 # Split the registers of a clock gate into groups of at most limit, each
 # within span (half the perimeter of its bounding box), by halving the longer
-# side of their bounding box at the median. With the count alone, one copy of
-# the first routed slice drove 9 registers over 86 um, and its far register
-# saw a clock slew of 181 ps at TT and arrived 105 ps after the mean.
+# side of their bounding box at the median. The span is needed as well as the
+# count, because a copy whose few registers lie far apart gives the far one a
+# slow clock edge (181 ps at TT over 86 um) that arrives late against the mean.
 proc split_sinks {sinks limit span} {
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
@@ -21,9 +21,9 @@ proc split_sinks {sinks limit span} {
 
 # Give every group of gated registers its own copy of the gate, placed at
 # the group's centre, and size every gate to drive its group without a tree.
-# One gate with a hundred registers behind it got a buffer tree of its own,
-# and its clock pin sat about 190 ps ahead of the registers, which left its
-# enable that much less time. The copies share the enable and test enable
+# A gate with a buffer tree behind it has its clock pin well ahead of its
+# registers (about 190 ps for a hundred), which leaves its enable that much
+# less time. The copies share the enable and test enable
 # nets, so the function is unchanged.
 set block [ord::get_db_block]
 set limit $::env(GATE_CLONE_SINKS)
@@ -90,11 +90,11 @@ puts "clone_gates: $copies copies of $gates clock gates, at most $limit register
 
 # Move an enable's cells that a port reaches to the enable's gate copies.
 # Before the tree a gate is one cell with one clock net, so the placer puts
-# it and its enable's cells beside the enable's register inputs; the copies
-# above go to their registers, and the enable's cells stayed behind. At
-# global route of the 376c2ea slice, link_rsp_ready ran 250 um north to the
-# enable's NOR2 and NAND2 and back to the gate copies at the south edge
-# (-74.6 ps at SS).
+# it and its enable's cells beside the enable's register inputs. The copies
+# above go to their registers, but the enable's cells stay behind, so a port
+# such as link_rsp_ready would run across the slice to them and back to the
+# gate copies at its own edge. Moved to the copies, the cells keep the port's
+# path at that edge.
 
 # Return the net's driving instance, or "" for a port or an open net
 proc net_driver {net} {

@@ -143,7 +143,7 @@ proc part {pin} {
 }
 
 # Find the worst path that starts in one part and ends in another. A search
-# with -through on the 11,544 slice pins ran for over half an hour, so the
+# with -through on the 11,544 slice pins runs for over half an hour, so the
 # worst path to each of the worst endpoints is scanned instead. A path that
 # leaves a slice and comes back into the same slice is not counted.
 set depth $::env(FLAT_CROSSING_DEPTH)

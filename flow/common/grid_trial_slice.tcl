@@ -3,8 +3,8 @@
 read_db $::env(TRIAL_IN)
 
 # Remove the database's grid and build the trial's in its place. The trial
-# writes a database of its own, because a grid rebuilt inside the power
-# session once raised its power from 36.2 to 83.0 mW.
+# writes a database of its own, because the power session reports more than
+# twice the power on a grid rebuilt inside it.
 foreach net_name {VDD VSS} {
   set net [[ord::get_db_block] findNet $net_name]
   foreach swire [$net getSWires] {

@@ -16,11 +16,11 @@ estimate_parasitics -global_routing
 report_routed_state "before repair"
 
 # Take the buffers off the trees of the ports in REBUFFER_PORTS
-# On the slice of commit cf12e0c the placement repair had chained the
-# link_rsp_ready tree 250 um north to the merge's ready flops and back to the
-# output gate's enable beside the pin (-51.7 ps on 32 gate copies), and no
-# later repair took the chain apart. repair_design below buffers each tree
-# again from the loads where they now stand.
+# The placement repair can chain such a tree across the level and back (on
+# the slice, link_rsp_ready to the merge's ready flops and then to the output
+# gate's enable beside the pin), and no later repair takes the chain apart.
+# repair_design below buffers each tree again from the loads where they now
+# stand.
 if {[info exists ::env(REBUFFER_PORTS)]} {
   foreach port $::env(REBUFFER_PORTS) {
     set buffers {}
@@ -53,8 +53,8 @@ if {[info exists ::env(REBUFFER_PORTS)]} {
 # on placement estimates, which read well under the routed wires of this grid.
 # The ports in REPAIR_CONSTANT_PORTS are released from case analysis for it,
 # because repair_design skips a net held constant and sign-off checks its
-# slew in every mode (the slice's inverted test_mode net, 116 loads, read
-# 1,986 ps at global route).
+# slew in every mode. The slice's inverted test_mode net, for one, has 116
+# loads.
 set constant_ports [get_ports -quiet [expr {[info exists ::env(REPAIR_CONSTANT_PORTS)] ? $::env(REPAIR_CONSTANT_PORTS) : ""}]]
 if {[llength $constant_ports]} {
   unset_case_analysis $constant_ports
@@ -67,9 +67,9 @@ if {[llength $constant_ports]} {
 # Repair setup and hold here when the stock step skips it
 # (SKIP_INCREMENTAL_REPAIR), so that the route of what the repairs changed
 # can end with congestion and be routed again in full. The stock step stops
-# at GRT-0116 instead: at global route of the 1127bb8 slice its incremental
-# route after 353 hold buffers left an overflow of one track in three
-# gcells, after 44 minutes.
+# at GRT-0116 instead, when its incremental route after the hold buffers
+# leaves even a small overflow (one track in three gcells is enough to stop
+# it).
 if {[info exists ::env(GRT_REPAIR_TIMING)] && $::env(GRT_REPAIR_TIMING)} {
   estimate_parasitics -global_routing
   repair_timing_helper

@@ -2,10 +2,10 @@
 
 # Rename what the extracted parasitics cannot name: every net that shares its
 # name with an instance gets an _out suffix, and every instance named after a
-# port bit (scan_out[4]_scan_buffer) loses the brackets. The first trunk
-# buffers of the top named their output nets after themselves, which Verilog
-# readers refuse, and the scan stitching named its port buffers after the port
-# bits, whose pins the SPEF readers did not find.
+# port bit (scan_out[4]_scan_buffer) loses the brackets. Verilog readers
+# refuse a net named after an instance, and the SPEF readers do not find
+# the pins of an instance named after a port bit, which leaves its nets
+# without parasitics.
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set block [ord::get_db_block]

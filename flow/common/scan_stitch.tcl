@@ -219,9 +219,9 @@ proc scan_drive_port {name inst buffer_master} {
   }
   scan_remove_ties $port_net
 
-  # Name the buffer without the port's brackets. Named after the port bit
-  # (scan_out[4]_scan_buffer), its pins were not found in the extracted
-  # parasitics, which left the chain-end nets unannotated.
+  # Name the buffer without the port's brackets. The SPEF readers do not find
+  # the pins of an instance named after a port bit (scan_out[4]_scan_buffer),
+  # and the chain-end nets would then go unannotated.
   set buffer_name "[string map {[ _ ] {}} $name]_scan_buffer"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $buffer_name]
   [$buffer findITerm A] connect [scan_pin_net $inst QN]
@@ -231,9 +231,9 @@ proc scan_drive_port {name inst buffer_master} {
 }
 
 # Return the net that a chain's first flop reads from an input port. The
-# port meets only a buffer placed at its pin: a port wired straight to a
-# flop's SI failed the port buffer rule at sign-off (scan_in[7] of the first
-# routed slice), where the others had buffers from wire repair.
+# port meets only a buffer placed at its pin, because sign-off requires a
+# buffer at every port, and a port wired straight to a flop's SI would have
+# none.
 proc scan_receive_port {name buffer_master} {
   set block [ord::get_db_block]
   set port_net [scan_port_net $name]

@@ -26,12 +26,12 @@ if {[file exists $spef]} {
 
 # Read the constraints without the clock port's driving cell, because
 # write_timing_model would count it into every arc. The data inputs keep
-# theirs, since the check arcs take the input slew of this session: with
-# none, the views asked up to 31.7 ps less setup at SS than the slice's own
-# timing (runs/liberty_compare_first.rst). The output loads stay, although
-# the clock-to-output arcs then read 22 ps late at SS: written without them,
-# the arcs read up to 18 ps early against the slice's own timing, and a view
-# must never be the optimistic side.
+# theirs, since the check arcs take the input slew of this session, and
+# without it the views ask up to 31.7 ps less setup at SS than the slice's
+# own timing. The output loads stay as well, although the clock-to-output
+# arcs then read 22 ps late at SS. Without the loads they read up to 18 ps
+# early against the slice's own timing, and a view must never be the
+# optimistic side.
 set ::dropped_drivers 0
 rename ::set_driving_cell ::view_set_driving_cell
 proc ::set_driving_cell {args} {

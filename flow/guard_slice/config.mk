@@ -53,14 +53,14 @@ export SCAN_ENABLE_NET = scan_shift
 export SCAN_LEADING_FLOPS = (^|\.)[^.]*sync[^.]*\.first(\[[0-9]+\])?_reg$$
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 
-# Placement. The floorplan's repair of the unplaced netlist ran over five
-# minutes at 88,000 cells and is redone after placement, so the synthesis
-# buffers are only removed there.
+# Placement. The floorplan only removes the synthesis buffers, because its
+# repair of the unplaced netlist takes over five minutes at 88,000 cells and
+# is redone after placement.
 export REMOVE_ABC_BUFFERS = 1
 
-# The placer's routability passes ran 26 rounds (12 minutes) without bringing
-# the congestion estimate under 1.16, so they are off until the floorplan or
-# RTL relieves it.
+# The placer's routability passes stay off, because on this floorplan they do
+# not bring the congestion estimate under 1.16 even after 26 rounds
+# (12 minutes).
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/guard_slice/place_ports.tcl
@@ -89,15 +89,15 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -clk_nets guard_clk
 export HOLD_SLACK_MARGIN = 10
 
-# The flow repairs slew against estimated wires. After extraction the first
-# routed slice had 48 pins over the 320 ps limit at SS, the worst 387 ps on
-# the enables of the clock gate copies, so its repairs aim 20% lower.
+# The flow repairs slew against estimated wires, which read low against
+# extraction (up to 387 ps extracted at SS on the clock gate copies' enables
+# against the 320 ps limit), so its repairs aim 20% lower.
 export SLEW_MARGIN = 20
 
 # Routing. global_route.tcl puts the macros' pins on the M4 tracks. The
-# flow repairs setup and hold again on the global routes, because the routed
-# slice of commit 1b2ff0b missed hold by 35 ps at FF after a repair on
-# placement estimates alone. post_global_route.tcl does that repair in place
+# flow repairs setup and hold again on the global routes, because after a
+# repair on placement estimates alone the routed slice misses hold by up to
+# 35 ps at FF. post_global_route.tcl does that repair in place
 # of the stock step, so that congestion left by it is routed again.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/guard_slice/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1

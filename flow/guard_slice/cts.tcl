@@ -73,9 +73,9 @@ estimate_parasitics -placement
 # Hang each SRAM clock pin on the tree through a buffer of its own beside
 # the pin, fed from one of the ungated leaf nets nearest to it. Each of the
 # six nearest nets is tried and the one that brings the pin closest to the
-# registers' mean arrival is kept. Choosing by distance and estimated
-# arrival alone left one SRAM 94 ps late, which its port inputs paid for in
-# hold buffers.
+# registers' mean arrival is kept. A choice by distance and estimated
+# arrival alone can leave an SRAM clock pin about 90 ps late, and its port
+# inputs then need hold buffers.
 set times [register_arrivals max]
 set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 set block [ord::get_db_block]
@@ -151,8 +151,8 @@ report_tns -min -digits 1
 
 # Repair the copied gates' enable nets, then setup and hold with the hold
 # margin, and legalize. Setup repair here and at global route works on every
-# failing endpoint, because the flow's tenth left about 900 endpoints of the
-# routed slice failing.
+# failing endpoint, because with the flow's TNS_END_PERCENT of 10, hundreds of
+# endpoints of the routed slice stay failing.
 set ::env(TNS_END_PERCENT) 100
 repair_design_helper
 repair_timing_helper

@@ -16,16 +16,16 @@ TARGET_UTILIZATION = 0.54
 ASPECT_RATIO = 2.0
 CORE_MARGIN = 1.08
 
-# Cell area of the routed slice. The first synthesis gave 12,927 um2 of
-# cells with 19,742 flops, and the routed slices of the first full pass held
-# about 17,000 um2 after scan, the tree and repair, which put a core sized
-# for 16,100 um2 at 56%.
+# Cell area of the routed slice, after scan, the tree and repair. It runs
+# about a third above the synthesized cells, and a core sized for those
+# would end over the specification's utilization, so the core is sized from
+# the routed figure.
 PLANNED_CELL_AREA = 17000.0
 TAP_AREA = 150.0
 
 # Macros, south to north, in the west column. The attribute SRAM stands at
-# the top, beside the request check's later stages. At the south its read
-# reached s3_allowed over a 250 um wire (-63.5 ps at global route of a120444).
+# the top, beside the request check's later stages, because from the south
+# its read would reach s3_allowed over a 250 um wire.
 MACROS = [
     ("u_wbuf0", 33.250, 46.800),
     ("u_wbuf1", 33.250, 46.800),
@@ -37,8 +37,8 @@ MACRO_GAP = 2.16
 
 # Rows kept free below the column for the link port registers west of the
 # logic region. With u_wbuf0 on the core's south edge, the registers of the
-# link pins under it were pushed east, and global route overflowed 1,863
-# times in the south-west corner (734cb9d).
+# link pins under it would be pushed east and overflow the routing of the
+# south-west corner.
 COLUMN_BASE = 8.1
 
 # Port buses, in order along each edge

@@ -1,10 +1,10 @@
 # Slice before global routing
 
-# Move each macro onto the M4 track grid, so that its M4 pins sit on tracks.
-# With the pins 6 to 24 nm off track, access points fell outside the router's
-# guides and detailed routing stopped on three u_macs pins (DRT-0255). Every
-# shift is under 25 nm, within the macros' 96 nm M4 supply stripes, so the
-# grid's vias on those stripes still land. A macro at the core's edge moves
+# Move each macro onto the M4 track grid, so that its M4 pins sit on tracks,
+# to avoid DRT-0255. Pins 6 to 24 nm off track get access points outside
+# the router's guides, where detailed routing cannot reach them. Every shift
+# is under 25 nm, within the macros' 96 nm M4 supply stripes, so the grid's
+# vias on those stripes still land. A macro at the core's edge moves
 # inwards.
 set block [ord::get_db_block]
 set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
@@ -47,9 +47,9 @@ foreach inst [$block getInsts] {
   puts "global_route: [$inst getName] moved $shift dbu onto the M4 tracks"
 }
 
-# Leave more of M2 and M3 free for pin access. The first detailed route spent
-# its passes on end-of-line keep-outs on M2 and spacing on M3, at 42% and 50%
-# global-route usage, while M4 to M6 stood at 23%, 34% and 3%.
+# Leave more of M2 and M3 free for pin access. Otherwise detailed routing
+# spends its passes on end-of-line keep-outs on M2 and spacing on M3, at 42%
+# and 50% global-route usage against 23%, 34% and 3% on M4 to M6.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 

@@ -16,8 +16,8 @@ foreach row [$block getRows] {
 }
 
 # Offset the M5 pairs so that one pair lands just inside those rows. A pair
-# at the old offset fell in the macro halo, crossed no rail, and left the
-# rails beside the SRAMs fed from one end over 9.2 um.
+# in the macro halo would cross no rail and leave the rails beside the SRAMs
+# fed from one end over 9.2 um.
 set m5_pitch 2.7
 set m5_offset [expr {fmod($rows_x + 0.2 - $core_x, $m5_pitch)}]
 
@@ -34,8 +34,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Give the register file M5 pairs of its own, one over its middle, because
-# it draws 6.2 mW through its M4 pins and a single pair left it the worst
-# node of the slice.
+# it draws 6.2 mW through its M4 pins and under a single pair it is the
+# worst node of the slice.
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.9 -offset 0.188
 add_pdn_connect -grid regfile -layers {M4 M5}

@@ -107,9 +107,9 @@ set ::guard_held_outputs {}
 # Hold each link and fabric output's register and its inverter beside the
 # port, in the rows along its edge, while the rest is placed around them.
 # The link budget leaves about 440 ps from the clock pin to the port, and a
-# register placed with its fan-in used most of it on the wire to the edge
-# (link_rsp_data, -51.2 ps routed). The fabric outputs on the north edge
-# lost 123 ps on one wire the same way (fabric_wr_data[44] at placement).
+# register placed with its fan-in spends most of it on the wire to the edge.
+# The fabric outputs on the north edge lose time on that wire the same way,
+# over 100 ps on the longest.
 set logic {}
 set shared {}
 set outputs 0
@@ -140,9 +140,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # Hold each register that an input port alone feeds in the third row from
-# its edge. Placed with its fan-out, link_req_data[60]'s register stood
-# 125 um from its pin, and the port's 440 ps budget lost 179 ps on that
-# wire (-86.0 ps at global route of a120444).
+# its edge. Placed with its fan-out, such a register can stand over 100 um
+# from its pin, and that wire then takes over a third of the port's 440 ps
+# budget.
 set inputs 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || ![regexp {^(link|fabric)_} [$bterm getName]]} {

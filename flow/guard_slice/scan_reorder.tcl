@@ -51,9 +51,9 @@ proc reorder_shared {order} {
 }
 
 # Reorder each chain so that flops on one clock net follow each other. The
-# chains keep their flops, ends and lengths. Placed by location alone, about
-# two hops in three joined flops on different leaf nets, up to 60 ps apart
-# after the tree, and the hold repair put 7,880 buffers on them.
+# chains keep their flops, ends and lengths. Ordered by location alone, about
+# two hops in three join flops on different leaf nets, up to 60 ps apart
+# after the tree, and each such hop needs hold buffers.
 set block [ord::get_db_block]
 set passed_buffers {}
 set hops 0

@@ -64,9 +64,9 @@ puts "clock_tree: [llength $slice_pins] slice clock pins and [llength $top_sinks
 
 # Rows along the north edge of the band: the trunk on top, then one row for
 # each H-tree level, so that no two runs share a track. In the middle of the
-# band the top's own wiring crowds the west half, and routed there each west
-# branch took up to 15 fF of coupling that the east ones did not, which put
-# slice 0 112 ps after slice 7 at SS.
+# band the top's own wiring crowds the west half, and a west branch routed
+# there picks up as much as 15 fF of coupling that the east ones do not,
+# enough to put slice 0 112 ps after slice 7 at SS.
 set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 set row_step $::env(TOP_TREE_ROW_STEP)
 set spine_y [expr {$core_top - $row_step / 2.0}]
@@ -125,9 +125,9 @@ foreach node $nodes pin $slice_pins {
 # Group the top's sinks: the west column on slice 0's leaf, the rest on the
 # nearest leaf. The lockup latches after each slice's chains stay out of the
 # groups and hang on that slice's feed, ahead of the tap delay chains. On a
-# tap they opened about 900 ps after the falling edge at SS, and the half
-# cycle left to the next slice's scan_in then missed by 44.9 ps in the
-# functional mode.
+# tap they would open about 900 ps after the falling edge at SS, and the
+# half cycle left to the next slice's scan_in would then miss by about
+# 45 ps in the functional mode.
 set first_slice_x [lindex $floorplan_slices 0 1]
 set groups [dict create]
 set latches {}
@@ -193,12 +193,12 @@ puts "clock_tree: [llength $latches] lockup latches on their slices' feeds"
 # times the minimum spacing on M6 and M7, and keep the clock's upper nets on
 # M5 to M7. The kit's width tables allow 1, 5, 9, 13 and 17 times the minimum
 # on M4 to M7, so twice the width is illegal (the deck's M4.W.3 to M7.W.3),
-# and the plain width put the slice pins 137 ps later at global route. A wire
-# above the minimum width needs 0.072 um to its neighbours, which three times
-# the minimum spacing covers. On M4 and M5 the wide rule left spacing markers
-# at the slices' clock pins and Rect Only markers at the tree buffers in a
-# scratch detailed route, and the rule on M6 and M7 alone routed clean, so the
-# short drops on M4 and M5 keep the plain width.
+# and the plain width puts the slice pins 137 ps later at global route. A
+# wire above the minimum width needs 0.072 um to its neighbours, which three
+# times the minimum spacing covers. The short drops on M4 and M5 keep the
+# plain width, because there the wide rule leaves spacing markers at the
+# slices' clock pins and Rect Only markers at the tree buffers, while on M6
+# and M7 alone it routes clean.
 set_routing_layers -clock M5-M7
 create_ndr -name guard_clk_tree -width {M6:M7 *5} -spacing {M6:M7 *3}
 set tree_nets 0

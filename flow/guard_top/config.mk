@@ -54,7 +54,7 @@ export TOP_FLOORPLAN_NUMBERS = $(TOP_FLOORPLAN_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 # The rows end half a channel from each slice (MACRO_ROWS_HALO_X, written by
 # floorplan.py), so that the channels hold no row, tap or end cap. A blockage
-# over rows left the end caps outside every legal row (DPL-0033).
+# over rows would leave the end caps outside every legal row (DPL-0033).
 export MACRO_ROWS_HALO_Y = 2
 
 # Power grid with bumps
@@ -97,18 +97,18 @@ export TOP_ERROR_STAGE_SHIFT = 60
 # The channels between the slices are blocked before global placement, but
 # global placement and its repair still leave a few buffers inside them, up to
 # half the slice height (141 um) from the band or the strip. The legalizer may
-# therefore move a cell 150 um vertically, where its default limit of 100 rows
-# (27 um) failed two of them (DPL-0036).
+# therefore move a cell 150 um vertically, since its default limit of 100 rows
+# (27 um) is too short for them (DPL-0036).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 150}
 
-# The routability loop saw a congestion of 1.04 from its wire estimate and ran twelve rounds,
-# while a trial global route of the same placement found no overflow at 6% usage.
+# The routability loop stays off. Its wire estimate reads a congestion of 1.04,
+# while a global route of the same placement finds no overflow at 6% usage.
 export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT = 100
 
-# Timing repair after placement removes buffers and left about 150 west-column
-# pins over the 320 ps slew limit, so repair_design runs again after it with
-# a 20% margin.
+# Timing repair after placement removes buffers and leaves west-column pins
+# over the 320 ps slew limit, so repair_design runs again after it with a 20%
+# margin.
 export SLEW_MARGIN = 20
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
@@ -122,8 +122,8 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 # FF, reads the constraints again with the tree built and repairs. The delay
 # chains are SLVT, whose BUFx4 takes 0.65 of its SS delay at FF in the
 # Liberty tables, as the slice's own tree does (0.653). With the LVT cell
-# (0.61) tap 1 sat 27 ps late at SS and 18 ps early at FF, which narrowed the
-# port paths into the slices from both sides.
+# (0.61) a tap would sit late at SS and early at FF, which narrows the port
+# paths into the slices from both sides.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -145,19 +145,19 @@ export TOP_HOLD_BUFFER = BUFx2_ASAP7_75t_SL
 export TOP_HOLD_SETUP_COST_PS = 25
 
 # Routing. The flow repairs setup and hold again on the global routes, and
-# post_global_route.tcl repairs slew 30% under the limit there, because the
-# routed 1b2ff0b top, repaired on placement estimates alone, had 518 pins
-# over the slew limit at SS (worst 1,687 ps on a west column wire), and its
-# global route estimate already showed 330. The detailed router runs on eight threads
-# and stops after six passes, because its first two passes took 23 and 25
-# minutes on four threads and left 1,892 violations.
+# post_global_route.tcl repairs slew 30% under the limit there, because a
+# repair on placement estimates alone leaves hundreds of pins over the slew
+# limit at SS, the worst on the long west-column wires, and the global route
+# estimate already shows most of them. The detailed router runs on eight
+# threads and stops after six passes, because its early passes take over
+# 20 minutes each on four threads.
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_global_route.tcl
 export GRT_SLEW_MARGIN ?= 30
 export DETAILED_ROUTE_END_ITERATION = 6
 
 # Each stage prints its own per-corner figures, so the stock metrics, which
-# took over three minutes a stage here, are skipped.
+# take over three minutes a stage here, are skipped.
 export SKIP_REPORT_METRICS = 1
 
 # Final report. M8 and M9 carry no resistance in the platform, which stops

@@ -8,9 +8,9 @@ estimate_parasitics -placement
 
 # Take the slice's insertion delay as its registers' mean clock arrival,
 # written beside each view, because the slice's port delays count from that
-# mean. On the routed a40f2ad slice the midpoint of the view's earliest and
-# latest clock tree paths sat 10.3 ps after the mean at SS and 10.6 ps after
-# it at FF. A view without the mean falls back to that midpoint.
+# mean. The midpoint of the view's earliest and latest clock tree paths sits
+# about 10 ps after the mean at SS and FF. A view without the mean falls
+# back to that midpoint.
 proc view_insertion {path mean_path} {
   set handle [open $path]
   set text [read $handle]
@@ -121,9 +121,9 @@ if {![llength $taps]} {
 }
 
 # Give every lockup latch a clock buffer of its own beside it. The tree
-# builder left each latch at the end of a long subtree net (35.6 fF and a
-# 135.9 ps slew at SS for one of tap 5's), and twelve latch clock pins of the
-# routed top were over the 60 ps clock slew limit at TT.
+# builder leaves each latch at the end of a long subtree net, where its
+# clock slew reaches well over 100 ps at SS and the latch clock pins exceed
+# the 60 ps clock slew limit at TT.
 set latch_master [[ord::get_db] findMaster $::env(TOP_LATCH_CLOCK_BUFFER)]
 set latch_buffers 0
 set latch_pins {}
@@ -156,8 +156,8 @@ estimate_parasitics -placement
 # Aim the taps past the slices' registers by the lockup latches' share of
 # the register mean. The port delays count from the top register nearest the
 # mean of all of them, and the latches on the feeds arrive about 270 ps before
-# the taps' registers at SS, which put that mean 7.6 ps before the taps' own
-# at global route of the eighth trial.
+# the taps' registers at SS, which pulls that mean several picoseconds ahead
+# of the taps' own.
 set tap_count [tcl::mathop::+ {*}[lmap entry $taps {llength [lindex $entry 2]}]]
 set slice_clock_pins [lmap pin [get_pins u_slice*/guard_clk] {get_full_name $pin}]
 set latch_shift [dict map {corner delay} $insertion {
@@ -270,7 +270,7 @@ puts [format "cts: top registers' mean %.1f ps slow, %.1f ps fast, slices' regis
 
 # Read the constraints again with the taps balanced, so that the port
 # budgets count from the registers' mean clock arrival. Read before the
-# balancing, they took their reference register from the unbalanced tree.
+# balancing, they would take their reference register from the unbalanced tree.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 

@@ -26,9 +26,9 @@ CORE_INSET = (0.432, 0.54)
 # so that every slice sees the same tracks and the same M7 straps.
 ORIGIN_GRID = 0.576
 TRACK_GRID = 0.192
-# M7 pairs about 5 um apart. At 10 um each slice's register file current
-# crowded into a few landings, and with it the drop across both levels
-# reached 22.8 mV; pairs twice as dense held 15 of 16 rails within 15.2 mV.
+# M7 pairs about 5 um apart, so that each slice's register file current
+# spreads over enough landings. At 10 um it crowds into a few, and the drop
+# across both levels rises by about half.
 M7_TARGET_PITCH = 5.0
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054

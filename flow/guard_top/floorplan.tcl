@@ -113,8 +113,8 @@ puts "floorplan: $edge_pins link and fabric pins placed over their slice pins"
 
 # Put the scan pins on the north edge at their chains' ends
 #
-# On the west edge, a chain that ends at the east end of the row reached its
-# pin only through the band, since no horizontal layer crosses a slice.
+# On the west edge, a chain that ends at the east end of the row would reach
+# its pin only through the band, since no horizontal layer crosses a slice.
 # Chains 0 to 15 run from u_slice0 to the lockup latches of u_slice7. The
 # guard chain starts in the west column and ends at the registers of slice 7,
 # below the first 4 um of that slice's north edge, where no other pin stands.
@@ -147,10 +147,10 @@ if {[llength $unplaced] > 0} {
 puts "floorplan: [llength $scan_pins] scan pins on the north edge at their chains' ends"
 
 # Put guard_clk on the north edge above the middle of the row, where the
-# H-tree starts. Fed from the west edge, the clock took about 560 ps at SS to
-# reach the middle, and every port path into a slice lost 10% of that trunk
-# to the derates, since input delays counted from a register get no common
-# path credit.
+# H-tree starts. Fed from the west edge, the clock would take about 560 ps at
+# SS to reach the middle, and every port path into a slice would lose 10% of
+# that trunk to the derates, since input delays counted from a register get
+# no common path credit.
 set first_clock [[$first_slice findITerm guard_clk] getBBox]
 set last_clock [[$last_slice findITerm guard_clk] getBBox]
 set clock_x [expr {([$first_clock xMin] + [$first_clock xMax] + [$last_clock xMin] + [$last_clock xMax]) / 4.0 / [$block getDefUnits]}]

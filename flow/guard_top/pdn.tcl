@@ -58,9 +58,9 @@ add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch $grid_m8_m9_cut_pitch
 
 # Land M7 on each slice's M6 supply pins. The halo is 1 um on the north
 # side, because the band's first row has its VDD rail 2.07 um above the
-# slices: with a 2 um halo the M5 and M6 straps stopped 0.07 um short of
-# that rail, which was then fed only along its length, and the row dropped
-# 15 to 52 mV at SS where the next row dropped 2 to 3.5 mV.
+# slices. A 2 um halo would stop the M5 and M6 straps 0.07 um short of that
+# rail, which would then be fed only along its length and drop many times
+# more than the next row.
 define_pdn_grid -name {slice} -voltage_domains {CORE} -macro -cells {guard_slice} \
   -halo {2.0 2.0 2.0 1.0}
 add_pdn_connect -grid {slice} -layers {M6 M7} -cut_pitch $grid_m6_m7_cut_pitch

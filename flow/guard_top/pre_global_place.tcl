@@ -10,10 +10,10 @@ foreach name $::env(SCAN_ENABLE_NET) {
 
 # Keep top cells out of the channels between slices
 #
-# The placer spread band logic down the channels and repair buffers for long
-# nets stood in them, each one a detour round a slice, since no horizontal
-# layer crosses a slice. The channels hold no rows, and the global placer,
-# which does not see rows, is kept out of them by a blockage.
+# Left free, the placer spreads band logic down the channels and repair
+# buffers for long nets stand in them, each one a detour round a slice, since
+# no horizontal layer crosses a slice. The channels hold no rows, and the
+# global placer, which does not see rows, is kept out of them by a blockage.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slice_boxes {}
@@ -39,7 +39,7 @@ for {set index 1} {$index < [llength $slice_boxes]} {incr index} {
 # Each slice's configuration copy is fixed in a box above its cfg_* and
 # err_* pins, and its error channel stage with its handshake cells in a box
 # toward the log, while the rest is placed, so that their inverters and
-# buffers follow them. A region at this point made the global placer
+# buffers follow them. A region at this point makes the global placer
 # diverge (GPL-0305), so the region is made after global placement.
 source $::env(PROJECT_ROOT)/flow/guard_top/slice_registers.tcl
 dict for {slice place} [slice_register_places 1] {

@@ -43,7 +43,7 @@ proc load_parasitics {} {
     }
     route {
       # Route in the session with the flow's settings. Guides read back from
-      # the global route's database gave clock stages half the delay of both
+      # the global route's database give clock stages half the delay of both
       # the placement estimate and the routed top.
       source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
       if {!$::routed} {

@@ -106,10 +106,10 @@ proc log_cone_cells {} {
 # Return the cells of an error channel stage's own handshake, those that its
 # valid, skid and ready flops feed on the way to the same flops and to its
 # two gate enables. Given the log's cells, each handshake cell that the log
-# uses too is copied first, and the copy takes the stage's loads. In the
-# seventh trial the inverter of slice 0's log_valid fed both the log's grant
-# and the stage's log_take, so the placer put it by the log and the stage's
-# own enables ran 390 um east and back (-65.4 ps at global route).
+# uses too is copied first, and the copy takes the stage's loads. A shared
+# cell, such as an inverter of log_valid that feeds both the log's grant and
+# the stage's log_take, is otherwise placed by the log, and the stage's own
+# enables run across the row to it and back.
 proc stage_handshake_cells {index stage_cells {log_cells {}}} {
   set block [ord::get_db_block]
   set endpoints {}
@@ -267,9 +267,9 @@ proc slice_register_places {{split 0}} {
 
   # Move each error channel stage toward the middle of the row, where the
   # log's grant and record registers stand. Both end stages are about 540 um
-  # from them, and at global route of the seventh trial their valid and
-  # record paths into the log missed by up to 46.7 ps, while the paths
-  # between each stage and its own slice's pins kept 177 ps or more.
+  # from them, and their valid and record paths into the log have far less
+  # slack than the paths between each stage and its own slice's pins, which
+  # keep well over 100 ps.
   set slice_xs [lmap slice [dict keys $places] {lindex [dict get $places $slice] 0}]
   set middle [expr {([tcl::mathfunc::min {*}$slice_xs] + [tcl::mathfunc::max {*}$slice_xs] + $width) / 2.0}]
   set shift [expr {$site_width * round($::env(TOP_ERROR_STAGE_SHIFT) * $dbu / $site_width) / double($dbu)}]
@@ -298,9 +298,9 @@ proc slice_register_places {{split 0}} {
 
   # Put the error log's grant and record registers above the middle of the
   # row of slice boxes, one box height up. Every slice's stage sends its
-  # record and takes its ready from these registers, and placed freely over
-  # slices 2 and 3 the log was 540 to 840 um from slice 7's stage, whose
-  # ready path was the worst of the top after the ports.
+  # record and takes its ready from these registers, and placed freely the
+  # log drifts over slices 2 and 3, up to 840 um from slice 7's stage, whose
+  # ready path is then the worst of the top after the ports.
   set cells {}
   foreach inst [$block getInsts] {
     if {[regexp {^u_error_log\.(position|err_ready|record_valid|record_data|record_slice|u_record_gate\.)} [$inst getName]]} {
