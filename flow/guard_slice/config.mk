@@ -104,10 +104,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_REPAIR_TIMING = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 
-# post_global_route.tcl repairs slew and capacitance on the global routes. On
-# the grid with M2 rails, the extracted slew of the routed slice's 220 pins
-# over the limit was 1.06 to 1.41 times their global-route estimate (at most
-# 1.30 on the old grid), so this repair aims 30% under the limit.
+# post_global_route.tcl repairs slew and capacitance on the global routes.
+# The extracted slew of the routed slice reads up to 1.41 times the
+# global-route estimate, so this repair aims 30% under the limit.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_global_route.tcl
 export GRT_SLEW_MARGIN ?= 30
 # The flow's constraints hold test_mode at 0, and that repair must still buffer its nets

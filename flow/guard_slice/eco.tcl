@@ -126,9 +126,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 report_wires loading
 
 # Read the parasitics that eco_extract.tcl wrote from the same database.
-# Extraction rewrites the wires that it measures (orderWires), which left
-# the routed slice full of shorts, so it must not run in this session before
-# the route.
+# Extraction rewrites the wires that it measures (orderWires) and leaves
+# shorts in a routed database, so it must not run in this session before the
+# route.
 set spef $::env(OBJECTS_DIR)/5_2_eco_before.spef
 if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/$source_name]} {
   utl::error FLW 955 "eco: $spef is missing or older than $source_name"
@@ -189,16 +189,16 @@ if {![grt::have_routes]} {
 # Repair hold, then setup, at both corners. On a routed design repair_timing
 # routes each net it changes incrementally and estimates it from that route,
 # while every other net keeps its extracted parasitics. It opens and closes
-# its own incremental global route, so none may be open around it: nested,
-# they ripped nets up twice and underflowed the router's grid (GRT-0228).
+# its own incremental global route, so none may be open around it. Nested,
+# they rip nets up twice and underflow the router's grid (GRT-0228).
 puts "eco: repairing hold"
 repair_timing_helper -hold
 report_wires "hold repair"
 puts "eco: repairing setup"
 
 # Repair every failing endpoint, not the flow's first tenth, since nothing
-# repairs after this stage. Keep every buffer. Removing one merges two routed
-# nets, and the incremental router lost track of one of them (GRT-0013).
+# repairs after this stage. Keep every buffer, because removing one merges
+# two routed nets and the incremental router loses one of them (GRT-0013).
 set ::env(TNS_END_PERCENT) 100
 repair_timing_helper -setup -skip_buffer_removal
 report_wires "setup repair"
