@@ -8,10 +8,10 @@ it and time its ports, and what the hand-off views do not show. The ports and
 their behaviour are in the Rigel-LG interface document.
 
 Every layout figure here comes from the databases of commit 1b2ff0b, the
-latest build routed at both levels. That build is older than the final one:
-the top's clock tree, the scan port placement and seven RTL changes have
-moved since, and the final build will change the clock figures below. Each
-table names the run that made its figures.
+latest build routed at both levels. The present design differs from that
+build in the top's clock tree, the scan port placement and seven RTL changes,
+so the final build will change the clock figures below. Each table names the
+run that made its figures.
 
 Pins
 ----
@@ -86,13 +86,13 @@ clock pin in the middle of each slice's north edge, and through each slice's
 own tree to its registers. The link and fabric ports are registered inside
 the slices, so their port registers sit at a slice pin's arrival plus the
 slice's own insertion delay. The figures in the table are from the 1b2ff0b
-databases with extracted parasitics, whose clock pin was still on the west
-edge and fed a trunk of 11 buffers to the middle of the row. With the pin in
-the middle of the north edge, the fifth top closure trial reads the slice pins
-at 400.9 to 403.8 ps at SS and 262.2 to 264.5 ps at FF after the clock tree
-step, and the mean of the top's own guard registers at 779.5 ps at SS on its
-global routes. Those are estimates from the flow, and the routed figures will
-replace the table.
+databases with extracted parasitics, in which the clock pin is on the west
+edge and feeds a trunk of 11 buffers to the middle of the row. With the pin
+in the middle of the north edge, as the present floorplan places it, the
+fifth top closure trial reads the slice pins at 400.9 to 403.8 ps at SS and
+262.2 to 264.5 ps at FF after the clock tree step, and the mean of the top's
+own guard registers at 779.5 ps at SS on its global routes. Those are
+estimates from the flow, and the routed figures will replace the table.
 
 ======= ================ =================== ================ ================== ===============
 Corner  ``guard_clk`` to Slice pin to its    Slice port       ``guard_clk`` to   ``fabric_clk``

@@ -130,25 +130,26 @@ from the analysis below.
 
 * M5 at 2.7 um. Each rail feeds the two half rows beside it from the straps
   on either side. In the MAC engine's rows at 10.8 um the M1 rail alone
-  sagged 17.6 mV.
-  At 5.4 um with M2 joined to M1 the rail sagged 1.4 mV and the stack and
-  strap network reached 2.6 mV, and at 2.7 um the rail sags about 0.3 mV and
+  sags 17.6 mV.
+  At 5.4 um with M2 joined to M1 the rail sags 1.4 mV and the stack and
+  strap network reaches 2.6 mV, and at 2.7 um the rail sags about 0.3 mV and
   the worst cell drops 2.65 mV. Each M5 strap then carries a 2.7 um wide
   column of the MAC engine over at most 2.7 um to an M6 strap.
 * M5 offset. The offset is taken from the rows, so that one pair always falls
-  on the first rows beside the SRAM column. At the old offset that pair fell
-  in the macro halo and crossed no rail, and the old grid's worst node
-  (35.4 mV) sat at the unfed end of those rails.
-* M6 at 5.4 um, 0.288 um wide. A 0.576 um M6 lowered the worst cell by only
+  on the first rows beside the SRAM column. A pair in the macro halo crosses
+  no rail, and the rails it should feed then hold the worst node at their
+  unfed end (35.4 mV).
+* M6 at 5.4 um, 0.288 um wide. A 0.576 um M6 lowers the worst cell by only
   0.3 to 0.4 mV and the register file by 0.5 to 0.8 mV, for 11% more of the M6
-  tracks, so it was not taken.
+  tracks.
 * Register file pairs. The solver sinks a macro's current at the middle of
   each of its pins, so the strap over the middle carries most of it. Five
   pairs, one over the middle, bring the register file from 6.38 to 4.49 mV
   (VDD, fed at the landings).
 
-The second grid analysis sized the grid at TT on the placed slice
-``slice_r4`` at 36.88 mW, against the share of that time (0.30% of 0.70 V):
+The second grid analysis sizes the grid at TT on the placed slice
+``slice_r4`` at 36.88 mW, against a share of 0.30% of 0.70 V, smaller than
+the present one:
 
 ================================== ============ ============ ============ ============
 Feed                               VDD (mV)     VSS (mV)     Cells only   Share (mV)
@@ -167,7 +168,7 @@ counts as taken wherever a minimum-width wire on it would break the spacing to
 a supply wire or via pad):
 
 ========= ================= =================
-Layer     Old grid (%)      Present grid (%)
+Layer     First grid (%)    Present grid (%)
 ========= ================= =================
 M2        0.15              12.25
 M3        0.29              1.19
@@ -178,7 +179,7 @@ M6        7.11              14.36
 
 M2 gives up one of its seven tracks in each row to the rail. M5 and M6 keep
 about 86% of their tracks for the MAC engine's rotation wiring, against 96%
-and 93% before. Whether that is enough is known only after the slice is
+and 93% with the grid of the first analysis. Whether that is enough is known only after the slice is
 routed on this grid.
 
 Top grid
@@ -197,9 +198,9 @@ M9      vertical    2.0          50           four straps a net under each bump 
                                               11.9 um west of the column, VSS as far east
 ======= =========== ============ ============ ============================================
 
-M7 is the top's signal layer and is left as it was. M8 and M9 carry only
-power, so they are sized for drop alone within the deck's 2.0 um maximum
-width. The bumps' feed points, 5 um from the column, land on the second strap
+M7 is the top's signal layer, and the drop analysis does not resize it. M8
+and M9 carry only power, so they are sized for drop alone within the deck's
+2.0 um maximum width. The bumps' feed points, 5 um from the column, land on the second strap
 out, and the other three of each net are tied to it by every M8 crossing.
 ``flow/guard_top/pdn.tcl`` stops if a change of numbers moves that strap away
 from the feed points.
@@ -212,15 +213,15 @@ from the feed points.
   slices' current up to 25 um to the nearest M9 of its net, about 0.9 mV,
   against 2.2 mV for 1.6 um straps at 25 um.
 
-The second analysis sized the top's grid at TT with each slice drawing
-36.88 mW, on a copy of the placed top (``top_r3``), against the share of that
-time (1.85% of 0.70 V). Each slice's current was then sunk at the middle of its
-M6 pins:
+The second analysis sizes the top's grid at TT with each slice drawing
+36.88 mW, on a copy of the placed top (``top_r3``), against a share of 1.85%
+of 0.70 V. It sinks each slice's current at the middle of its M6
+pins:
 
 ============================================== ============ ============ ============
 Top grid                                       VDD (mV)     VSS (mV)     Share (mV)
 ============================================== ============ ============ ============
-old grid (M8 1.6 um at 25 um, M9 1.6 um)       23.48        31.26        12.95
+M8 1.6 um at 25 um, M9 1.6 um                  23.48        31.26        12.95
 M8 2.0 um at 12.5 um, one 8.0 um M9 a net      12.52        11.00        12.95
 present grid (four 2.0 um M9 straps a net)     13.36        11.97        12.95
 five 2.0 um M9 straps a net                    13.22        11.82        12.95
@@ -230,7 +231,7 @@ One 8.0 um strap a net is wider than the deck allows (M9.W.5, 2.0 um). Split
 into four straps it carries less, because only the second strap is fed and
 the others reach it only at the M8 crossings, so the present grid misses the
 share on VDD by 0.41 mV. A fifth strap gains 0.14 mV, which shows that M9 is
-no longer the main term.
+not the main term.
 
 The present grids were solved at SS on the routed databases of commit 1b2ff0b
 (run record Static drop of both grids, third analysis). Each slice draws

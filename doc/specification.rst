@@ -109,9 +109,9 @@ beats, and write done and retry notices pass through the same register.
 The output register holds one beat and has one skid entry in front of it.
 The merge takes its ready from a flop (``room``), so ``link_rsp_ready`` never
 reaches the merge's handshake. When the register is empty or its beat leaves,
-the head goes straight into it, as before. Otherwise a beat that the merge
+the head goes straight into it. Otherwise a beat that the merge
 hands over waits in the skid entry and enters the register when its beat
-leaves. Beats still leave one a cycle, in order. Every ``link_rsp`` port is
+leaves. Beats leave one a cycle, in order. Every ``link_rsp`` port is
 driven by a flop of the register that feeds nothing else, and the register's
 clock gate drives only those flops. A fabric read counts as returned, for key
 loads and range commits, when its last beat leaves on ``link_rsp``.
@@ -300,8 +300,8 @@ beat has landed.
 The engine feed, the write-out and the retry notices each pick their next slot
 a cycle ahead, round robin: the first candidate above the slot that the same
 action took last (``line_slot``, ``out_slot`` and ``notice_last``), else the
-lowest. With a lowest-first pick, writes that refill the few low slots kept
-passing the others for as long as traffic lasted. A new write takes the lowest
+lowest. A lowest-first pick would let writes that refill the few low slots
+pass the others for as long as traffic lasts. A new write takes the lowest
 free slot, since no request waits for a particular one. The tracker releases
 its held reads and writes round robin as well, from above the entry released
 last.
@@ -350,8 +350,8 @@ LVT cells, the slice counts 72,279 cells at R = 2 and 76,731 at R = 4, so two
 round stages take about 4,450 cells. R = 8 then estimates at about 85,600.
 
 ``ROUNDS`` is 2, so a slice checks one line every 72 cycles. No legal R comes
-near 24,000 cells, for the reason given under Size, and the planned slice size
-now follows the synthesized RTL.
+near 24,000 cells, for the reason given under Size, so the planned slice size
+follows the synthesized RTL.
 
 Two bench figures measure throughput. ``line_check_cycles`` comes from the
 workload run and must be at most 144/R, which is 72 cycles at R = 2 (the goal
@@ -363,8 +363,8 @@ Size
 ----
 
 The first synthesis of the slice (``make synth-slice``, flat, at R = 4, before
-scan) gave 87,873 cells, 19,742 flops and 223 clock gates, 3.7 times the first
-plan's cell count. The first estimate of 9,300 flops did not count the tables
+scan) gives 87,873 cells, 19,742 flops and 223 clock gates, 3.7 times the first
+plan's cell count. The plan's estimate of 9,300 flops leaves out the tables
 that the interface fixes: 64 slots, a 64-entry retry list, a 16-entry tracker
 and 16 ranges, active and staged. Those tables alone hold about 13,800 flops.
 
@@ -389,7 +389,7 @@ The flow's synthesis of the frozen RTL at R = 2 counts 96,221 cells a slice
 (sign-off's ``synth_cells`` in the run record make signoff at commit 1b2ff0b).
 The planned slice size is therefore 96,000 cells, and the ceiling is twice
 that, 192,000, because synthesis settings alone move the count by about half.
-No logic was added to reach the size, and no table was cut. The top's own logic keeps
+No logic is added to reach the size, and no table is cut. The top's own logic keeps
 its plan of 14,000 cells (ceiling 28,000).
 
 Interface decisions and their reasons
@@ -467,11 +467,12 @@ The pin's place follows from the port budgets. The top's input and output
 delays count from its own registers, and the timer gives a delay counted from
 a register's clock pin no credit for the clock path that it shares with the
 capturing register. With the 5% derates, every port path into a slice
-therefore loses about a tenth of the launch and capture clock latencies. Fed
-from the west edge, the clock took 960 ps at SS to reach the slice pins, and
-the port paths into the slices failed by up to 137.9 ps at global route. From
-the middle of the north edge it takes about 403 ps (run record Fifth top
-closure trial).
+therefore loses about a tenth of the launch and capture clock latencies, and
+the latency to the slice pins must be short. From the middle of the north edge
+the clock takes about 403 ps at SS to reach the slice pins. From a pin on the
+west edge it takes 960 ps, and the port paths into the slices then fail by up
+to 137.9 ps at global route (run record Fifth top closure trial, which
+compares the two).
 
 Resets
 ------
@@ -672,15 +673,16 @@ core at 54%, 21,240 / 0.54                              39,334
 The width, sqrt(39,334 / 2) = 140.24 um, is rounded up to whole 0.054 um sites
 and the height to whole 0.27 um rows, which gives a core of 140.292 x 280.8 um.
 A 1.08 um margin on every side makes the die 142.452 x 282.960 um. The first
-placement reached 52.8% utilization.
+placement of the slice reaches 52.8% utilization (run record First placement
+of the slice).
 
 The macros stand in a column on the west edge of the core, mirrored (MY) so that
 their pins face east. From the south: ``u_wbuf0``, ``u_wbuf1``, ``u_macs``,
 ``u_keys``, ``u_attr``, each at least 2.16 um above the one below and snapped to
-a row. The plan put ``u_attr`` at the south. It stands at the top of the column
-because the request check's later stages are placed in the north half, and
-from the south its read reached ``s3_allowed`` over a 250 um wire (-63.5 ps at
-global route of commit a120444, ``runs/slice_closure_sixth.rst``). The column
+a row. ``u_attr`` stands at the top of the column because the request check's
+later stages are placed in the north half. From the south of the column its
+read would reach ``s3_allowed`` over a 250 um wire, which missed setup by
+63.5 ps at global route (``runs/slice_closure_sixth.rst``). The column
 runs from y = 9.18 to 192.84 um and is 33.25 um wide, which leaves a logic
 region of about 105 um east of it, the full core width above it and 30 rows
 below it for the registers of the link pins west of the logic region.
@@ -693,8 +695,9 @@ Global placement starts with the port registers held at their pins, and they
 are freed for legalization after it. A link or fabric output's register and
 its inverter stand in the first two rows from the pin's edge, and a register
 that a link or fabric input alone feeds stands in the third. On the 734cb9d
-netlist that holds 1,194 output cells and 655 input registers. Placed with its
-fan-out, ``link_req_data[60]``'s register stood 125 um from its pin.
+netlist that holds 1,194 output cells and 655 input registers. A register left
+free to follow its fan-out can stand far from its pin (125 um for
+``link_req_data[60]``).
 
 Top
 ~~~
@@ -751,11 +754,11 @@ AHB-Lite ports are on the west edge on M4, from y = 54 um at 1 um pitch, with
 Outline goals
 ~~~~~~~~~~~~~
 
-The slice core above was sized on the synthesized cell area, and routing adds
-to it. On the routed slice of commit 1b2ff0b, ``make measure`` reads
-17,145 um2 of cells and taps beside 4,990 um2 of macros, 56.2% of the
-39,394 um2 core (run record make signoff at commit 2a01b7f on the 1b2ff0b
-builds). The outline goals are therefore derived from the routed area:
+The slice core above is sized on the synthesized cell area, and routing adds
+to it. ``make measure`` reads 17,145 um2 of cells and taps beside 4,990 um2 of
+macros on the routed 1b2ff0b slice, 56.2% of the 39,394 um2 core (run record
+make signoff at commit 2a01b7f on the 1b2ff0b builds). The outline goals are
+therefore derived from the routed area:
 
 ============================================= =====================================
 Item                                          Value
@@ -934,7 +937,7 @@ link outputs                     355       45             420         442 ps
 ports
 ================================ ========= ============== =========== ============
 
-The outputs keep their budgets. Their paths lose the same derates, but at
+The outputs take no such margin. Their paths lose the same derates, but at
 global route of the fifth top closure trial no output path of a slice failed
 at SS with them, while 968 input endpoints did. What is left inside is
 889 - 27 ps less the slice budget. Every link output
@@ -1002,10 +1005,10 @@ Both models were also run once by hand with two tracker entries and found no
 error. The pipeline model with four tags stopped at the time-out after 8.9
 million states with no error found, which is not a pass.
 
-The models found three faults in the rules and three in the pipeline, all now
-fixed in the interface document and the RTL and listed in the design review
-under Model findings. They also settle these points that the interface had left
-open, and the RTL is to follow them:
+The interface document and the RTL hold the rules that the models' six
+counterexamples call for, three from the message model and three from the
+pipeline model, and the design review lists them under Model findings. The
+models also take these choices, and the RTL must follow them:
 
 * the decision order given under Decision above, with the retry-list and key-load
   retries ahead of the ownership check;
@@ -1065,404 +1068,392 @@ levels, bumps to cells           ``make ir-peak``            current at each via
 RTL freeze
 ----------
 
-The RTL is frozen at commit 91a6660, whose ``rtl/`` is the one the first full
-pass built from synthesis to the clock tree (``runs/cts_slice_fourth.rst``).
-The last change before the freeze came from that pass: the egress queue now
-writes its next two slots whatever ``fabric_req_ready`` says, so that the
-input only selects data and never reaches the queue's clock gates
-(``runs/cts_slice_third.rst``). The routed slice of the pass was built from the
-RTL one commit earlier, which differs only in which free queue slots are
-written. The sign-off record of that slice says whether its netlist matches
-the frozen RTL.
+The RTL froze at commit 91a6660, whose ``rtl/`` the first full pass built
+from synthesis to the clock tree (``runs/cts_slice_fourth.rst``). In it the
+egress queue writes its next two slots whatever ``fabric_req_ready`` says, so
+that the input only selects data and never reaches the queue's clock gates
+(``runs/cts_slice_third.rst``).
 
 Every later RTL change needs a reason from a report, a review finding or a
-failing test, and a record in ``runs/`` that names it. Twenty-five changes have
-been made since the freeze, four in the top, nineteen in the slice, one in the
-reset synchronizer that both use, and one in that synchronizer and the slice's
-port flops. The slice's picks were also made round robin, which changes the
-order at its ports, as described after the twenty-fourth change. The top now
-wires chains 0 to 15 through the slices and their lockup latches in its RTL,
-and holds every ``scan_out`` bit low outside test mode (commit 71548af, ``runs/rtl_change_scan_chains.rst``), because the
-top's sign-off run found 112 slice scan inputs that differed from the
-synthesized netlist and timed the chain ends in functional mode.
+failing test, and a record in ``runs/`` that names it. The RTL carries
+twenty-five changes against the freeze: four in the top, nineteen in the
+slice, one in the reset synchronizer that both use, and one in that
+synchronizer and the slice's port flops. The slice's picks are also round
+robin, which, unlike the numbered changes, changes the order at its ports.
 
-The top's second change passes every slice's error channel through a
-two-entry register stage (``rtl/error_channel_stage.sv``) on its way to
-``u_error_log`` (``runs/rtl_change_error_channels.rst``). The sign-off run of
-the routed top of commit 1b2ff0b missed setup at SS on 71 endpoints from
+In the top's first change, the top wires chains 0 to 15 through the slices
+and their lockup latches in its RTL, and holds every ``scan_out`` bit low outside test mode (commit
+71548af, ``runs/rtl_change_scan_chains.rst``). Otherwise the slices' scan
+inputs differ from the synthesized netlist (112 of them in the top's sign-off
+run of that record) and functional mode times the chain ends.
+
+The top's second change passes every slice's error channel through a two-entry
+register stage (``rtl/error_channel_stage.sv``) on its way to
+``u_error_log`` (``runs/rtl_change_error_channels.rst``). Without the stages,
+sign-off of the routed 1b2ff0b top misses setup at SS on 71 endpoints from
 ``u_slice7/err_*`` into the log, worst -265.3 ps at
 ``u_error_log.record_data[5]_reg``, and on 15 from ``u_slice0/err_data``,
 worst -167.2 ps. The slice's own clock-to-output takes 672.4 ps of the worst
-path, and only a register beside each slice can close these paths, for the
+path, so only a register beside each slice can close these paths, for the
 reason given under Error channels and log. The stages add 1,048 flops and 16
 clock gates to the top, and a record offered to an idle log enters it one
 cycle later.
 
 In the third, ``rtl/config_broadcast.sv`` gives each slice its own copy of
-the bus register in place of the west and east banks
-(``runs/rtl_change_config_banks.rst``). The same sign-off run ended its worst
-setup path, -289.6 ps at SS, at ``u_slice7/cfg_addr[0]`` from the east bank
-485 um away, and 107 endpoints from the banks into the slices' ``cfg_*`` pins
-missed. A bank held over the middle of its four slices still missed by
-133.7 ps after global route. Each copy now sits above its slice's pins, and a
-relay register in the middle of the row feeds slices 4 to 7. The write order,
-the cycle in which each slice takes a write and the busy return are unchanged.
-The copies and the relay add 497 flops and seven clock gates.
+the bus register, placed above the slice's pins, and a relay register in the
+middle of the row feeds slices 4 to 7 (``runs/rtl_change_config_banks.rst``).
+A shared bank for four slices misses setup into the ``cfg_*`` pins. In the
+same sign-off run an east bank 485 um from ``u_slice7/cfg_addr[0]`` ends the
+worst setup path (-289.6 ps at SS, 107 failing endpoints), and a bank held
+over the middle of its four slices still misses by 133.7 ps after global
+route. The write order, the cycle in which each slice takes a write and the
+busy return are those of the banks. The copies and the relay add 497 flops
+and seven clock gates.
 
-The fourth gives the top's guard reset synchronizer nine second stages in
-place of one (run record Third top closure trial). With the error channel
-stages and the configuration copies, the one stage reached about 1,700 flops
-spread over the whole 1,276 um row. At global route of the second closure
-trial, 559 endpoints from it missed setup at SS, worst -141.4 ps, and the
-repair had buffered its net as chains of 40 to 95 ps repeaters. Each slice's
-error stage and configuration copy now take a copy of their own, placed in
-the same box above the slice, and the relay, the registers, the bridge and
-the log take the ninth. Every copy loads the same first stage, so the guard
-side leaves reset on the same edge as before. The change adds eight flops.
+The fourth gives the top's guard reset synchronizer nine copies, as described
+under Resets (run record Third top closure trial). Each slice's error stage
+and configuration copy take a copy of their own, placed in the same box above
+the slice, and the relay, the registers, the bridge and the log take the
+ninth. A single copy would drive about 1,700 flops spread over the whole
+1,276 um row, and at global route of the second closure trial 559 endpoints
+from it missed setup at SS, worst -141.4 ps, with its net buffered as chains
+of 40 to 95 ps repeaters. Every copy loads the same stage, so the guard side
+leaves reset on one edge. The change adds eight flops.
 
-The slice RTL has twelve changes. The first is in ``rtl/response_merge.sv``
-(``runs/rtl_change_fabric_staging.rst``). The sign-off run of the frozen slice
-ended its worst setup path at the fabric response gates (-155.7 ps at SS from
-``fabric_rsp_valid``). Every beat from ``fabric_rsp`` is now captured on 272
-ungated flops and written into its queue entry one cycle later, so the entry
-gates take their enables from registers. The selects of the head are
-registered as well. A proof by induction on a match of the two copies'
-registers shows that no port differs from the frozen file's
-(``make unit-fabric-stage``). The change adds 277 flops
-to the slice.
+The first slice change is in ``rtl/response_merge.sv``
+(``runs/rtl_change_fabric_staging.rst``). Every beat from ``fabric_rsp`` is
+captured on 272 ungated flops and written into its queue entry one cycle
+later, so the entry gates take their enables from registers, and the selects
+of the head are registered as well. With the gates fed from the port, the
+sign-off run of the frozen slice ends its worst setup path at them (-155.7 ps
+at SS from ``fabric_rsp_valid``). A proof by induction on a match of the two
+copies' registers shows that no port differs from the frozen file's
+(``make unit-fabric-stage``). The change adds 277 flops to the slice.
 
-The second gives the reset synchronizer's second stage a copy for each unit
-(``runs/slice_closure_first.rst``). 584 of the 983 endpoints that
-missed setup in the sign-off run of the 1b2ff0b slice started at the one
-second-stage flop, whose output reached about 20,000 flops through a buffer
-tree of 260 ps. Each copy loads the same first stage, so the units leave
-reset on the same edge as before. The change adds nine flops. A bounded check
-finds every copy equal to the old single stage (``make unit-reset-copies``).
+The second gives the reset synchronizer a copy for each unit
+(``runs/slice_closure_first.rst``), because a single flop that reaches about
+20,000 flops does so through a buffer tree of 260 ps. In the sign-off run of
+the 1b2ff0b slice, 584 of the 983 endpoints that missed setup started at that
+flop. Each copy loads the same stage, so the units leave reset on one edge.
+The change adds nine flops. A bounded check finds every copy equal to the
+single stage (``make unit-reset-copies``).
 
 The third loads the error queue's input words on every edge
-(``runs/slice_closure_first.rst``). Their clock gate took its enable from
-``link_wr_valid`` through four levels of logic and was captured at the gate's
-own clock, about 100 ps ahead of its registers, so it missed setup by
-143.3 ps after the tree. Each word is still read only behind its held valid.
-A bounded check of 24 cycles from reset finds no difference at the queue's
+(``runs/slice_closure_first.rst``). A clock gate on them would take its
+enable from ``link_wr_valid`` through four levels of logic and capture it at
+the gate's own clock, about 100 ps ahead of its registers, which missed setup
+by 143.3 ps after the tree. Each word is read only behind its held valid. A
+bounded check of 24 cycles from reset finds no difference at the queue's
 ports (``make unit-error-input``).
 
 The fourth puts a one-beat register (``rtl/response_output.sv``) between
 ``response_merge`` and the ``link_rsp`` ports, and gives ``link_req_ready``
 and ``link_wr_ready`` each a copy of their ready flop that drives only the
-port (``runs/rtl_change_link_output_stage.rst``). In the routed trial of the
-first slice closure pass, output setup at SS missed on 122 of 684 output
-endpoints, 109 of them ``link_rsp_data``, worst -51.2 ps from
+port (``runs/rtl_change_link_output_stage.rst``). Every link output leaves a
+flop that feeds nothing else, so the flow's output placement can hold all of
+them at the south edge. Without the register, output setup at SS misses on
+122 of 684 output endpoints in the routed trial of the first slice closure
+pass, 109 of them ``link_rsp_data``, worst -51.2 ps from
 ``u_response_merge.offer_stage_reg`` through the head select of 270 bits and
-the wire to the south edge. Every link output now leaves a flop that feeds
-nothing else, so the flow's output placement can hold all of them at the south
-edge. The change has been synthesized but not yet placed. A read response beat
-now leaves in cycle 2 after its ``fabric_rsp`` handshake instead of cycle 1,
-inside the limit of four, and write done and retry notices also leave one
-cycle later. The rule for ``fabric_rsp_ready`` under Read response path now
-names the merge, since a local beat in the output register no longer holds it
-low. The change adds 279 flops and one clock gate.
+the wire to the south edge. A read response beat leaves in cycle 2 after its
+``fabric_rsp`` handshake, inside the limit of four, and write done and retry
+notices pass the same register. The change adds 279 flops and one clock gate.
 
-The fifth registers every link write beat before the write buffer memories
-(run record RTL change: link write stage). On the sign-off parasitics of
-the routed closure trial of commit 5d2c8bf, the worst ``link_wr_data`` path
-read -6.5 ps at SS into a write data pin of ``u_wbuf1``, and 183.8 ps of its
-367.8 ps inside the slice were two hold buffers, because the SRAMs need about
-50 ps of hold and 576 port bits reached memory pins without a register. At
-global route of the fourth top closure trial the port paths into the slices
-failed on 2,048 ``link_wr_data`` endpoints (worst -111.3 ps) and 290
-``link_wr_mac`` endpoints (worst -39.6 ps). The top's input delays count
-from its own registers, and with no common clock credit the derates take
-about 10% of the clock latency from every port path into a slice, which only
-a short path from the slice pin to a register can absorb. Each data and MAC
-bit now loads one flop of the link write stage described under Memories, and
-the stage writes the memories one cycle later. The handshake on ``link_wr``
-is unchanged. A slot still turns ready one cycle after its second beat, so a
-write's check starts in the same cycle as before and every bench figure is
-unchanged. The change adds 321 flops and one clock gate and has been
-synthesized (97,832 cells) but not placed.
+The fifth registers every link write beat before the write buffer memories in
+the link write stage described under Memories (run record RTL change: link
+write stage). A port path into a slice loses about 10% of the clock latency
+to the derates, because the top's input delays count from its own registers
+and the timer gives no common clock credit, and only a short path from the
+slice pin to a register can absorb that. Without the stage, 576 port bits
+reach memory pins and need hold buffers for the SRAMs' 50 ps of hold. On the
+sign-off parasitics of the routed closure trial of commit 5d2c8bf the worst
+``link_wr_data`` path reads -6.5 ps at SS into a write data pin of
+``u_wbuf1``, with 183.8 ps of its 367.8 ps inside the slice in two hold
+buffers, and at global route of the fourth top closure trial the port paths
+into the slices fail on 2,048 ``link_wr_data`` endpoints (worst -111.3 ps)
+and 290 ``link_wr_mac`` endpoints (worst -39.6 ps). The handshake on
+``link_wr`` is that of the frozen RTL. A slot turns ready one cycle after its
+second beat, so a write's check starts in the same cycle as in the frozen RTL
+and every bench figure is unchanged. The change adds 321 flops and one clock
+gate. Its synthesis gives 97,832 cells.
 
 The sixth writes every decided read into the egress queue (run record RTL
-change: fabric request ready path). In a probe at SS of the clock tree
-database of commit 1127bb8, the paths from ``fabric_req_ready`` missed setup
-into ``queue_count`` (-51.1 ps), into 369 queue slot flops (-50.0 ps), into
-``queue_read`` and into the request register and its gate. The input decided
-whether the first free slot took the decided read or the side word. A decided
-read now takes the first free slot whenever it arrives. When the read goes
-straight to the register, the read pointer skips its slot, so the pointer
-advances with every load. The register's word is selected by the count alone,
-and the next count is picked from two sums formed ahead of the input. The
-input then reaches only the count, the read pointer, the valid flop, the
-register's gate and ``write_left``. The order of the requests and every bench
-figure are unchanged, and no flop is added. The change has been synthesized
-(96,930 cells) but not placed. ``make unit-fabric-egress`` proves the queue
-equal to its file before this change at its ports by induction, with the
-queued entries matched from each copy's read pointer, in about eight minutes.
+change: fabric request ready path). A decided read takes the first free slot
+whenever it arrives. When the read goes straight to the register, the read
+pointer skips its slot, so the pointer advances with every load. The
+register's word is selected by the count alone, and the next count is picked
+from two sums formed ahead of the input. ``fabric_req_ready`` then reaches
+only the count, the read pointer, the valid flop, the register's gate and
+``write_left``. If the input instead decides whether the first free slot
+takes the decided read or the side word, its paths miss setup into
+``queue_count`` (-51.1 ps), into 369 queue slot flops (-50.0 ps), into
+``queue_read`` and into the request register and its gate, in a probe at SS
+of the clock tree database of commit 1127bb8. The order of the requests and
+every bench figure are unchanged, and no flop is added. Its synthesis gives
+96,930 cells. ``make unit-fabric-egress`` proves the queue equal to the file
+before this change at its ports by induction, with the queued entries
+matched from each copy's read pointer, in about eight minutes.
 
-The seventh gives the link output register a skid entry (run record RTL
-change: link response ready). The same probe found 52 endpoints from
-``link_rsp_ready`` that missed setup, worst -108.9 ps at the copies of the
-output register's clock gate. The register's ready, ``!full |
-link_rsp_ready``, was one net that fed both the gate enable and the merge's
-handshake, so its ``OR`` was placed beside the merge, 205 um from the pin, and
-the input crossed the slice twice. The merge now takes its ready from a flop,
-as described under Read response path. ``link_rsp_ready`` reaches only the
-gate, the stage's control flops, ``read_return`` and ``fabric_rsp_ready``.
-``full`` and ``returning`` take plain enables, so the gate drives only port
-flops. With ``link_rsp_ready`` high the skid entry is unused, and every bench
-figure is unchanged. The change adds 278 flops and one clock gate and has
-been synthesized (97,614 cells) but not placed.
+The seventh gives the link output register a skid entry, and the merge takes
+its ready from a flop, as described under Read response path (run record RTL
+change: link response ready). ``link_rsp_ready`` reaches only the gate, the
+stage's control flops, ``read_return`` and ``fabric_rsp_ready``. ``full`` and
+``returning`` take plain enables, so the gate drives only port flops. A
+register ready of ``!full | link_rsp_ready`` on one net that feeds both the
+gate enable and the merge's handshake places its ``OR`` beside the merge,
+205 um from the pin, so the input crosses the slice twice. The same probe
+finds 52 endpoints from ``link_rsp_ready`` that miss setup with it, worst
+-108.9 ps at the copies of the output register's clock gate. With
+``link_rsp_ready`` high the skid entry is unused, and every bench figure is
+unchanged. The change adds 278 flops and one clock gate. Its synthesis gives
+97,614 cells.
 
 The eighth gives the output register's gate enable a copy of ``full`` of its
-own (run record RTL change: link response gate enable). At global route of
-the slice with the sixth and seventh changes (commit dd46c32), a probe at SS
-found ``link_rsp_ready`` still missing setup into the 32 copies of the gate,
-worst -53.8 ps. ``full`` also feeds the skid entry's state beside the merge,
-so it and the enable's two gates were placed 250 um north of the pin, and the
-input crossed the slice twice on its way to the copies at the south edge.
-``full_near`` loads in the same cycles as ``full``, so the handshake and
-every bench figure are unchanged. The change adds one flop. As first made,
-it still fed one enable net to the gate and to the enables of ``full``,
-``full_near`` and ``returning``, and at global route of commit 376c2ea the
-enable's gates stood beside the merge again (-74.6 ps). Amended at commit
-f48181d, the gate takes ``gate_load = !full_near | link_rsp_ready``, which
-has no other load, and the three state flops take ``load = !full |
-link_rsp_ready``.
+own, ``full_near`` (run record RTL change: link response gate enable, with
+its amendment at commit f48181d). The gate takes
+``gate_load = !full_near | link_rsp_ready``, which has no other load, and the
+three state flops take ``load = !full | link_rsp_ready``. ``full`` also feeds
+the skid entry's state beside the merge. An enable formed from ``full``, or
+one enable net shared by the gate and by ``full``, ``full_near`` and
+``returning``, is placed beside the merge, 250 um north of the pin, and the
+input crosses the slice twice on its way to the copies at the south edge.
+``link_rsp_ready`` then misses setup at SS into the 32 copies of the gate, by
+53.8 ps at global route of the slice with the sixth and seventh changes
+(commit dd46c32) and by 74.6 ps with the shared net at global route of
+commit 376c2ea. ``full_near`` loads in the same cycles as ``full``, so the handshake and
+every bench figure are unchanged. The change adds one flop.
 
-The ninth and tenth come from the same probe (run record RTL change: fabric
-handshake inputs). ``fabric_rsp_valid`` missed setup into the merge's ready
-flop by 29.1 ps, through six cells placed 50 um from its pin and from the
-flop, and ``fabric_req_ready`` missed by 28.0 ps into the write-out state of
-the write buffer, through six cells and a 170 um wire. The merge now forms
-its next ready for both values of the port handshake from registers and
+The ninth and tenth take the fabric handshake inputs off the front of their
+logic (run record RTL change: fabric handshake inputs). The merge forms its
+next ready for both values of the port handshake from registers and
 ``fabric_rsp_last``, and ``fabric_rsp_valid`` only selects between them. The
 write-out state leaves ``OUT_WAIT`` on ``write_left`` alone, and
-``write_left`` selects its next value last. Both are the same functions as
-before, cycle for cycle, and add no flop.
+``write_left`` selects its next value last. In the same probe,
+``fabric_rsp_valid`` misses setup into the merge's ready flop by 29.1 ps
+through six cells placed 50 um from its pin and from the flop, and
+``fabric_req_ready`` misses by 28.0 ps into the write-out state of the write
+buffer through six cells and a 170 um wire. Both are the functions of the
+frozen RTL, cycle for cycle, and add no flop.
 
-The eleventh and twelfth come from the same probe at global route of commit
-376c2ea (run record RTL change: link port paths). ``link_rsp_ready`` reached
-the merge's ready flop at -69.1 ps at SS: the output stage formed
-``local_held``, a local beat that the skid entry takes next, from the port
-input, and the merge used it in the ready term, so the input ran from the
-south edge through the skid logic to the flop at the north edge. The stage
-now gives the merge ``local_stays``, which comes from registers only, and the
-beat is held when ``!link_rsp_ready & local_stays``. The merge forms its next
-ready for both values of ``link_rsp_ready``, and the port input only selects
-beside the flop. ``link_req_valid`` reached the copies of the first stage's
-clock gate at -48.9 ps: the enable was the handshake ``link_req_valid &
-request_ready``, which also feeds ``s1_valid`` and the in-flight count, so its
-cells were placed 170 um north of the pin and of the copies. The gate now
-takes ``link_req_valid & gate_ready``, where ``gate_ready`` is a copy of the
-ready flop that loads in the same cycles and feeds nothing else. Both are the
-same functions as before, cycle for cycle; the second adds one flop.
+The eleventh and twelfth do the same for two link inputs (run record RTL
+change: link port paths). The output stage gives the merge ``local_stays``,
+which comes from registers only, and the beat is held when
+``!link_rsp_ready & local_stays``. The merge forms its next ready for both
+values of ``link_rsp_ready``, and the port input only selects beside the flop.
+A ``local_held`` term formed from the port input in the skid logic would run
+the input from the south edge to the flop at the north edge (-69.1 ps at SS at
+global route of commit 376c2ea). The first stage's clock gate takes
+``link_req_valid & gate_ready``, where ``gate_ready`` is a copy of the ready
+flop that loads in the same cycles and feeds nothing else. An enable of
+``link_req_valid & request_ready``, which also feeds ``s1_valid`` and the
+in-flight count, is placed 170 um north of the pin and of the copies and
+misses at the copies by 48.9 ps. Both are the functions of the frozen RTL,
+cycle for cycle, and the second adds one flop.
 
 The seventeenth puts a rank of copy registers behind a single second stage
-in ``rtl/reset_sync.sv`` (run record RTL change: reset copy rank). Sign-off of
-the routed slice of commit dd46c32 failed its crossings check because the
-first stage fed the ten second-stage copies of the slice's second change,
-where a synchronizer's first stage must feed one flop. The top's guard
-synchronizer of its fourth change had the same form. The first stage now
-feeds one second stage, and where there are several copies each loads that
-stage one edge later. The guard domain's internal reset therefore follows
-``guard_rst_n`` by three edges in place of two, at both levels, and the
-fabric domain's is unchanged. The change adds one flop to the slice and one
-to the top. A bounded check finds every copy equal to the old second stage
-delayed by one edge (``make unit-reset-copies``).
+in ``rtl/reset_sync.sv`` (run record RTL change: reset copy rank), because a
+synchronizer's first stage must feed one flop. Sign-off's crossings check of
+the routed slice of commit dd46c32 fails where the first stage feeds the ten
+copies of the slice's second change. The
+top's guard synchronizer takes the same form. Where there are several copies,
+each loads the second stage one edge later, so the guard domain's internal
+reset follows ``guard_rst_n`` by three edges at both levels, and the fabric
+domain's by two. The change adds one flop to the slice and one to the top. A
+bounded check finds every copy equal to a single second stage delayed by one
+edge (``make unit-reset-copies``).
 
 The eighteenth makes three handshake registers load a late select (run record
-RTL change: late selects). At global route of commit a120444 a probe at SS
-found ``fabric_rsp_valid`` missing setup into the merge's ready flop by
-29.2 ps, ``fabric_req_ready`` into bit 0 of the write buffer's ``out_state``
-by 26.2 ps and ``link_wr_valid`` into ``link_wr_ready`` by 16.4 ps. Flat
-synthesis had folded the selects of the ninth and tenth changes back into the
-count and state logic, so each input entered early in its cone, which was
-placed beside the registers that it shares, far from the pin. Each next value
-is now formed from registers, with the reset, for both values of the input as
-kept nets, and the input selects between them at the flop in AND-OR form. The
-egress queue keeps ``write_offered``, the request register's valid and write
-opcode, apart from ``fabric_req_ready``. The functions and every bench figure
-are unchanged, and no flop is added. In the synthesized netlist
-``fabric_req_ready`` reaches ``out_state[0]`` through one cell (five before),
-``link_wr_valid`` reaches ``link_wr_ready`` through three (nine) and
-``fabric_rsp_valid`` reaches the ready flop through four (six). Three kept
-nets are left without loads, because ABC does not treat a kept net as a cut,
-so three cells drive nothing. Bounded port comparisons with commit 734cb9d
-pass for the merge and the egress queue (``make unit-merge-ready``,
-``make unit-egress-offer``). ``make unit-write-selects`` proves by induction
-that the write buffer of this change equals commit 734cb9d at its ports, with
-the memory models cut and every register matched, while no write is pushed
-into a full order queue and ``line_ready`` is held low, so that the engine
-feed stays idle (three planted faults caught). After a
-push into a full queue the two files differ. The new port ready sums the
+RTL change: late selects). Each next value is formed from registers, with the
+reset, for both values of the input as kept nets, and the input selects
+between them at the flop in AND-OR form. The egress queue keeps
+``write_offered``, the request register's valid and write opcode, apart from
+``fabric_req_ready``. Flat synthesis folds a plain select back into the count
+and state logic, so that the input enters early in a cone placed beside the
+registers that it shares, far from the pin. At global route of commit a120444
+a probe at SS in that form finds ``fabric_rsp_valid`` missing setup into the
+merge's ready flop by 29.2 ps, ``fabric_req_ready`` into bit 0 of the write
+buffer's ``out_state`` by 26.2 ps and ``link_wr_valid`` into
+``link_wr_ready`` by 16.4 ps. The functions and every bench figure are
+unchanged, and no flop is added. In the synthesized netlist
+``fabric_req_ready`` reaches ``out_state[0]`` through one cell (five
+without the change), ``link_wr_valid`` reaches ``link_wr_ready`` through
+three (nine) and ``fabric_rsp_valid`` reaches the ready flop through four
+(six). Three kept nets are left without loads, because ABC does not treat a
+kept net as a cut, so three cells drive nothing. Bounded port comparisons
+with commit 734cb9d pass for the merge and the egress queue (``make
+unit-merge-ready``, ``make unit-egress-offer``). ``make unit-write-selects``
+proves by induction that the write buffer of this change equals commit
+734cb9d at its ports, with the memory models cut and every register matched,
+while no write is pushed into a full order queue and ``line_ready`` is held
+low, so that the engine feed stays idle (three planted faults caught). After
+a push into a full queue the two files differ. The new port ready sums the
 order count at 32 bits, where the old one wraps it at three bits, so a push
 at a count of seven sets ``link_wr_ready`` in the new file and clears it in
 the old. The request check pushes a write only with room in the queue for
-every request in flight, so the slice should not reach that state. The
-proof assumes that rule and does not prove it. The bench's ``order_full`` run
+every request in flight, so the slice should not reach that state. The proof
+assumes that rule and does not prove it. The bench's ``order_full`` run
 fills every slice's queue by holding back the write beats, and a push into a
-full queue fails it at the ports (run record Bench: write order queue filled).
+full queue fails it at the ports (run record Bench: write order queue
+filled).
 
 The nineteenth takes the state decode off the front of the write buffer's
-slot metadata read (run record RTL change: slot metadata reads). The sign-off
-run of the routed slice of commit a40f2ad after its ECO missed setup at SS on
-249 endpoints, worst -42.8 ps, and 237 of them start at ``out_state`` or
-``feed_state`` and end in the merge's and egress queue's entries,
-``out_tag`` and the error queue's ``poison_word``. The state decoded the
-index of the one shared 64-way read about 130 ps in front of it, and the
-routed wires behind its select buffers of 50 to 81 loads were about half
-again slower than their global-route estimate (run record Global-route
-estimates against extraction on the a40f2ad slice). The read keeps one copy,
-and its write-out or notice slot now comes from a register loaded a cycle
-ahead from the next state and the next slot indices, so only ``feed_start``
-selects in front of the read, in one mux level. Six flops are added, every
-other register loads as before and every bench figure is unchanged.
-Synthesis gives 99,495 cells and 18,902.4 um2, 85.8 um2 more than before. A
-first form with separate reads for the write-out and the notices cost
-515.3 um2, more than the slice's outline leaves, and was replaced. ``make
+slot metadata read (run record RTL change: slot metadata reads). The read
+keeps one copy, and its write-out or notice slot comes from a register
+loaded a cycle ahead from the next state and the next slot indices, so only
+``feed_start`` selects in front of the read, in one mux level. A state
+decode of the index of the one shared 64-way read sits about 130 ps in front
+of it, and the routed wires behind its select buffers of 50 to 81 loads are
+about half again slower than their global-route estimate (run record
+Global-route estimates against extraction on the a40f2ad slice). In that
+form the sign-off run of the routed slice of commit a40f2ad after its ECO
+misses setup at SS on 249 endpoints, worst -42.8 ps, and 237 of them start
+at ``out_state`` or ``feed_state`` and end in the merge's and egress queue's
+entries, ``out_tag`` and the error queue's ``poison_word``. Six flops are
+added, every other register loads as in the frozen RTL and every bench
+figure is unchanged. Synthesis gives 99,495 cells and 18,902.4 um2, 85.8 um2
+more than without the change. Separate reads for the write-out and the
+notices would cost 515.3 um2, more than the slice's outline leaves. ``make
 unit-write-reads`` proves by induction that the write buffer equals commit
 f9733ef at its ports while no write is pushed into a full order queue and
-the engine feed stays idle, with one planted fault caught. The ``feed_state`` paths keep most of their depth
-(14 cells against 17 in the synthesized netlist), and the change has not yet
-been placed.
+the engine feed stays idle, with one planted fault caught. The
+``feed_state`` paths keep most of their depth (14 cells against 17 in the
+synthesized netlist).
 
 The twentieth registers the MAC engine's fresh select one cycle early (run
-record RTL change: MAC fresh select). The sign-off run of the routed slice of
-commit a40f2ad after its ECO missed setup at SS on four endpoints from
-``u_mac_engine.phase_reg`` to ``state[0]``, worst -36.3 ps. There
-``half[ROUNDS-1]`` passed through a weak inverter and the entry ``AND5``
-(198 ps), and ``fresh`` then selected all 256 bits of ``state[0]`` through a
-buffer tree of 266 ps. Every input of the select is a register, so ``fresh``
-is now a flop loaded from the next values of those registers, and four kept
-copies of it each select one 64-bit word of ``state[0]``. No port input
-reaches the new flops. Every register keeps its function and reset, and every
-bench figure is unchanged. The change adds five flops on the ungated clock and
-has been synthesized (99,250 cells) but not placed. In the synthesized netlist
-``phase_reg`` no longer reaches ``state[0]``, which it did through eight
-cells before. ``make unit-mac-select`` proves the engine equal to commit
-f9733ef at its ports by induction at ROUNDS = 2, with the key SRAM, the
-rounds, the key schedule and the adders cut out and the clock gates modelled
-by flops.
+record RTL change: MAC fresh select). Every input of the select is a
+register, so ``fresh`` is a flop loaded from the next values of those
+registers, and four kept copies of it each select one 64-bit word of
+``state[0]``. With ``fresh`` formed in the same cycle, ``half[ROUNDS-1]``
+passes through a weak inverter and the entry ``AND5`` (198 ps), and ``fresh``
+then selects
+all 256 bits of ``state[0]`` through a buffer tree of 266 ps. In that form
+the sign-off run of the routed slice of commit a40f2ad after its ECO misses
+setup at SS on four endpoints from ``u_mac_engine.phase_reg`` to
+``state[0]``, worst -36.3 ps. No port input reaches the new flops. Every
+register keeps its function and reset, and every bench figure is unchanged.
+The change adds five flops on the ungated clock, and its synthesis gives
+99,250 cells. In the synthesized netlist ``phase_reg`` does not reach
+``state[0]``, which it does through eight cells without the change. ``make
+unit-mac-select`` proves the engine equal to commit f9733ef at its ports by
+induction at ROUNDS = 2, with the key SRAM, the rounds, the key schedule and
+the adders cut out and the clock gates modelled by flops.
 
 The twenty-first ends a loop between a pending key load and the traffic
-that it retries (run record RTL change: key load loop). With the link and
-fabric ports ready, a key load could stay pending for good while the sender
-resent the retried requests of its key at once. ``key_in_pipe`` counted
-every stage that held the key, and one of the resent requests was in the
-pipeline in nearly every cycle. Their retry notices also kept a local
-response waiting in the merge in nearly every cycle, and the merge held
-``fabric_rsp_ready`` low behind it, so the read that the load counted never
-returned. Each request stage now carries a mark, set when a request enters
-stage 1 with no load pending and on every stage by the load command, and
-``key_in_pipe`` counts only marked stages. The merge makes a beat that has
-waited seven cycles due, as described under Read response path. A range
-commit's drain waits only for work of the old epoch, which the requests
-taken after the commit never add, and for old reads, which now return
-through the same bound. Slots, the tracker and the MAC engine take no
-request of a pending key except a resend into a waiting slot, which the rule
-counts. The change adds eight flops, and the port valid only gates the next
-values of the wait counter and the due flop. ``make unit-merge-wait``
-proves by induction that with the link port ready no beat waits a ninth
-cycle and every beat leaves the merge by cycle 2 after its handshake, and ``make unit-merge-ready``, ``make unit-link-response`` and
+that it retries (run record RTL change: key load loop). Each request stage
+carries a mark, set when a request enters stage 1 with no load pending and on
+every stage by the load command, and ``key_in_pipe`` counts only marked
+stages. The merge makes a beat that has waited seven cycles due, as described
+under Read response path. Without the marks and the bound, a key load can
+stay pending for good with the link and fabric ports ready while the sender
+resends the retried requests of its key at once. A count of every stage that
+holds the key sees one of the resent requests in the pipeline in nearly every
+cycle, and their retry notices keep a local response waiting in the merge, so
+that the merge holds ``fabric_rsp_ready`` low and the read that the load
+counts never returns. A range commit's drain waits only for work of the old
+epoch, which the requests taken after the commit never add, and for old
+reads, which return through the same bound. Slots, the tracker and the MAC
+engine take no request of a pending key except a resend into a waiting slot,
+which the rule counts. The change adds eight flops, and the port valid only
+gates the next values of the wait counter and the due flop. ``make
+unit-merge-wait`` proves by induction that with the link port ready no beat
+waits a ninth cycle and every beat leaves the merge by cycle 2 after its
+handshake, and ``make unit-merge-ready``, ``make unit-link-response`` and
 ``make unit-fabric-stage`` compare the merge with their references while no
-beat becomes due. Every bench figure is unchanged. The change has not been
-synthesized.
+beat becomes due. Every bench figure is unchanged.
 
 The twenty-second resets the slice's port handshake flops from the
 synchronizer's second stage (run record RTL change: port reset). The flops
 that drive ``link_req_ready``, ``link_wr_ready``, ``link_rsp_valid``,
 ``fabric_req_valid``, ``fabric_wr_valid``, ``fabric_rsp_ready`` and
-``err_valid`` took their reset from their unit's copy, so each changed one
-edge after the internal reset, on assertion and on release. A request
-offered on the edge after the internal reset asserted was taken and then
-lost, and the first request after a release was taken on the fifth edge
-where the interface gives the fourth. These flops, the copies of the link
-request ready and the output register's clock gate now take ``port_reset``,
-which is the second stage or, in test mode, the port, as described under
-Resets. The first stage still feeds only the second. The top's guard ports
-are the slices' own, so the top needs no change beyond wiring. No flop is
-added. ``make unit-reset-copies`` checks ``port_reset`` against the second
-stage of the reference file, and the other unit comparisons tie it to the
-unit's reset. With the testbench's reset edges set to the documented ones,
-every run passes and every figure is unchanged. The change has not been
-synthesized.
+``err_valid``, the copies of the link request ready and the output
+register's clock gate take ``port_reset``, which is the second stage or, in
+test mode, the port, as described under Resets. Reset from their unit's
+copy, these flops change one edge after the internal reset, so a request
+offered on the edge after the internal reset asserts is taken and then lost,
+and the first request after a release is taken on the fifth edge where the
+interface gives the fourth. The first stage feeds only the second. The top's
+guard ports are the slices' own, so the top needs no change beyond wiring. No
+flop is added. ``make unit-reset-copies`` checks ``port_reset`` against the
+second stage of the reference file, and the other unit comparisons tie it to
+the unit's reset. With the testbench's reset edges set to the documented
+ones, every run passes and every figure is unchanged.
 
 The twenty-third takes ``feed_start`` off the front of the write buffer's
-slot metadata read (run record RTL change: write buffer feed fetch). At
-global route of the slice with the twenty-first and twenty-second changes
-(commit e76babc), a probe at SS found 277 endpoints that missed setup, worst
--44.9 ps. They started at the MAC engine's reset copy, passed ``line_ready``
-into ``feed_start`` and ended in the egress queue's words, ``line_address``
-and ``poison_word``, because ``feed_start`` selected the read's index through
-one buffer of 82 loads. ``feed_start`` now loads ``line_slot`` and a flop,
-``feed_fetch``. In the next cycle ``feed_fetch`` selects ``line_slot`` for
-the read, loads ``line_key`` and ``line_address`` through a clock gate of its
-own and reads the MAC register file. The write-out word and retry notices
-yield the read to ``feed_fetch``, so they wait one cycle later than before,
-and at most one cycle in three. The line is still offered two cycles after
+slot metadata read (run record RTL change: write buffer feed fetch).
+``feed_start`` loads ``line_slot`` and a flop, ``feed_fetch``. In the next
+cycle ``feed_fetch`` selects ``line_slot`` for the read, loads ``line_key``
+and ``line_address`` through a clock gate of its own and reads the MAC
+register file. A ``feed_start`` that selects the read's index through one
+buffer of 82 loads gives 277 endpoints that miss setup at SS, worst
+-44.9 ps, in a probe at global route of the slice with the twenty-first and
+twenty-second changes (commit e76babc). They start at the MAC engine's reset
+copy, pass ``line_ready`` into ``feed_start`` and end in the egress queue's
+words, ``line_address`` and ``poison_word``. The write-out word and retry
+notices yield the read to ``feed_fetch``, so they can wait one cycle, and at
+most one cycle in three. The line is offered two cycles after
 ``feed_start`` at the earliest, and every bench figure is unchanged.
 ``line_slot`` loads on the free clock, because behind the feed's clock gate
-it launched the read about 100 ps late at global route of the first form
-(commit 4bcbb02). ``make unit-write-feed`` proves by induction that the words
-that the line, the write-out and the retry notices carry are those of their
-own slots, and that a line is offered by the third cycle after
-``feed_start``. ``make unit-write-selects`` and ``make unit-write-reads``
-hold the feed idle, since the file no longer equals their references at the
-ports while a feed runs.
+it launches the read about 100 ps late at global route (commit 4bcbb02).
+``make unit-write-feed`` proves by induction that the words that the line,
+the write-out and the retry notices carry are those of their own slots, and
+that a line is offered by the third cycle after ``feed_start``. ``make
+unit-write-selects`` and ``make unit-write-reads`` hold the feed idle, since
+the file does not equal their references at the ports while a feed runs.
 
 The twenty-fourth takes the last select off the read's index (run record
-Slice layout with the write buffer feed fetch). On the routed slice of
-commit 97aad1a, 230 of the 308 endpoints that missed setup at SS ran from
-``feed_fetch`` through the index select and a buffer tree of 74 loads into
-the 64-way read, worst -24.9 ps, where the global-route probe had read
--1.6 ps. ``meta_slot`` now loads ``feed_pick`` under ``feed_start`` as well,
-so it equals ``line_slot`` in the fetch cycle, and the read takes its index
-from ``meta_slot`` alone. ``feed_start`` selects only at these six flops.
-Every register and port keeps its value in every cycle. ``make
-unit-write-feed`` holds ``meta_slot`` to the fed slot in the fetch cycle,
-and its planted fault for the select now keeps ``meta_slot`` in the
-``feed_start`` cycle. ``make unit-write-selects`` and ``make
-unit-write-reads`` prove the eighteenth and nineteenth changes on the file
-of this change (commit bf3657e). They compare ``line_slot`` only under
-``line_valid``, which qualifies it at the port. Since ``line_slot`` moved to
-the free clock it loads only under ``feed_start``, while the gated flop of
-their references also loaded ``feed_pick`` in every reset cycle, so after a
-reset in mid-traffic the files differ there while ``line_valid`` is low.
+Slice layout with the write buffer feed fetch). ``meta_slot`` loads
+``feed_pick`` under ``feed_start`` as well, so it equals ``line_slot`` in the
+fetch cycle, and the read takes its index from ``meta_slot`` alone.
+``feed_start`` selects only at these six flops. With the index select in
+front of the read, 230 of the 308 endpoints that miss setup at SS on the
+routed slice of commit 97aad1a run from ``feed_fetch`` through it and a
+buffer tree of 74 loads into the 64-way read, worst -24.9 ps, where the
+global-route probe reads -1.6 ps. Every register and port keeps its value in
+every cycle. ``make unit-write-feed`` holds ``meta_slot`` to the fed slot in
+the fetch cycle, and its planted fault for the select keeps ``meta_slot`` in
+the ``feed_start`` cycle. ``make unit-write-selects`` and ``make
+unit-write-reads`` prove the eighteenth and nineteenth changes on the file of
+this change (commit bf3657e). They compare ``line_slot`` only under
+``line_valid``, which qualifies it at the port. On the free clock
+``line_slot`` loads only under ``feed_start``, while the gated flop of their
+references also loads ``feed_pick`` in every reset cycle, so after a reset
+in mid-traffic the files differ there while ``line_valid`` is low.
 
-The picks that a waiting slot or held request depends on are now round robin
+The picks that a waiting slot or held request depends on are round robin
 (commit 9113808, run record RTL changes: round-robin picks and key schedule
-selects). With lowest-first picks, a few low slots that were refilled again
-and again could pass the others for as long as traffic lasted. The write buffer
-paragraphs under Memories describe them. Unlike the numbered changes, this one
-changes the order in which slots leave, notices are sent and held requests
-are released at the ports. ``make unit-write-turns`` proves by induction
-that the feed and the write-out pass over a waiting slot at most 63 times,
-and ``make unit-write-feed`` proves its properties on the file with these
-picks. ``make unit-tracker-turns`` proves by induction that the tracker's
-read grants and write releases pass over a ready entry at most 15 times, each
-taking an entry ahead of it in round-robin order. ``make unit-write-selects``
-and ``make unit-write-reads`` take the write buffer from commit bf3657e,
-because with these picks it no longer equals their references at the ports.
+selects), because with lowest-first picks a few low slots that are refilled
+again and again can pass the others for as long as traffic lasts. The write
+buffer paragraphs under Memories describe them. Unlike the numbered changes,
+this one sets the order in which slots leave, notices are sent and held
+requests are released at the ports. ``make unit-write-turns`` proves by
+induction that the feed and the write-out pass over a waiting slot at most
+63 times, and ``make unit-write-feed`` proves its properties on the file with
+these picks. ``make unit-tracker-turns`` proves by induction that the
+tracker's read grants and write releases pass over a ready entry at most 15
+times, each taking an entry ahead of it in round-robin order. ``make
+unit-write-selects`` and ``make unit-write-reads`` take the write buffer from
+commit bf3657e, because with these picks it does not equal their references
+at the ports.
 
 The twenty-fifth registers the key schedule's word rotation (run record RTL
-changes: round-robin picks and key schedule selects). On the routed slice of
-commit 97aad1a, the worst setup group at SS was 33 endpoints from the MAC
-engine's ``pass`` into the schedule's ``held_key0``, worst -40.2 ps (run
-record Slice layout with the write buffer feed fetch). The subkey index came
-from the pass count through a compare chain, and its select fanned out to
-every bit of the held words. The engine now forms the next pass counts and
-valid bits (``pass_next``, ``valid_next``, zero in reset) and gives the
-schedule the index and enable of the next cycle. The schedule registers the
-rotation as one-hot selects, five bits for each key word and three for each
-tweak word, together with the index, and selects the words with AND-OR
-muxes. No select bit is set while no subkey is due, so the held words load
-zero as before. ``make unit-mac-schedule`` proves by induction against
-commit 9113808 that every other register and every port of the engine keeps
-its value in every cycle at ROUNDS = 2, with the select registers matched to
-the old decode. ``make unit-mac-select`` takes the engine from commit
-9113808, since the schedule's ports changed.
+changes: round-robin picks and key schedule selects). The engine forms the
+next pass counts and valid bits (``pass_next``, ``valid_next``, zero in
+reset) and gives the schedule the index and enable of the next cycle. The
+schedule registers the rotation as one-hot selects, five bits for each key
+word and three for each tweak word, together with the index, and selects the
+words with AND-OR muxes. No select bit is set while no subkey is due, so the
+held words load zero. A subkey index decoded from the pass count through a
+compare chain fans out to every bit of the held words, and on the routed
+slice of commit 97aad1a that is the worst setup group at SS, 33 endpoints
+from the MAC engine's ``pass`` into the schedule's ``held_key0``, worst
+-40.2 ps (run record Slice layout with the write buffer feed fetch). ``make
+unit-mac-schedule`` proves by induction against commit 9113808 that every
+other register and every port of the engine keeps its value in every cycle at
+ROUNDS = 2, with the select registers matched to the old decode. ``make
+unit-mac-select`` takes the engine from commit 9113808, since the schedule's
+ports differ from its reference.
 
-These candidates are known from the pass and are not made yet:
+These candidates from the first full pass are not made:
 
 ================================================= ================================================= =============================
 Path                                              Cause                                             Record
