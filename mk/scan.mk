@@ -24,16 +24,17 @@ else
 	echo "scan-sim: both levels passed"
 endif
 
-# Plant a broken hop and a missing key read gate in copies of a slice netlist,
-# and pass only if the check fails on each for that reason. The missing gate
-# must show both in the unload after test mode entry and in the capture rounds.
+# Plant a broken hop, an SE pin fed from test_mode through 100 buffers and a
+# missing key read gate in copies of a slice netlist, and pass only if the
+# check fails on each for that reason. The missing gate must show both in the
+# unload after test mode entry and in the capture rounds.
 SCAN_FAULT_BASE ?= $(SCAN_SLICE_NETLIST)
 SCAN_FAULTS = $(SCAN_OUT)/faults
 
 scan-sim-faults:
 	@test -f $(SCAN_FAULT_BASE) || { echo "scan-sim-faults: FAIL no netlist $(SCAN_FAULT_BASE)"; exit 1; }
 	@mkdir -p $(SCAN_FAULTS)
-	@for fault in broken-hop no-key-gate; do \
+	@for fault in broken-hop long-enable no-key-gate; do \
 	  echo "scan-sim-faults: planting $$fault in $(SCAN_FAULT_BASE)"; \
 	  $(PYTHON) tests/scan/plant_fault.py --fault $$fault --netlist $(SCAN_FAULT_BASE) \
 	    --out $(SCAN_FAULTS)/$$fault.v || exit 1; \
@@ -44,6 +45,7 @@ scan-sim-faults:
 	  grep -E "broken|LEAK|^(PASS|FAIL) " $(SCAN_FAULTS)/$$fault.log | head -8; \
 	  case $$fault in \
 	    broken-hop) grep -Eq "chain [0-9]+ broken" $(SCAN_FAULTS)/$$fault.log; caught=$$?;; \
+	    long-enable) grep -Eq "chain [0-9]+ broken: .* SE is on .*, not a scan enable" $(SCAN_FAULTS)/$$fault.log; caught=$$?;; \
 	    *) grep -Eq "LEAK [0-9]+ flops unload differently" $(SCAN_FAULTS)/$$fault.log && \
 	       grep -q "LEAK in capture" $(SCAN_FAULTS)/$$fault.log; caught=$$?;; \
 	  esac; \
@@ -53,7 +55,7 @@ scan-sim-faults:
 	  fi; \
 	  echo "scan-sim-faults: $$fault caught"; \
 	done
-	@echo "scan-sim-faults: passed, both faults caught"
+	@echo "scan-sim-faults: passed, every fault caught"
 
 # Trace the cones that the flow's scan multicycles cover, on the synthesized
 # and final netlists of both levels

@@ -13,6 +13,8 @@ import scan_chains  # noqa: E402
 TOP = "guard_slice"
 KEY_DATA = "u_mac_engine.u_keys.ram_data"
 BROKEN_CHAIN = 3
+ENABLE_CHAIN = 5
+ENABLE_BUFFERS = 100
 
 
 def fail(message):
@@ -55,6 +57,34 @@ def broken_hop(text, traced):
         fail(f"{flop} has {count} SI connections")
     print(f"plant_fault: SI of {flop}, flop {len(chain['flops']) // 2} of chain {BROKEN_CHAIN}, tied low")
     return text[:start] + block + text[end:]
+
+
+# Feed the SE pin of the middle flop of one chain from test_mode through a
+# chain of buffers longer than any that repair builds on the scan enable
+def long_enable(text, traced):
+    chain = next((entry for entry in traced["chains"] if entry["chain"] == ENABLE_CHAIN), None)
+    if chain is None:
+        fail(f"chain {ENABLE_CHAIN} does not trace in the good netlist")
+    flop = chain["flops"][len(chain["flops"]) // 2]["name"]
+    start, end = instance_span(text, flop)
+    block, count = re.subn(r"\.SE\([^()]*\)", ".SE(planted_enable_0)", text[start:end])
+    if count != 1:
+        fail(f"{flop} has {count} SE connections")
+    text = text[:start] + block + text[end:]
+
+    # Add the buffers at the end of the slice's module
+    module = re.search(r"^module\s+" + TOP + r"\b", text, flags=re.M)
+    if not module:
+        fail(f"no module {TOP} in the netlist text")
+    end = text.index("endmodule", module.end())
+    lines = [f" wire planted_enable_{index};" for index in range(ENABLE_BUFFERS)]
+    for index in range(ENABLE_BUFFERS):
+        source = "test_mode" if index == ENABLE_BUFFERS - 1 else f"planted_enable_{index + 1}"
+        lines.append(f" BUFx2_ASAP7_75t_R planted_buffer_{index} (.A({source}),")
+        lines.append(f"    .Y(planted_enable_{index}));")
+    print(f"plant_fault: SE of {flop}, flop {len(chain['flops']) // 2} of chain {ENABLE_CHAIN}, "
+          f"fed from test_mode through {ENABLE_BUFFERS} buffers")
+    return text[:end] + "\n".join(lines) + "\n" + text[end:]
 
 
 # Take out the gates between the key SRAM's read data and the flops, so that
@@ -116,16 +146,16 @@ def no_key_gate(text, design):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--fault", required=True, choices=("broken-hop", "no-key-gate"))
+    parser.add_argument("--fault", required=True, choices=("broken-hop", "long-enable", "no-key-gate"))
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
     try:
-        if args.fault == "broken-hop":
+        if args.fault in ("broken-hop", "long-enable"):
             traced = scan_chains.trace_design([args.netlist], TOP, {"scan_shift"}, re.compile("test_entered"))
-            text = broken_hop(text, traced)
+            text = broken_hop(text, traced) if args.fault == "broken-hop" else long_enable(text, traced)
         else:
             text = no_key_gate(text, scan_chains.Design([args.netlist], TOP))
     except scan_chains.NetlistError as error:

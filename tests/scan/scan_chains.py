@@ -285,13 +285,19 @@ class Design:
                 return len(module.bits(bit[0])) - 1 - offset
         raise NetlistError(f"{module.name}: bad port bit {bit}")
 
-    # Names joined to a bit, and those of the nets that buffer it
+    # Names joined to a bit, and those of the nets that buffer it, through
+    # buffer chains of any length
     def source_names(self, path, module, bit):
         names = set()
-        for _ in range(64):
+        seen = set()
+        while True:
             root = module.find(bit)
             if isinstance(root, str):
                 return names
+            key = (len(path), module.name, root)
+            if key in seen:
+                raise NetlistError(f"buffer loop at {root[0]}")
+            seen.add(key)
             names.add(root[0])
             names.update(module.members.get(root, ()))
             if root[0] in module.direction and module.direction[root[0]] == "input" and path:
@@ -306,7 +312,6 @@ class Design:
             if not BUFFER.match(cell):
                 return names | self.clone_names(module, driver[0])
             bit = self.pin_bit(module, driver[0], "A", 0)
-        return names
 
     # Names on the outputs of other gates of the same function on the same
     # input nets, such as the copies that timing repair clones from a gate
