@@ -111,13 +111,13 @@ def check_liberty(path, corner, view_log):
     # The writer reads one corner's libraries a session and drops set_driving_cell
     session = view_log.read_text(errors="replace") if view_log.is_file() else ""
     written = re.search(rf"^write_views: wrote \S*/{name}\.lib$", session, re.M)
-    dropped = re.search(r"^write_views: (\d+) set_driving_cell commands left out$", session, re.M)
+    dropped = re.search(r"^write_views: driving cells left out on (\d+) clock ports$", session, re.M)
     if not written or not dropped or int(dropped.group(1)) < 1:
         raise Failure(f"{view_log} does not show {name}.lib written with its driving cells left out")
     other = [tag for tag in ("_SS_", "_TT_", "_FF_") if tag != f"_{corner}_" and tag in session]
     if other:
         raise Failure(f"{view_log} read libraries of another corner ({', '.join(other)})")
-    log(f"{name}.lib: one corner in its session, {dropped.group(1)} set_driving_cell left out")
+    log(f"{name}.lib: one corner in its session, driving cells left out on {dropped.group(1)} clock ports")
 
 
 def check_gds(top_gds, slice_gds, work):
