@@ -179,8 +179,9 @@ M6        7.11              14.36
 
 M2 gives up one of its seven tracks in each row to the rail. M5 and M6 keep
 about 86% of their tracks for the MAC engine's rotation wiring, against 96%
-and 93% with the grid of the first analysis. Whether that is enough is known only after the slice is
-routed on this grid.
+and 93% with the grid of the first analysis. The slice is routed on this grid,
+and sign-off reads its drop at 0.94% of 0.63 V at SS (the d8e0abc builds,
+``runs/signoff_sixth.rst``).
 
 Top grid
 ~~~~~~~~

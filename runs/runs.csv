@@ -115,3 +115,6 @@ top_grt_3995891,guard_top,"top tree and global route on the 97aad1a slice's view
 signoff_chain_d8e0abc_slice_route,guard_slice,"make signoff at d8e0abc from a clean checkout: first detailed route, 1 h 9 min on eight threads, 41.8 GB; the ECO stage's own extraction before repair",-108.1,-4333.4,-8.7,0,0,,,,55,signoff_sixth.rst
 signoff_chain_d8e0abc_slice_eco,guard_slice,"ECO stage: repairs (475 cells added, 7 resized), wires of all 111,213 nets removed and routed again from the guides, 63.7 min, clean; signoff run --only parasitics,slack,electrical,corners,clocks (setup SS; hold FF; 17 slew pins over at FF and port_buffers on link_rsp_ready)",-21.0,-652.4,3.8,0,0,22477,,,55,signoff_sixth.rst
 signoff_chain_d8e0abc_top_route,guard_top,"make signoff at d8e0abc: top on the slice's views, global route after repair (flow report) and detailed route, 41.4 min on eight threads, 13.5 GB, 11 violations after seven passes",-27.0,-32.7,-12.1,0,11,,,,78,signoff_sixth.rst
+signoff_d8e0abc_slice,guard_slice,"whole sign-off run of the d8e0abc builds in make signoff at 3f19d6e (builds reused): SIGNOFF FAIL, routing 1 marker, slack setup at SS, electrical 17 slew pins at FF and port_buffers; hold at FF",-21.0,-652.4,3.8,,1,17355,109866,21035,54.8,signoff_sixth.rst
+flat_timing_d8e0abc,guard_top,"make flat-timing on the d8e0abc builds, four sessions (setup func SS; hold shift FF)",-30.3,-5508.5,-11.0,,,,,173115,,signoff_sixth.rst
+signoff_d8e0abc_top,guard_top,"whole sign-off run of the top of the d8e0abc builds, by hand after make signoff at 3f19d6e: SIGNOFF FAIL on ir and a stale clocks row; routing 11 markers, drc 2, lvs 4 shorts; setup at SS, hold at FF",-30.3,-186.1,-9.2,0,11,4446.6,33464,,78.1,signoff_sixth.rst
