@@ -284,7 +284,12 @@ liberty-compare  2       --      13 faults: every output group's clock-to-output
 ================ ======= ======= ==============================================================================
 
 ``make liberty-compare`` is no step of the chain; it ran beside the top's
-run on sign-off's extraction of the slice. HANDOFF_RESULT
+run on sign-off's extraction of the slice. The chain's last step, ``make handoff HANDOFF_SIGNOFF=build/signoff``,
+first failed: its reader looked for an older form of the view writer's line
+about the driving cells that it leaves out. With commit 878865c, which reads
+the present line, it passes in 8 min 20 s (``handoff: PASS both levels in
+build/handoff``). The same reader refuses a copy of the SS view's log
+without that line.
 
 Changes since these builds
 --------------------------
