@@ -273,7 +273,7 @@ grid-analysis    2       18      8 of 16 rails over 15.2 mV: ``u_slice7`` VDD 18
                                  ``u_write_buffer.u_macs.u_ram``
 ir-peak          2       13      the same 8 rails over 19 mV at 1.25 times the power, 23.16 mV at worst
 measure          2       3       10 misses: slice utilization 54.8% against 54%, the top's two guard-clock
-                                 port registers 65.3 ps from the mean at SS (and at TT) against 44.5 ps, and
+                                 port registers 65.3 ps from the mean at SS and 48.7 ps at TT against 44.5, and
                                  the 7 drops above 15.2 mV; SLVT 12.0%, channels 9.384 um, slice port
                                  registers within 31.0 ps
 scan-sim-top     0       6       18 chains, 172,937 flops on chains, 10 off by design, every stream flushed
